@@ -1,0 +1,164 @@
+Capture engine plan
+===================
+
+The capture engine is the recording core of a 64-channel logic analyzer. It
+takes one 64-channel sample in every cycle of the 115 MHz capture clock, keeps
+a record of every qualified change in a ring of twelve 512x64 SRAMs, and runs
+an eight-level trigger sequencer on the same samples. The host configures it
+and reads it through two 100 MHz streams. The block is one flat level,
+``capture_engine``, in IHP SG13G2. What you see at its ports and registers is
+in the interface description. This page covers how it is built: clocks,
+units, pipeline, floorplan, power grid and the sizes and margins behind them.
+
+Clocks and modes
+----------------
+
+=============  ===============  ==========  =====================================
+Clock          Port             Period      Contents
+=============  ===============  ==========  =====================================
+capture_clk    ``capture_clk``  8.695 ns    capture, trigger, ring, SRAMs, command
+                                            decoder, readout engine, memory test
+host_clk       ``host_clk``     10.0 ns     host side of both stream FIFOs
+=============  ===============  ==========  =====================================
+
+The two clocks are asynchronous. They meet only in the two stream FIFOs and in
+the reset synchronizers. Each domain has its own reset port, asserted
+asynchronously and released through a reset synchronizer in its own domain.
+Both FIFOs, the command decoder and the readout engine sit on a stream reset,
+which is asserted while either reset port is low, so that no FIFO pointer is
+left half reset and a host reset returns the capture-side stream logic to idle.
+
+======  ==================  =========================  ==========================
+Mode    Clocks              ``scan_en``, ``test_mode``   Use
+======  ==================  =========================  ==========================
+func    8.695 ns, 10.0 ns   low, low                   normal operation
+shift   40 ns on both       high, high                 scan shift
+======  ==================  =========================  ==========================
+
+Uncertainty is 3% of each period for setup and 50 ps for hold. Scan is full
+scan in eight chains: chains 0 to 6 hold capture-domain flops and chain 7 the
+host-domain flops, so no chain mixes clocks. While ``test_mode`` is high every
+reset synchronizer passes its reset port straight through. Synchronizer stages
+are left out of the chains.
+
+Clock gates, SRAMs and synchronizers sit behind wrapper modules
+(``clock_gate``, ``sram_bank``, ``bit_synchronizer``, ``reset_synchronizer``). The
+clock gate wrapper instantiates ``sg13g2_slgcp_1`` with its test enable on
+``scan_en``. Configuration registers are clock gated one 16-bit word per gate.
+
+Units
+-----
+
+============================  ========  ===================================================
+Unit                          Domain    Function
+============================  ========  ===================================================
+``sample_input``              capture   registers the sample bus and its valid bit (E0)
+``pattern_comparator`` x P    capture   value, care and edge masks over all channels (E1)
+``range_comparator`` x 4      capture   bounds on one selected 16-channel group (E1)
+``trigger_counter`` x 4       capture   32-bit count, limit and reached flag (E2)
+``trigger_sequencer``         capture   eight levels, branch, actions, store qualifier (E2)
+``record_builder``            capture   change detection, delta count, record assembly (E3)
+``record_packer``             capture   records into 256-bit lines
+``ring_controller``           capture   capture state, line pointers, stop and drain,
+                                        access arbitration, ring registers
+``line_sequence`` x 2         capture   first line, next line and wrap of the ring
+``stripe_select`` x 3         capture   chip-select and write-enable decode of one stripe
+``sram_bank`` x 12            capture   macro wrapper, ties, read register, read OR chain
+``trigger_output``            capture   trigger retiming (E3) and output register (E4)
+``command_decoder``           capture   command words, configuration bus, replies
+``readout_engine``            capture   line and reply packets into the readout FIFO
+``memory_test``               capture   march test of all twelve SRAMs
+``stream_fifo`` x 2           both      command FIFO 32 x 8, readout FIFO 64 x 8
+============================  ========  ===================================================
+
+The number of pattern comparators ``P`` is the sizing parameter (``PATTERNS``).
+
+Pipeline
+--------
+
+Every stage from E0 to E3 carries the sample's valid bit and a live bit, which
+marks a sample taken while the capture is open. The stages advance in every
+cycle, so the trigger latency is fixed.
+
+=====  ===================================================  =======================
+Edge   Registered                                           Place
+=====  ===================================================  =======================
+E0     sample, valid, live                                  west edge
+E1     pattern and range flags, sample, valid, live         west strip
+E2     level, counts, reached flags, trigger, store         west strip
+E3     record; trigger retimed                              west; south band
+E4     ``trigger_out``                                      east edge
+=====  ===================================================  =======================
+
+The sequencer loop closes in one cycle: each level's two branch conditions and
+its store condition are computed in parallel from the E1 flags and the
+registered reached flags, and the level register selects among the eight
+results. A counter's next count is chosen by the action among precomputed
+values, and its reached flag is registered from compares of those values
+(count equal to limit, count plus one equal to limit, limit zero), so a
+reached flag is never a sample late. A counter holds at its limit.
+
+The record builder compares the E2 sample with the last stored sample, which
+changes only with a change, start or trigger record. An overflow record
+restarts the delta count only. The packer places records of 2 to 6 halfwords
+into the open line and completes at most one line per cycle.
+
+Unit interfaces
+---------------
+
+The configuration bus runs from the command decoder to every unit that holds
+registers. The decoder drives it from registers.
+
+================  =====  ================================================
+Signal            Width  Use
+================  =====  ================================================
+cfg_write         1      one-cycle write strobe
+cfg_read          1      one-cycle read strobe
+cfg_address       12     register address, valid with a strobe
+cfg_write_data    16     write data, valid with cfg_write
+cfg_read_data     16     from each unit, ORed at the top
+================  =====  ================================================
+
+A unit writes its register at the edge that ends the strobe cycle. In the cycle
+after a read strobe that names one of its registers, a unit drives that
+register's value on ``cfg_read_data`` from a register, and zero otherwise. The
+decoder takes the OR of all units at the next edge. The decoder alone knows
+which addresses exist and which are read-only, and never strobes an absent
+address, a write to a read-only register, or a write while armed. The revision
+register lives in the decoder, status and ring configuration in the ring
+controller, and every other register in the unit that uses it.
+
+Capture control runs between the ring controller and the capture path:
+
+=====================  ====  ================================================
+Signal                 Dir   Use
+=====================  ====  ================================================
+arm                    out   one-cycle pulse: level 0, counts cleared, start
+                             record pending, open line emptied
+capture_open           out   samples taken while high are live
+pack_enable            out   the packer drops every record while low
+flush                  out   one-cycle pulse: close and write the open line
+close_trigger_line     out   post-trigger depth is zero
+pipeline_busy          in    a live sample or its record is still on its way
+flush_done             in    one-cycle pulse: the flush has written its line,
+                             or there was nothing to write
+line_write             in    one-cycle pulse with line_data (256 bits)
+line_has_trigger       in    with line_write: the line holds the trigger record
+sequencer_level        in    current level, for the status register
+triggered              in    the capture has triggered
+=====================  ====  ================================================
+
+A ``STOP`` lowers ``capture_open``. Once ``pipeline_busy`` is low the controller
+pulses ``flush``, and the capture ends at ``flush_done``. At the end of the
+post-trigger count the controller lowers ``capture_open`` and ``pack_enable`` in
+the cycle of the last counted line's write, so later records are dropped.
+
+Memory access goes through the ring controller, which serves capture writes,
+readout reads and the memory test, never two at once. A write writes one
+stripe's four banks at one row. A read reads one bank. The request is
+registered in the ring controller, decoded beside the macros by
+``stripe_select``, and reaches the macro pins at the next edge. Read data is
+registered in ``sram_bank`` at the following edge, and each bank's read register
+is zero except in the cycle after its own read. The read registers are ORed
+along each channel and the result is registered at the east end one cycle
+later, so read data returns three cycles after the request.
