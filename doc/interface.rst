@@ -431,3 +431,28 @@ command. These cases remain:
 - Memory test against readout and capture: neither can run while the other
   runs, because they are commands, and the engine refuses ``MEMTEST`` while
   armed.
+
+Derated revision
+----------------
+
+The derated revision sells parts with one failed stripe. It differs from the
+base revision only as follows.
+
+- Bits 13:11 of the ring configuration are the stripe-disable field. Bit
+  ``11 + s`` set disables stripe ``s``. The field reads back as written.
+- The ring holds the lines of the enabled stripes only, in increasing address
+  order. The first line is row 0 of the lowest enabled stripe, and after the
+  last row of the highest enabled stripe the next line is the first line. A
+  disabled stripe is never selected, for writes or for reads.
+- ``ARM`` with all three stripes disabled is refused with error 4.
+- A write that changes the field empties the ring, as ``ARM`` does, so that a
+  following ``READOUT`` sends the end packet alone. A write that leaves the
+  field unchanged keeps the ring. The rule that refuses every write while
+  armed covers the field too.
+- ``MEMTEST`` still tests all twelve SRAMs.
+
+====  =============================================================
+Code  Error (derated revision)
+====  =============================================================
+4     ``ARM`` with every stripe disabled
+====  =============================================================
