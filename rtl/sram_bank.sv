@@ -1,0 +1,61 @@
+// SRAM bank
+
+module sram_bank (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        memory_enable,
+    input  logic        write_enable,
+    input  logic        read_enable,
+    input  logic [8:0]  row,
+    input  logic [63:0] write_data,
+    input  logic [63:0] read_chain_in,
+    output logic [63:0] read_chain_out
+);
+
+    logic [63:0] macro_data;
+    logic        read_pending;
+    logic [63:0] read_data;
+
+    RM_IHPSG13_1P_512x64_c2_bm_bist macro (
+        .A_CLK      (clk),
+        .A_MEN      (memory_enable),
+        .A_WEN      (write_enable),
+        .A_REN      (read_enable),
+        .A_ADDR     (row),
+        .A_DIN      (write_data),
+        .A_DLY      (1'b1),
+        .A_DOUT     (macro_data),
+        .A_BM       ({64{1'b1}}),
+        .A_BIST_CLK (1'b0),
+        .A_BIST_EN  (1'b0),
+        .A_BIST_MEN (1'b0),
+        .A_BIST_WEN (1'b0),
+        .A_BIST_REN (1'b0),
+        .A_BIST_ADDR(9'd0),
+        .A_BIST_DIN (64'd0),
+        .A_BIST_BM  (64'd0)
+    );
+
+    // Track a read issued at this edge
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pending <= 1'b0;
+        end else begin
+            read_pending <= memory_enable & read_enable & ~write_enable;
+        end
+    end
+
+    // Keep the read register at zero except after its own read, so the chain can be ORed
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_data <= '0;
+        end else if (read_pending) begin
+            read_data <= macro_data;
+        end else begin
+            read_data <= '0;
+        end
+    end
+
+    assign read_chain_out = read_chain_in | read_data;
+
+endmodule

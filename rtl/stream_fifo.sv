@@ -1,0 +1,141 @@
+// Stream FIFO
+
+module stream_fifo #(
+    parameter int WIDTH = 32,
+    parameter int DEPTH = 8
+) (
+    input  logic                     write_clk,
+    input  logic                     write_rst_n,
+    input  logic                     write_valid,
+    output logic                     write_ready,
+    input  logic [WIDTH-1:0]         write_data,
+    output logic [$clog2(DEPTH):0]   write_level,
+    input  logic                     read_clk,
+    input  logic                     read_rst_n,
+    output logic                     read_valid,
+    input  logic                     read_ready,
+    output logic [WIDTH-1:0]         read_data
+);
+
+    localparam int ADDRESS_BITS = $clog2(DEPTH);
+    localparam int POINTER_BITS = ADDRESS_BITS + 1;
+
+    logic [WIDTH-1:0]        storage [DEPTH];
+
+    logic                    write_active;
+    logic                    read_active_synchronized;
+    logic [POINTER_BITS-1:0] write_binary;
+    logic [POINTER_BITS-1:0] write_binary_next;
+    logic [POINTER_BITS-1:0] write_gray;
+    logic [POINTER_BITS-1:0] read_gray_synchronized;
+    logic [POINTER_BITS-1:0] read_binary_decoded;
+    logic [POINTER_BITS-1:0] read_binary_synchronized;
+    logic                    write_accept;
+
+    logic                    read_active;
+    logic [POINTER_BITS-1:0] read_binary;
+    logic [POINTER_BITS-1:0] read_binary_next;
+    logic [POINTER_BITS-1:0] read_gray;
+    logic [POINTER_BITS-1:0] write_gray_synchronized;
+    logic                    read_available;
+    logic                    read_load;
+
+    // Synchronize the state of the read side
+    bit_synchronizer read_active_synchronizer (
+        .clk     (write_clk),
+        .rst_n   (write_rst_n),
+        .data_in (read_active),
+        .data_out(read_active_synchronized)
+    );
+
+    // Synchronize the read pointer
+    bit_synchronizer #(
+        .WIDTH(POINTER_BITS)
+    ) read_pointer_synchronizer (
+        .clk     (write_clk),
+        .rst_n   (write_rst_n),
+        .data_in (read_gray),
+        .data_out(read_gray_synchronized)
+    );
+
+    // Convert the read pointer to binary in a register of its own, to keep the decode out of the level path
+    always_comb begin
+        read_binary_decoded[POINTER_BITS-1] = read_gray_synchronized[POINTER_BITS-1];
+        for (int i = POINTER_BITS - 2; i >= 0; i--) begin
+            read_binary_decoded[i] = read_binary_decoded[i+1] ^ read_gray_synchronized[i];
+        end
+    end
+
+    always_ff @(posedge write_clk or negedge write_rst_n) begin
+        if (!write_rst_n) begin
+            read_binary_synchronized <= '0;
+        end else begin
+            read_binary_synchronized <= read_binary_decoded;
+        end
+    end
+
+    // Count the words held
+    assign write_level = write_binary - read_binary_synchronized;
+
+    // Hold ready low until the read side has left its reset too
+    assign write_ready = write_active & (write_level != POINTER_BITS'(DEPTH));
+    assign write_accept = write_valid & write_ready;
+    assign write_binary_next = write_binary + POINTER_BITS'(1);
+
+    always_ff @(posedge write_clk or negedge write_rst_n) begin
+        if (!write_rst_n) begin
+            write_active <= 1'b0;
+            write_binary <= '0;
+            write_gray <= '0;
+        end else begin
+            write_active <= read_active_synchronized;
+            if (write_accept) begin
+                write_binary <= write_binary_next;
+                write_gray <= write_binary_next ^ (write_binary_next >> 1);
+            end
+        end
+    end
+
+    // Store the word
+    always_ff @(posedge write_clk) begin
+        if (write_accept) begin
+            storage[write_binary[ADDRESS_BITS-1:0]] <= write_data;
+        end
+    end
+
+    // Synchronize the write pointer
+    bit_synchronizer #(
+        .WIDTH(POINTER_BITS)
+    ) write_pointer_synchronizer (
+        .clk     (read_clk),
+        .rst_n   (read_rst_n),
+        .data_in (write_gray),
+        .data_out(write_gray_synchronized)
+    );
+
+    // Hold the head word in a register on the read side, so that no path runs from the write clock to the read port
+    assign read_available = read_active & (read_gray != write_gray_synchronized);
+    assign read_load = read_available & (~read_valid | read_ready);
+    assign read_binary_next = read_binary + POINTER_BITS'(1);
+
+    always_ff @(posedge read_clk or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+            read_active <= 1'b0;
+            read_binary <= '0;
+            read_gray <= '0;
+            read_valid <= 1'b0;
+            read_data <= '0;
+        end else begin
+            read_active <= 1'b1;
+            if (read_load) begin
+                read_binary <= read_binary_next;
+                read_gray <= read_binary_next ^ (read_binary_next >> 1);
+                read_valid <= 1'b1;
+                read_data <= storage[read_binary[ADDRESS_BITS-1:0]];
+            end else if (read_ready) begin
+                read_valid <= 1'b0;
+            end
+        end
+    end
+
+endmodule
