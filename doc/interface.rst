@@ -116,7 +116,9 @@ Command        Idle                        Armed
 
 A write to an address that holds no register, or to a read-only register, is
 refused with error 2. A read of an address that holds no register is refused
-with error 2. A refused command changes nothing.
+with error 2. A refused command changes nothing. Where more than one error
+applies, the lowest code is given, so a write to a read-only register while
+armed is refused with error 2.
 
 ``ARM`` takes effect in the capture domain between 4 and 12 capture cycles after
 the command word is taken at the port. The ack of ``STOP`` is sent only once
@@ -149,7 +151,9 @@ Kind  Packet             Payload
 6     memory test        failing SRAMs in bits 11:0 (bit ``4*stripe+bank``)
 ====  =================  ========================================================
 
-A line packet carries no opcode or address (both fields are zero). Its four data
+A line packet carries no opcode or address (both fields are zero). Every other
+packet, the readout end included, echoes the opcode and address fields of its
+command. Its four data
 words are the line's bits 63:0, 127:64, 191:128 and 255:192, in that order.
 
 ====  =============================================================
@@ -431,6 +435,8 @@ command. These cases remain:
 - Memory test against readout and capture: neither can run while the other
   runs, because they are commands, and the engine refuses ``MEMTEST`` while
   armed.
+- A host reset during ``MEMTEST`` stops the test without a result packet. The
+  ring is empty afterwards and the SRAM contents are undefined.
 
 Derated revision
 ----------------

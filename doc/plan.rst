@@ -68,10 +68,16 @@ Unit                          Domain    Function
 ``command_decoder``           capture   command words, configuration bus, replies
 ``readout_engine``            capture   line and reply packets into the readout FIFO
 ``memory_test``               capture   march test of all twelve SRAMs
-``stream_fifo`` x 2           both      command FIFO 32 x 8, readout FIFO 64 x 8
+``stream_fifo`` x 2           both      command FIFO 32 x 8, readout FIFO 64 x 16
 ============================  ========  ===================================================
 
 The number of pattern comparators ``P`` is the sizing parameter (``PATTERNS``).
+
+The readout FIFO is 16 words deep. With 8 words, the round trip of its
+pointers through the two synchronizers left the host without a word for
+about 400 host cycles in a readout of 1,536 lines, and the readout would not
+run at one word per host cycle. Its read side has a registered output, so no
+path runs from a capture-domain register to the ``readout_data`` port.
 
 Pipeline
 --------
