@@ -1,0 +1,165 @@
+# Capture engine flow settings
+
+set design capture_engine
+set build $::env(BUILD)
+set project $::env(PROJECT)
+set func_sdc $project/constraints/func.sdc
+
+# Kit views
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The technology LEF is the flow platform's copy, which sign-off reads too. The kit's copy names its
+# TopVia1 array rule viaTop1Array, and a DEF with such vias does not load in sign-off.
+set tech_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_lef $kit/sg13g2_sram/lef/$sram_master.lef
+set corner_libs [dict create \
+    slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib] \
+    fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+              $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib] \
+    typ  [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+              $kit/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib]]
+
+# Sites and layers
+# The kit's own tracks miss the cell pins, so every routing layer gets 0.48 um in x and 0.42 um in y.
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+set grid_layer TopMetal1
+set unused_layers {TopMetal2}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+
+# Floorplan: outline
+# The margins are whole sites in x and whole tracks in y, so the rows stay on the track grid.
+set utilization 0.52
+set aspect_ratio 2.0
+set core_margin_x 10.08
+set core_margin_y 11.34
+set cell_area_estimate 500000.0
+
+# Floorplan: macro field
+# The gap between back-to-back banks holds no cells and is left to wires between the channels.
+set sram_width 784.48
+set sram_height 191.34
+set sram_count 12
+set stripes 3
+set banks 4
+set channel_width 110.0
+set column_gap 40.32
+set pair_gap 19.95
+set east_strip_width 200.16
+set macro_halo 4.8
+set west_band_extension 600.0
+
+# Floorplan: regions by unit
+# The ring controller sits in the west region, so its requests enter the channels at their west
+# ends. From the south band they would have to climb through the two column gaps, because the
+# SRAMs close Metal2 to Metal4 over the whole field.
+set stripe_select_patterns {stripes\\\[%d\\\].select.*}
+set unit_regions [dict create \
+    west {sample_input.* patterns* ranges* counters* trigger_sequencer.* record_builder.* record_packer.* ring_controller.*} \
+    east {command_fifo.* readout_fifo.* command_decoder.* readout_engine.* memory_test.* trigger_output.trigger_out*}]
+
+# Floorplan: pins by edge
+set pin_edges [dict create \
+    west {sample_valid sample_data*} \
+    east {trigger_out command_valid command_ready command_data* readout_valid readout_ready readout_data*} \
+    south {scan_in* scan_en test_mode capture_rst_n capture_clk host_clk host_rst_n scan_out*}]
+
+# Floorplan: scan
+set scan_twins [dict create \
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1 \
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2]
+set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set synchronizer_patterns {*synchronizer.*}
+set scan_chains 8
+set host_chain 7
+
+# Power grid
+# A chip grid on TopMetal2 is assumed to feed each top strap once every feed pitch. The SRAM grids
+# keep a halo of only 1 um, so the rails that end beside a macro keep their vias up.
+set rail_width 0.44
+set top_strap_width 5.0
+set top_strap_pitch 75.6
+set top_strap_offset 20.0
+set macro_strap_width 4.0
+set macro_strap_pitch 20.0
+set macro_strap_inset 4.0
+set sram_pin_band {0.0 38.825}
+set sram_array_band {45.465 191.34}
+set macro_grid_halo 1.0
+set feed_pitch 100.0
+
+# Placement
+# The line sequences sit inside the ring controller, so its padding covers them.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set signal_wire_rc {2.07e-3 1.73e-4}
+set clock_wire_rc {2.49e-3 1.45e-4}
+set place_density 0.60
+set spare_padding 2
+set spare_patterns {ring_controller.* stripes*.select.*}
+
+# Measure the synthesized cell area and what the scan swap will add
+set cell_sizes [dict create]
+set handle [open $cell_lef]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^MACRO\s+(\S+)} $line - name]} {
+    set cell $name
+  } elseif {[info exists cell] && [regexp {^\s+SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} $line - width height]} {
+    dict set cell_sizes $cell [expr {$width * $height}]
+  }
+}
+close $handle
+
+if {[file exists $build/synth.v]} {
+  set handle [open $build/synth.v]
+  set text [read $handle]
+  close $handle
+  set synth_area 0.0
+  set scan_area 0.0
+  foreach {- master} [regexp -all -line -inline {^\s*(sg13g2_\w+)\s} $text] {
+    set synth_area [expr {$synth_area + [dict get $cell_sizes $master]}]
+    if {[dict exists $scan_twins $master]} {
+      set twin [dict get $scan_twins $master]
+      set scan_area [expr {$scan_area + [dict get $cell_sizes $twin] - [dict get $cell_sizes $master]}]
+    }
+  }
+  unset text
+  set cell_area [expr {$synth_area + $scan_area}]
+  set area_source [format "synthesized netlist, %.0f um2 plus %.0f um2 of scan" $synth_area $scan_area]
+} else {
+  set cell_area $cell_area_estimate
+  set area_source "first estimate"
+}
+
+# Derive the outline from the area, then the strips around the field
+set macro_area [expr {$sram_count * $sram_width * $sram_height}]
+set core_area [expr {($macro_area + $cell_area) / $utilization}]
+set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+set core_width [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
+set field_width [expr {$stripes * $sram_width + ($stripes - 1) * $column_gap}]
+set field_height [expr {$banks * $sram_height + 2 * $channel_width + $pair_gap}]
+set west_strip_width [expr {$core_width - $field_width - $east_strip_width}]
+set south_band_height [expr {$core_height - $field_height}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+
+puts [format "settings: cell area %.0f um2 (%s)" $cell_area $area_source]
+puts [format "settings: macro area %.0f um2, utilization %.2f, core %.0f um2" $macro_area $utilization $core_area]
+puts [format "settings: core %.2f x %.2f um, margins %.2f and %.2f um, die %.2f x %.2f um" \
+    $core_width $core_height $core_margin_x $core_margin_y $die_width $die_height]
+puts [format "settings: west strip %.2f um, field %.2f um, east strip %.2f um" \
+    $west_strip_width $field_width $east_strip_width]
+puts [format "settings: field %.2f um high, south band %.2f um" $field_height $south_band_height]
+if {$west_strip_width < 200 || $south_band_height < 300} {
+  error "settings: the field leaves too little room for the logic"
+}
