@@ -47,14 +47,43 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "capture_engine_tb",
+    "files": [
+      "tb/capture_model.sv",
+      "tb/capture_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 15,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=sequencer",
+      "+test=gaps",
+      "+test=ring",
+      "+test=depth",
+      "+test=registers",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "tb/capture_model.sv",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": null,
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": null
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,2 @@
+tb/capture_model.sv
+tb/capture_engine_tb.sv
