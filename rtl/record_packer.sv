@@ -28,19 +28,26 @@ module record_packer (
     localparam int LINE_HALFWORDS = 16;
     localparam int OPENING_SIZE = 6;
 
+    // Count the selected groups below each group
+    logic [2:0] group_position [4];
+    logic [2:0] group_count;
+
+    always_comb begin
+        group_position[0] = 3'd0;
+        for (int group = 1; group < 4; group++)
+            group_position[group] = group_position[group - 1] + {2'b00, record_group_mask[group - 1]};
+        group_count = group_position[3] + {2'b00, record_group_mask[3]};
+    end
+
     // Compact the selected groups behind the header
     logic [63:0] compact_groups;
-    logic [2:0]  group_count;
 
     always_comb begin
         compact_groups = '0;
-        group_count = '0;
-        for (int group = 0; group < 4; group++) begin
-            if (record_group_mask[group]) begin
-                compact_groups[16 * group_count +: 16] = record_sample[16 * group +: 16];
-                group_count = group_count + 3'd1;
-            end
-        end
+        for (int slot = 0; slot < 4; slot++)
+            for (int group = slot; group < 4; group++)
+                if (record_group_mask[group] && group_position[group] == 3'(slot))
+                    compact_groups[16 * slot +: 16] = record_sample[16 * group +: 16];
     end
 
     // Register the compacted record
