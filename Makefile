@@ -1,0 +1,144 @@
+# Capture engine build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD ?= build/capture_engine
+PATTERNS ?= 8
+THREADS ?= 8
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+OPENROAD ?= openroad
+SIGNOFF_CONFIG = signoff/capture_engine.toml
+BENCH_CHECKS = lock,design,bench,mutants
+
+include tools/tools.mk
+
+RTL = $(sort $(wildcard rtl/*.sv))
+STAMPS = $(BUILD)/stamps
+FUNC_SDC = constraints/func.sdc
+
+# A stage's inputs are its script and the project files that the script sources.
+sources = $(shell python3 scripts/tcl_sources.py $(1))
+
+.PHONY: all synth floorplan pdn place cts grt route finish picture equiv early check-floorplan bench ci signoff clean FORCE
+
+all: place
+
+# Content stamps
+# A stamp is rewritten only when the hashes of its inputs change, so touching a file without changing it redoes nothing.
+define stamp
+@mkdir -p $(@D) $(BUILD)/logs
+@{ md5sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.next
+@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stamp: $(@F) changed"; fi
+endef
+
+# Synthesis
+$(STAMPS)/synth.md5: $(RTL) $(FUNC_SDC) tools/synth.tcl tools/cell_counts.py tools/tools.mk FORCE
+	$(call stamp,PATTERNS=$(PATTERNS))
+
+$(BUILD)/synth.v: $(STAMPS)/synth.md5
+	@echo "synth: $(words $(RTL)) sources, PATTERNS=$(PATTERNS)"
+	$(run_synthesis)
+
+synth: $(BUILD)/synth.v
+
+# Floorplan, power grid and placement
+$(STAMPS)/floorplan.md5: $(BUILD)/synth.v $(call sources,flow/floorplan.tcl) FORCE
+	$(call stamp)
+
+$(STAMPS)/pdn.md5: $(BUILD)/floorplan.odb $(call sources,flow/pdn.tcl) FORCE
+	$(call stamp)
+
+$(STAMPS)/place.md5: $(BUILD)/pdn.odb $(call sources,flow/place.tcl) $(FUNC_SDC) FORCE
+	$(call stamp)
+
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.md5
+	@echo "floorplan: outline, macros, pins and scan flops"
+	$(call run_pnr,flow/floorplan.tcl,floorplan)
+
+$(BUILD)/pdn.odb: $(STAMPS)/pdn.md5
+	@echo "pdn: power grid"
+	$(call run_pnr,flow/pdn.tcl,pdn)
+
+$(BUILD)/place.odb $(BUILD)/place.def &: $(STAMPS)/place.md5
+	@echo "place: placement and scan stitching"
+	$(call run_pnr,flow/place.tcl,place)
+
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+place: $(BUILD)/place.odb $(BUILD)/place.def
+
+# Clock tree, routing and finish
+$(STAMPS)/cts.md5: $(BUILD)/place.odb $(call sources,flow/cts.tcl) $(FUNC_SDC) FORCE
+	$(call stamp)
+
+$(STAMPS)/grt.md5: $(BUILD)/cts.odb $(call sources,flow/grt.tcl) $(FUNC_SDC) FORCE
+	$(call stamp)
+
+$(STAMPS)/route.md5: $(BUILD)/grt.odb $(call sources,flow/route.tcl) $(FUNC_SDC) FORCE
+	$(call stamp)
+
+$(STAMPS)/finish.md5: $(BUILD)/route.odb $(call sources,flow/finish.tcl) $(FUNC_SDC) FORCE
+	$(call stamp)
+
+$(BUILD)/cts.odb: $(STAMPS)/cts.md5
+	@echo "cts: clock trees"
+	$(call run_pnr,flow/cts.tcl,cts)
+
+$(BUILD)/grt.odb: $(STAMPS)/grt.md5
+	@echo "grt: global routing"
+	$(call run_pnr,flow/grt.tcl,grt)
+
+$(BUILD)/route.odb: $(STAMPS)/route.md5
+	@echo "route: detailed routing"
+	$(call run_pnr,flow/route.tcl,route)
+
+$(BUILD)/final.odb $(BUILD)/final.def &: $(STAMPS)/finish.md5
+	@echo "finish: final layout"
+	$(call run_pnr,flow/finish.tcl,finish)
+
+cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
+route: $(BUILD)/route.odb
+finish: $(BUILD)/final.odb $(BUILD)/final.def
+
+# Picture of the placed layout
+$(BUILD)/place.png: $(BUILD)/place.def $(call sources,scripts/picture.tcl)
+	@echo "picture: $@"
+	BUILD=$(BUILD) PROJECT=$(CURDIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl 2>&1 | tee $(BUILD)/logs/picture.log
+
+picture: $(BUILD)/place.png
+
+# Equivalence of the placed netlist with the RTL
+$(BUILD)/place.v: $(BUILD)/place.odb scripts/write_netlist.tcl
+	$(call run_pnr,scripts/write_netlist.tcl,write_netlist)
+
+$(STAMPS)/equiv.md5: $(BUILD)/place.v $(RTL) tools/equiv.yaml tools/tools.mk scripts/drop_ports.py FORCE
+	$(call stamp,PATTERNS=$(PATTERNS))
+
+$(BUILD)/equiv.pass: $(STAMPS)/equiv.md5
+	@echo "equiv: placed netlist against the RTL"
+	$(run_equivalence)
+	touch $@
+
+equiv: $(BUILD)/equiv.pass
+
+# Sign-off
+early: $(BUILD)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def
+
+check-floorplan: $(BUILD)/place.odb $(call sources,flow/check_floorplan.tcl)
+	$(call run_pnr,flow/check_floorplan.tcl,check_floorplan)
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench
+
+ci: bench synth place equiv early check-floorplan
+
+signoff: $(BUILD)/final.def
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by working concrete cases through it. A second reading of the plan
+added cases 15 to 19. Each finding below was shown with a failing case. The
+table gives the fix, or the reason for none, and the bench run (``+test=NAME``)
+or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The store qualifier applied after encoding. Group 0 changes while the
+       qualifier is false and group 1 changes once it is true. The record
+       names group 1 only, so a decoder keeps the old group 0.
+     - blocks function
+     - Records are encoded at E3, after the qualifier and the trigger, against
+       a last stored sample that changes only with a record.
+     - ``sequencer`` (qualifier dropping every other change), ``random``
+   * - 2
+     - Counter flags a sample late. A level that counts A twice and then
+       branches on the reached flag sees a stale flag, and spaced and back to
+       back events count differently.
+     - blocks function
+     - Counts and reached flags are registered at E2 with the level, and the
+       flag comes from precomputed compares of the next count.
+     - ``sequencer`` (spaced and back to back counts); slow-corner timing of
+       the sequencer loop
+   * - 3
+     - The trigger path ignores ``sample_valid``. A valid A, an idle cycle
+       holding A, then C counts A twice; a zeroed idle bus makes false edges.
+     - blocks function
+     - Valid and live bits travel from E0 to E3, and only valid samples move
+       the edge reference, the level and the counts.
+     - ``gaps`` (bus held and bus zeroed)
+   * - 4
+     - The open line is never written at a stop, so with a post-trigger
+       depth of 0 the trigger record is lost.
+     - blocks function
+     - A stop drains E0 to E3 and closes the open line with padding; depth 0
+       closes the trigger line right after the trigger record.
+     - ``depth`` (stop 1, 2 and 3 cycles after the last change; depth 0)
+   * - 5
+     - A host reset between two words of a command, or in mid-readout, breaks
+       the framing for every later word.
+     - blocks function
+     - Every command is one word, every answer is one packet, and a host reset
+       returns the decoder, the readout and any reply to idle.
+     - ``resets``
+   * - 6
+     - A reset synchronizer in a scan chain clears its domain during shift.
+     - blocks sign-off
+     - ``test_mode`` passes the reset ports straight through, and synchronizer
+       stages stay out of the chains.
+     - scan shift simulation; floorplan and scan check
+   * - 7
+     - The stripe-disable change starts inside a disabled stripe, and counts
+       sized for 1,536 lines are wrong for 1,024.
+     - blocks function (derated revision)
+     - The line sequence gives the first line, the next line and the wrap;
+       the ring controller uses pointer equality, never a constant.
+     - derated revision bench, not built yet
+   * - 8
+     - The grid misses ``VDDARRAY!``, which lies 45.5 to 191.3 um from the pin
+       edge.
+     - blocks sign-off
+     - Metal5 straps cross the array band of every macro, and ``VDDARRAY!``
+       joins ``VDD``.
+     - grid stage's power grid check; sign-off grid
+   * - 9
+     - Metal5 straps cannot feed Metal1 rails, because both run horizontally.
+     - blocks sign-off
+     - Rails are fed by via stacks at every TopMetal1 crossing, and Metal5
+       straps lie over the macros only.
+     - grid stage's power grid check; sign-off grid and ir
+   * - 10
+     - The planned units add up to about 17,000 cells, and six to ten pattern
+       comparators cannot reach 31,000.
+     - serious
+     - Sizes come from the first synthesis, and the parameter is set by rule
+       from it.
+     - first synthesis count by unit (run record)
+   * - 11
+     - The limits allow 62,000 cells, twice the planned size.
+     - serious
+     - No change. The bound is a ceiling, and the planned 31,000 is reported
+       against the placed count.
+     - size check; the targets table
+   * - 12
+     - A 3% drop in the block leaves nothing for the chip's grid above it.
+     - serious
+     - No change. The block is one level and 3% is its figure. The integration
+       notes state the assumed feed points.
+     - sign-off ir from the stated feed points
+   * - 13
+     - Hold into the macros needs 0.5 to 1.4 ns on 256 shared data nets.
+     - serious
+     - The macros' clock pins are clocked early, by an amount set from the
+       first clock tree.
+     - hold at both corners after the clock tree, not run yet
+   * - 14
+     - A twelve-way read OR in the east strip puts 384 read bits beside 128
+       write bits in each channel.
+     - serious
+     - The OR is chained inside each channel, so each carries 64 read bits.
+     - global-route congestion of the channels, not run yet
+   * - 15
+     - A delta overflow record updates the last stored sample while the
+       qualifier hides a change, so the later qualified sample makes no
+       record.
+     - blocks function
+     - An overflow record restarts the delta count only. A line it opens
+       carries the last stored sample.
+     - ``overflow``
+   * - 16
+     - The drain after the post-trigger count writes up to three more lines
+       and overwrites the trigger line when the count is near 1,536.
+     - blocks function
+     - The post-trigger count ends the capture with the write of its last
+       line and later records are dropped. The capture also ends before the
+       trigger line would be written again.
+     - ``depth`` (depths 1,534 and 1,535 with a change in every cycle)
+   * - 17
+     - A reached flag drops when the counter passes its limit, so A, A, A, A,
+       B with a limit of 3 never fires.
+     - blocks function
+     - A counter holds at its limit.
+     - ``sequencer``
+   * - 18
+     - Channels that equal the last stored sample at ``ARM`` are never
+       recorded, and the first delta reaches into the previous capture.
+     - blocks function
+     - The first record after ``ARM`` is a start record with all four groups
+       and a delta of zero.
+     - ``ring`` (re-arm on unchanged channels)
+   * - 19
+     - In the derated revision, a field change between capture and readout
+       makes the readout start inside a skipped stripe and never end.
+     - blocks function (derated revision)
+     - A write that changes the field empties the ring.
+     - derated revision bench, not built yet
