@@ -168,3 +168,95 @@ registered in ``sram_bank`` at the following edge, and each bank's read register
 is zero except in the cycle after its own read. The read registers are ORed
 along each channel and the result is registered at the east end one cycle
 later, so read data returns three cycles after the request.
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as it is tall, sized for 52% starting
+utilization over standard cells and macros. The synthesized netlist with six
+pattern comparators has 483,481 um2 of cells, and the scan flops add
+92,041 um2. With the twelve macros (1,801,229 um2) the core needs
+
+    (1,801,229 + 575,522) / 0.52 = 4,570,675 um2,
+
+which gives a core of 3,024.00 by 1,512.00 um. The die adds margins of
+10.08 um (x) and 11.34 um (y) on each side, for 3,044.16 by 1,534.68 um. The
+outline is printed by the floorplan stage from the synthesized area, and it is
+fixed at RTL freeze.
+
+Each macro is 784.48 by 191.34 um, with all its signal pins on Metal2 along one
+long edge. The macros form a field of three columns (stripes 0 to 2, west to
+east) and four rows (banks 0 to 3, north to south) against the north edge of
+the core. Banks 0 and 1 face each other across channel A, and banks 2 and 3
+across channel B. The lower bank of each pair is mirrored (MX) so that its pins
+face up.
+
+=====================  ===========  =============================================
+Dimension              Size (um)    Derivation
+=====================  ===========  =============================================
+field width            2,434.08     3 x 784.48, two column gaps of 40.32, halos
+field height           1,005.31     4 x 191.34, two channels of 110, pair gap 19.95
+west strip             389.76       core width less field and east strip
+east strip             200.16       stream FIFOs, decoder, readout, memory test
+south band             506.69       core height less field
+=====================  ===========  =============================================
+
+============================  ====================================================
+Region                        Contents
+============================  ====================================================
+West strip, west south band   ``sample_input`` at the west pins, comparators,
+                              counters, ``trigger_sequencer``, ``record_builder``,
+                              ``record_packer``, ``ring_controller``
+Channel A of each stripe      bank 0 and 1 wrappers with their read registers and
+                              OR chain, that stripe's ``stripe_select``
+Channel B of each stripe      the same for banks 2 and 3
+East strip                    stream FIFOs, ``command_decoder``, ``readout_engine``,
+                              ``memory_test``, ``trigger_output``
+============================  ====================================================
+
+The ring controller is placed in the west region, beside the packer that feeds
+it, rather than in the south band. The field blocks Metal2 to Metal4, so from
+the south band its 256 write-data nets could reach the channels only through
+the two column gaps. On the same netlist, placing it in the south band put 14%
+of the die over 115% routing demand and missed setup by 3.12 ns. Placed in the
+west region, no area was over 115% and setup missed by 0.87 ns before repair.
+
+Each channel is a fence for its stripe's bank logic. Other logic is kept out of
+the channels, the column gaps carry soft blockages, and the gap between the
+back-to-back banks is blocked. Placement density is 60%, so the comparators
+spread out of the west strip into the west end of the south band. Free sites
+are left around ``ring_controller`` (which holds both ``line_sequence``
+instances) and each ``stripe_select`` for the stripe-disable change.
+
+Pins are on Metal3 (horizontal edges) and Metal4 (vertical edges): the sample
+bus on the west edge, the streams and ``trigger_out`` on the east edge, clocks,
+resets and scan on the south edge. Signals route on Metal1 to Metal5.
+
+Power grid
+----------
+
+Standard-cell rails on Metal1 are fed by via stacks at every crossing with the
+vertical TopMetal1 straps (5 um wide, every 75.6 um), which cross the whole
+block and are its supply pins. Over each macro, horizontal Metal5 straps
+(4 um wide, every 20 um) cross its Metal4 supply pins in two bands: the pin
+band next to the pin edge (0 to 38.8 um, ``VDD!`` and ``VSS!``) and the array
+band (45.5 um to the far edge, ``VDDARRAY!`` and ``VSS!``). ``VDDARRAY!`` joins
+``VDD``. The Metal5 straps join TopMetal1 where they cross it. No Metal5 strap
+lies over a channel or a logic region, so Metal5 is free for signals there.
+TopMetal2 is left to the chip. Static drop is judged from feed points on the
+TopMetal1 straps every 100 um, the pitch of the assumed chip grid, as the
+integration notes state.
+
+SRAM timing
+-----------
+
+At the slow corner the macro's clock-to-output is 6.42 to 6.56 ns, against a
+period of 8.695 ns less 0.261 ns of setup uncertainty. Read data is therefore
+registered in ``sram_bank`` right at the macro pins, which leaves about 1.8 ns
+for the register's setup and the wire from the pins when both are clocked
+together. The macros' hold requirement on ``A_DIN`` and ``A_ADDR`` is up to
+1.4 ns at the slow corner, and their setup requirement is negative (-0.74 to
+-0.07 ns). Clocking the macros early by ``t`` adds ``t`` to the read window and
+to the hold margin of every macro input, and takes ``t`` from the setup window
+of the inputs, which have over 5 ns to spare. The advance is set from the
+first clock tree, up to the 1.4 ns of the hold requirement.
