@@ -14,6 +14,7 @@ SIGNOFF_CONFIG = signoff/capture_engine.toml
 BENCH_CHECKS = lock,design,bench,mutants
 
 include tools/tools.mk
+include tools/simulate.mk
 
 RTL = $(sort $(wildcard rtl/*.sv))
 STAMPS = $(BUILD)/stamps
@@ -142,3 +143,6 @@ signoff: $(BUILD)/final.def
 
 clean:
 	rm -rf $(BUILD)
+
+include tests/tests.mk
+include tests/overflow.mk

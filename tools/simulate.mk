@@ -1,0 +1,17 @@
+# Gate-level simulation
+
+SIM ?= poppy
+
+# Cell and SRAM models
+# The SRAM model is read in its functional form, because its timed form waits for delays that
+# the netlists do not carry. Timing paths and checks are off, so every cell switches at once.
+GATE_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+
+# Run a testbench on a netlist from an all-X start: $(call simulate_gates,sources,top,options)
+simulate_gates = $(SIM) sim -nospecify -DFUNCTIONAL $(GATE_MODELS) $(1) --top $(2) $(3)
+
+# Run a testbench on the RTL with the same models: $(call simulate_rtl,sources,top,options)
+simulate_rtl = $(SIM) sim -nospecify -DFUNCTIONAL $(GATE_MODELS) $(1) --top $(2) $(3)
