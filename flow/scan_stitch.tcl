@@ -98,6 +98,13 @@ proc remove_dead_net {net} {
   }
 }
 
+# Find the chain-end gate and its enable
+set scan_out_gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set test_mode [$block findBTerm test_mode]
+if {$scan_out_gate_master eq "NULL" || $test_mode eq "NULL" || [$test_mode getNet] eq "NULL"} {
+  error "scan_stitch: no and2 cell or no test_mode net"
+}
+
 # Stitch each chain from scan_in to scan_out
 # Each scan_out port leaves its constant driver, which is removed once it drives nothing else.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -116,11 +123,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous [output_net $inst Q]
   }
 
+  # Gate the chain end with test_mode, so scan_out stays low in functional mode
+  set last [lindex $chains($chain) end]
+  set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$chain"]
+  set location [$last getLocation]
+  $gate setLocation [lindex $location 0] [lindex $location 1]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [$test_mode getNet]
+
   set old [$output getNet]
   $output disconnect
   if {$old ne "NULL"} {
     remove_dead_net $old
   }
-  $output connect $previous
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm X] connect $gated
+  $output connect $gated
   puts "scan_stitch: chain $chain holds [llength $chains($chain)] flops"
 }

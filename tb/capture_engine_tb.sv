@@ -96,12 +96,14 @@ package capture_bench_pkg;
     bit idle_valid = 1'b0;
     int idle_mode = 0;        // 0 hold the bus, 1 zero it, 2 fill it with noise
     int quiet_after_end = 0;
+    bit quiet_at_end = 1'b1;
     logic [4:0] trigger_history = '0;
     longint capture_cycle = 0;
     longint trigger_sample_cycles[$];
     int latency_min = 1000;
     int latency_max = -1;
     int trigger_pulses = 0;
+    bit trigger_at_edge = 1'b0;
 
     // Values for the design's inputs, which the testbench module applies on the falling edges
     bit capture_reset_active = 1'b1;
@@ -115,6 +117,7 @@ package capture_bench_pkg;
     function void capture_edge();
       bit expected = 1'b0;
       capture_cycle++;
+      trigger_at_edge = pins.trigger_out === 1'b1;
 
       // Step the model with the sample of the last rising edge
       if (!pins.capture_rst_n) begin
@@ -132,7 +135,7 @@ package capture_bench_pkg;
 
         // Keep the bus invalid while the design drains after the post-trigger count, because the
         // specification fixes the end of capture by lines written and not by the cycle
-        if (was_armed && !model.armed) quiet_after_end = 8;
+        if (was_armed && !model.armed && quiet_at_end) quiet_after_end = 8;
       end
       trigger_history = {trigger_history[3:0], expected};
 
@@ -181,6 +184,12 @@ package capture_bench_pkg;
     logic [255:0] line_buffer = '0;
     logic [255:0] received_lines[$];
 
+    // ARM words sent while a capture may be ending, answered by an ack or by error 3
+    localparam logic [63:0] EITHER_ARM_REPLY = {4'hf, OP_ARM, 56'd0};
+    int either_arms = 0;
+    int arms_acked = 0;
+    int arms_refused = 0;
+
     function void receive(logic [63:0] word);
       words_received++;
       if (words_received == 1) first_word_cycle = host_cycle;
@@ -189,8 +198,20 @@ package capture_bench_pkg;
         fail($sformatf("readout word %h seen where none was expected", word));
       end else begin
         logic [63:0] expected = expected_replies.pop_front();
-        if (word !== expected)
+        if (expected === EITHER_ARM_REPLY) begin
+          // Arm the model only when the ack arrives, which is late, so the test must record nothing in the new capture
+          if (word === {KIND_ACK, OP_ARM, 56'd0}) begin
+            if (model.armed) fail("ARM acknowledged while the model is still armed");
+            model.arm();
+            arms_acked++;
+          end else if (word === {KIND_ERROR, OP_ARM, 24'd0, 32'd3}) begin
+            if (arms_acked == 0) arms_refused++;
+          end else begin
+            fail($sformatf("readout word %0d expected an ack or error 3 of ARM, seen %h", words_received, word));
+          end
+        end else if (word !== expected) begin
           fail($sformatf("readout word %0d expected %h seen %h", words_received, expected, word));
+        end
       end
 
       // Collect line packets for decoding
@@ -225,7 +246,12 @@ package capture_bench_pkg;
         if (pins.command_valid && ready_before) begin
           logic [31:0] word = command_queue.pop_front();
           if (trace) note($sformatf("command %h taken", word));
-          model.command(word, expected_replies);
+          if (either_arms > 0 && word[31:28] == OP_ARM) begin
+            either_arms--;
+            expected_replies.push_back(EITHER_ARM_REPLY);
+          end else begin
+            model.command(word, expected_replies);
+          end
           commands_taken++;
         end
         if (pins.command_valid && !ready_before) offers_refused++;
@@ -371,6 +397,14 @@ package capture_bench_pkg;
       wait_replies();
     endtask
 
+    // Let the counters run on valid samples, then hold them still for the reads
+    task count_samples(int cycles);
+      idle_valid = 1'b1;
+      capture_cycles(cycles);
+      idle_valid = 1'b0;
+      capture_cycles(4);
+    endtask
+
     task read_counts();
       for (int c = 0; c < 4; c++) begin
         read_register('h282 + 4 * c);
@@ -456,6 +490,15 @@ package capture_bench_pkg;
       capture_reset_active = 1'b0;
       next_capture();
     endtask
+
+    // Check trigger_out just after a capture reset is asserted, before a clock edge could clear it
+    int resets_during_trigger = 0;
+
+    function void check_capture_reset();
+      if (capture_cycle > 2 && pins.trigger_out !== 1'b0)
+        fail($sformatf("trigger_out %b under a capture reset", pins.trigger_out));
+      if (trigger_at_edge) resets_during_trigger++;
+    endfunction
 
     task host_reset(int cycles = 6);
       host_reset_active = 1'b1;
@@ -791,6 +834,7 @@ package capture_bench_pkg;
     // Ring: wraps, post-trigger depths, STOP timing, re-arm
 
     task test_ring();
+      int refusals = 0;
       set_pattern(0, 64'h5a << 56, 64'hff << 56);
       set_branch(0, 0, 8'h01, 8'h00, control(0, 1, 1));
 
@@ -864,6 +908,41 @@ package capture_bench_pkg;
       drive_changes(40);
       wait_capture_end();
       readout();
+
+      note("ARM repeated across the end of a capture, with records of discarded samples in flight");
+      set_store(0, 8'h00, 8'h00, NEVER);
+      set_depth(1);
+
+      // Keep the bus changing past the end of the capture. This is safe here only because level 1
+      // has no branch, so the samples that the design still evaluates change no count and fire nothing.
+      quiet_at_end = 1'b0;
+      for (int attempt = 0; attempt < 12; attempt++) begin
+        arm();
+        repeat (4 + random_below(8)) drive(1'b1, changed(current_sample) & ~(64'hff << 56));
+        drive(1'b1, (changed(current_sample) & ~(64'hff << 56)) | (64'h5a << 56));
+        capture_cycles(random_below(6));
+
+        // Offer ARM until one is taken, while every sample keeps changing every group
+        arms_acked = 0;
+        arms_refused = 0;
+        either_arms = 16;
+        repeat (16) send_command(OP_ARM);
+        while (command_queue.size() != 0 || expected_replies.size() != 0)
+          drive(1'b1, ~current_sample & ~(64'hff << 56));
+        either_arms = 0;
+        intend(arms_acked == 1, "one ARM taken after the capture ended");
+        note($sformatf("ARM taken after %0d refused", arms_refused));
+        refusals += arms_refused;
+
+        // The new capture stores nothing and never triggers, so its ring must stay empty
+        repeat (20) drive(1'b1, changed(current_sample) & ~(64'hff << 56));
+        stop();
+        readout();
+        if (received_lines.size() != 0)
+          fail($sformatf("%0d lines of the previous capture after ARM", received_lines.size()));
+      end
+      quiet_at_end = 1'b1;
+      intend(refusals != 0, "ARM refused while the capture was ending");
     endtask
 
     // Post-trigger counts of 1,535 and 1,534 lines with a change in every cycle
@@ -942,25 +1021,35 @@ package capture_bench_pkg;
       readout();
       intend(received_lines.size() == 0, "empty ring after an empty capture");
 
-      note("count holding register");
+      note("count holding registers across the carry into bit 16");
       set_limit(0, 32'hffff_ffff);
       set_limit(1, 32'h0000_8000);
-      set_branch(0, 0, 8'h00, 8'h00, control(1, 0, 0, 8'h05));
+      set_limit(2, 32'hffff_ffff);
+      set_limit(3, 32'hffff_ffff);
+      set_branch(0, 0, 8'h00, 8'h00, control(1, 0, 0, 8'h55));
       set_store(0, 8'h00, 8'h00, NEVER);
       arm();
-      idle_valid = 1'b1;
-      capture_cycles(32'h10008);
-      idle_valid = 1'b0;
-      capture_cycles(4);
-      intend(model.count[0] > 32'hffff, "count past 16 bits");
-      read_register('h283);
-      read_register('h282);
-      read_register('h283);
-      read_register('h286);
-      read_register('h287);
+
+      // Stop just below the carry and latch every high half at zero
+      count_samples(32'hfff0);
+      intend(model.count[0] > 32'hff00 && model.count[0] < 32'h10000, "count just below 65,536");
+      for (int c = 0; c < 4; c++) read_register('h282 + 4 * c);
       wait_replies();
+
+      // Carry into bit 16, then read each limit around the high half, which must still return zero
+      count_samples(32'h18);
+      intend(model.count[0] > 32'hffff && model.count[2] > 32'hffff, "counts past 16 bits");
+      for (int c = 0; c < 4; c++) begin
+        read_register('h280 + 4 * c);
+        read_register('h283 + 4 * c);
+        read_register('h281 + 4 * c);
+        read_register('h283 + 4 * c);
+      end
+      wait_replies();
+      read_counts();
       stop();
-      intend(model.count[0][31:16] == 16'd1 && model.count[1] == 32'h0000_8000,"counts of two halves, one held at its limit");
+      intend(model.count[0][31:16] == 16'd1 && model.count[1] == 32'h0000_8000,
+             "counts of two halves, one held at its limit");
 
       note("memory test after a capture");
       set_branch(0, 0, 8'h00, 8'h00, NEVER);
@@ -1003,6 +1092,7 @@ package capture_bench_pkg;
     endfunction
 
     task test_resets();
+      int resets_before;
       configure_for_resets();
 
       note("host reset in mid-capture, then a command in the first host cycle after it");
@@ -1073,6 +1163,21 @@ package capture_bench_pkg;
       read_register('h302);
       readout();
       intend(received_lines.size() == 0 && model.registers['h100] == 16'd0, "capture and configuration lost");
+
+      note("capture reset in the cycle in which trigger_out is high");
+      configure_for_resets();
+      arm();
+      repeat (20) drive(1'b1, plain_change());
+      drive(1'b1, {plain_change() & ~64'hffff} | 64'h5a5a);
+
+      // Raise the reset at the falling edge inside the pulse, four edges after the sample is taken
+      resets_before = resets_during_trigger;
+      capture_cycles(4);
+      capture_reset();
+      intend(resets_during_trigger == resets_before + 1, "capture reset asserted while trigger_out is high");
+      read_status();
+      readout();
+      intend(received_lines.size() == 0, "ring empty after the capture reset");
 
       note("capture reset in mid-readout");
       configure_for_resets();
@@ -1376,6 +1481,14 @@ module capture_engine_tb;
       pins.command_valid = bench.drive_command_valid;
       pins.command_data = bench.drive_command_data;
       pins.readout_ready = bench.drive_readout_ready;
+    end
+  end
+
+  // Sample trigger_out 1 ns after a capture reset falls, which is well before the next rising edge
+  always @(negedge pins.capture_rst_n) begin
+    if (bench != null) begin
+      #1.0;
+      bench.check_capture_reset();
     end
   end
 
