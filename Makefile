@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 BUILD ?= build/capture_engine
-PATTERNS ?= 8
+PATTERNS ?= 6
 THREADS ?= 8
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 OPENROAD ?= openroad

@@ -180,7 +180,7 @@ Registers
 ---------
 
 Registers are 16 bits wide. Bits that the tables do not name are read as zero
-and ignored on write. ``P`` is the number of pattern comparators, eight in this
+and ignored on write. ``P`` is the number of pattern comparators, six in this
 revision. All registers of pattern comparators numbered ``P`` or above are
 absent.
 

@@ -72,6 +72,23 @@ Unit                          Domain    Function
 ============================  ========  ===================================================
 
 The number of pattern comparators ``P`` is the sizing parameter (``PATTERNS``).
+It is set to six, the value whose placed design comes nearest the planned
+31,000 cells:
+
+==========  ====================  ===================
+``P``       cells after synthesis  cells after placement
+==========  ====================  ===================
+8           26,249                35,697
+6           24,540                33,118
+==========  ====================  ===================
+
+Each comparator adds about 1,290 placed cells with its scan flops, buffers and
+clock gates, so even six comparators leave the placed design about 2,100 cells
+(7%) above the plan. The rest is in the stream FIFOs (6,078 cells), the ties of
+the SRAMs' unused BIST pins (one tie cell per pin, about 2,600) and the repair
+buffers on the long channel nets. The planned size stays at 31,000 cells,
+which the design exceeds by that margin, and the function is not cut to meet
+it.
 
 The readout FIFO is 16 words deep. With 8 words, the round trip of its
 pointers through the two synchronizers left the host without a word for

@@ -1,7 +1,7 @@
 // Capture engine top
 
 module capture_engine #(
-    parameter int PATTERNS = 8
+    parameter int PATTERNS = 6
 ) (
     input  logic        capture_clk,
     input  logic        host_clk,

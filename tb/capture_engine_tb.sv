@@ -777,12 +777,12 @@ package capture_bench_pkg;
       note("walk all eight levels on rising edges of channel 2");
       reset_engine();
       set_depth(2047);
-      set_pattern(6, 64'h4, 64'h4, 64'h4);
+      set_pattern(PATTERNS - 1, 64'h4, 64'h4, 64'h4);
       for (int level = 0; level < 7; level++) begin
-        set_branch(level, 0, 8'h40, 8'h00, control(0, level + 1));
+        set_branch(level, 0, 8'(1 << (PATTERNS - 1)), 8'h00, control(0, level + 1));
         set_store(level, 8'h00, 8'h00, level[0] ? NEVER : ALWAYS);
       end
-      set_branch(7, 0, 8'h40, 8'h00, control(0, 7, 1));
+      set_branch(7, 0, 8'(1 << (PATTERNS - 1)), 8'h00, control(0, 7, 1));
       arm();
       current_sample = 64'h0;
       for (int i = 0; i < 9; i++) begin

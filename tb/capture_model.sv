@@ -4,7 +4,7 @@
 
 package capture_model_pkg;
 
-  localparam int PATTERNS = 8;
+  localparam int PATTERNS = 6;
   localparam int LINES = 1536;
   localparam longint DELTA_LIMIT = 64'hff_ffff;
 
