@@ -34,7 +34,7 @@ set_keep_registers
 set_keep_hierarchy -all -across
 
 # Read the design
-set patterns [expr {[info exists ::env(PATTERNS)] ? $::env(PATTERNS) : 8}]
+set patterns [expr {[info exists ::env(PATTERNS)] ? $::env(PATTERNS) : 6}]
 read_rtl -top capture_engine -parameter PATTERNS=$patterns [lsort [glob $project/rtl/*.sv]]
 # The constraints source the port budget helper of sign-off from its own folder.
 read_sdc -read_dir /opt/signoff $project/constraints/func.sdc
