@@ -23,7 +23,7 @@ FUNC_SDC = constraints/func.sdc
 # A stage's inputs are its script and the project files that the script sources.
 sources = $(shell python3 scripts/tcl_sources.py $(1))
 
-.PHONY: all synth floorplan pdn place cts grt route finish picture equiv early check-floorplan bench ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route finish picture equiv early check-floorplan check-floorplan-bad bench ci signoff clean FORCE
 
 all: place
 
@@ -133,10 +133,19 @@ early: $(BUILD)/place.def
 check-floorplan: $(BUILD)/place.odb $(call sources,flow/check_floorplan.tcl)
 	$(call run_pnr,flow/check_floorplan.tcl,check_floorplan)
 
+# Show that the check fails on a placed design with a pin on the wrong edge
+check-floorplan-bad: $(BUILD)/place.odb $(call sources,flow/check_floorplan.tcl) tests/cases/pin_on_wrong_edge.tcl
+	@echo "check-floorplan-bad: the check must refuse tests/cases/pin_on_wrong_edge.tcl"
+	@if CHECK_CASE=tests/cases/pin_on_wrong_edge.tcl $(call run_pnr,flow/check_floorplan.tcl,check_floorplan_bad); then \
+	    echo "check-floorplan-bad: FAIL, the bad case passed"; exit 1; \
+	fi
+	@grep -q "FAIL pin_sides" $(BUILD)/logs/check_floorplan_bad.log
+	@echo "check-floorplan-bad: PASS, the bad case is refused"
+
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench
 
-ci: bench synth place equiv early check-floorplan
+ci: bench synth place equiv early check-floorplan check-floorplan-bad scan-sim xcheck
 
 signoff: $(BUILD)/final.def
 	signoff run $(SIGNOFF_CONFIG)

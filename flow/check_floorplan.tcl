@@ -216,7 +216,8 @@ foreach layer $layers_used {
 verdict pin_layers [expr {[llength $stray_layers] == 0}] "signal pins on $layers_used"
 
 # Trace the scan chains from scan_in to scan_out
-# Repair may have put buffers into a chain, so the trace walks through buffers and inverters.
+# Repair may have put buffers into a chain, so the trace walks through buffers and inverters,
+# and through the test_mode gate in front of each scan_out port.
 proc next_in_chain {net} {
   set found {}
   set queue [list $net]
@@ -235,6 +236,12 @@ proc next_in_chain {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SCD"} {
         lappend found [list flop $inst]
+      } elseif {$pin eq "A" && [string match scan_out_gate_* [$inst getName]]} {
+        set enable [[$inst findITerm B] getNet]
+        set output [[$inst findITerm X] getNet]
+        if {$enable ne "NULL" && [$enable getName] eq "test_mode" && $output ne "NULL"} {
+          lappend queue $output
+        }
       } elseif {![$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
         set output [[$inst getFirstOutput] getNet]
         if {$output ne "NULL"} {
