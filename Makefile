@@ -108,7 +108,7 @@ finish: $(BUILD)/final.odb $(BUILD)/final.def
 # Picture of the placed layout
 $(BUILD)/place.png: $(BUILD)/place.def $(call sources,scripts/picture.tcl)
 	@echo "picture: $@"
-	BUILD=$(BUILD) PROJECT=$(CURDIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl 2>&1 | tee $(BUILD)/logs/picture.log
+	BUILD=$(BUILD) PROJECT=$(CURDIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui -exit scripts/picture.tcl 2>&1 | tee $(BUILD)/logs/picture.log
 
 picture: $(BUILD)/place.png
 

@@ -2,11 +2,17 @@
 
 source $::env(PROJECT)/flow/settings.tcl
 
-# Read the views and the placed layout
+# Read the views and the layout of the stage
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_def $build/place.def
+read_def $build/$stage.def
+
+# Hide the supply straps on the top layers, which would cover the cells
+foreach layer {TopMetal1 TopVia1 TopMetal2 TopVia2} {
+  gui::set_display_controls "Layers/$layer" visible false
+}
 
 # Draw the whole die
 # Name the die as the area, because the default view can come out empty and no image is written.
@@ -14,9 +20,10 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set units [$block getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $units}}]
-file delete -force $build/place.png
-save_image -area $area -width 2000 $build/place.png
-if {![file exists $build/place.png]} {
+set image $build/$stage.png
+file delete -force $image
+save_image -area $area -width 2000 $image
+if {![file exists $image]} {
   error "picture: no image written"
 }
-puts "picture: $build/place.png"
+puts "picture: $image"

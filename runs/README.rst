@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is at the slow corner in ns, for
+``capture_clk`` and ``host_clk``. Before the clock tree, clocks are ideal and
+hold is not judged. Cells are placed standard cells, macros excluded. A run
+named after a tree was made from that commit with the files named in its
+record changed in the working tree.
+
+========  =================  =========  ===========  ===========  =========  ==========  ========  =====  ======
+Run       Source             Stage      WNS capture  TNS capture  WNS host   Hold WNS    Overflow  DRC    Cells
+========  =================  =========  ===========  ===========  =========  ==========  ========  =====  ======
+P8        tree of 3aa539a    place      +0.274       0.0          +1.703     ideal       5 tracks  -      35,697
+P6        tree of 3aa539a    place      +0.271       0.0          +1.960     ideal       27 tracks -      33,118
+P6-CI     31e41d3, clean     place      -0.545       -2.165       +1.648     ideal       -         -      33,141
+========  =================  =========  ===========  ===========  =========  ==========  ========  =====  ======
+
+Overflow at placement is the placer's congestion estimate, not global
+routing. P8 and P6 had timing repair in the placement stage, which commit
+31e41d3 did not yet hold.
+
+Records
+-------
+
+- first-synthesis.rst: cell counts by unit and the choice of six pattern
+  comparators (P8, P6)
+- ring-controller-region.rst: the ring controller moved from the south band
+  to the west region
+- scan-out-unknown.rst: the four-state reset check finds ``scan_out`` unknown
+  in the placed netlist
+- mutants.rst: the mutant runs and the tests that they called for
