@@ -155,3 +155,4 @@ clean:
 
 include tests/tests.mk
 include tests/overflow.mk
+include eco/eco.mk
