@@ -456,6 +456,10 @@ base revision only as follows.
   field unchanged keeps the ring. The rule that refuses every write while
   armed covers the field too.
 - ``MEMTEST`` still tests all twelve SRAMs.
+- A write that changes the field also clears the wrapped status bit. The
+  triggered status bit is kept until the next ``ARM``.
+- With every stripe disabled, ``READOUT`` sends the end packet alone, with a
+  count of zero.
 
 ====  =============================================================
 Code  Error (derated revision)
