@@ -113,21 +113,25 @@ source $project/flow/scan_swap.tcl
 repair_tie_fanout
 
 # Fence the bank logic into its channels
-# Each bank's read register and OR chain share the macro's instance path, and the stripe's
-# decoder joins the bank logic of its own column. The channels get no soft blockage, because
-# the placer then shuts out the fenced cells too.
+# Each bank's read register and OR chain share the macro's instance path, and join the channel
+# that the bank's pins face (banks 0 and 1 channel A, banks 2 and 3 channel B), so that the read
+# data never crosses a macro. The stripe's decoder joins channel A of its own column. The
+# channels get no soft blockage, because the placer then shuts out the fenced cells too.
 set members [dict create]
 foreach entry $macros {
   lassign $entry stripe bank inst
+  set channel [expr {$bank < 2 ? "A" : "B"}]
   set prefix [string range [$inst getName] 0 [string last . [$inst getName]]]
-  dict lappend members $stripe "[string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $prefix]*"
-  foreach pattern $stripe_select_patterns {
-    dict lappend members $stripe [format $pattern $stripe]
-  }
+  dict lappend members $stripe,$channel "[string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $prefix]*"
 }
 for {set stripe 0} {$stripe < $stripes} {incr stripe} {
-  set region_boxes(channels_$stripe) [list $channel_box($stripe,A) $channel_box($stripe,B)]
-  set region_patterns(channels_$stripe) [lsort -unique [dict get $members $stripe]]
+  foreach pattern $stripe_select_patterns {
+    dict lappend members $stripe,A [format $pattern $stripe]
+  }
+  foreach channel {A B} {
+    set region_boxes(channels_${stripe}_$channel) [list $channel_box($stripe,$channel)]
+    set region_patterns(channels_${stripe}_$channel) [lsort -unique [dict get $members $stripe,$channel]]
+  }
 }
 
 # Fence the west and east units
@@ -173,8 +177,9 @@ foreach inst [$block getInsts] {
       [$load getGroup] addInst $inst
       incr count
     } elseif {[[$load getMaster] isBlock]} {
-      set stripe [lindex [regexp -all -inline {\d+} [$load getName]] end-1]
-      [$block findGroup channels_$stripe] addInst $inst
+      lassign [lrange [regexp -all -inline {\d+} [$load getName]] end-1 end] stripe bank
+      set channel [expr {$bank < 2 ? "A" : "B"}]
+      [$block findGroup channels_${stripe}_$channel] addInst $inst
       incr count
     }
     break

@@ -61,6 +61,7 @@ puts [format "pdn: top straps %.1f um wide at a pitch of %.1f um, fed every %.1f
 set dbu [$block getDbUnitsPerMicron]
 set handle [open $build/supply_sources.toml w]
 puts $handle "# Feed points on the $grid_layer straps, one every $feed_pitch um, written by flow/pdn.tcl"
+puts $handle "\[power\]"
 foreach net {VDD VSS} {
   set points {}
   foreach swire [[$block findNet $net] getSWires] {

@@ -46,10 +46,10 @@ module sram_bank (
     end
 
     // Keep the read register at zero except after its own read, so the chain can be ORed
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            read_data <= '0;
-        end else if (read_pending) begin
+    // The register has no reset: it loads zero at every edge without a read, which clears it
+    // while read_pending is held in reset, and keeps 768 far endpoints off the reset tree.
+    always_ff @(posedge clk) begin
+        if (read_pending) begin
             read_data <= macro_data;
         end else begin
             read_data <= '0;
