@@ -11,7 +11,7 @@ THREADS ?= 8
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 OPENROAD ?= openroad
 SIGNOFF_CONFIG = signoff/capture_engine.toml
-BENCH_CHECKS = lock,design,bench,mutants
+BENCH_CHECKS = lock,design,bench,coverage,mutants
 
 include tools/tools.mk
 include tools/simulate.mk
@@ -23,7 +23,7 @@ FUNC_SDC = constraints/func.sdc
 # A stage's inputs are its script and the project files that the script sources.
 sources = $(shell python3 scripts/tcl_sources.py $(1))
 
-.PHONY: all synth floorplan pdn place cts grt route finish picture equiv early check-floorplan check-floorplan-bad bench ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route finish views picture equiv early check-floorplan check-floorplan-bad bench ci signoff clean FORCE
 
 all: place
 
@@ -105,6 +105,15 @@ grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 finish: $(BUILD)/final.odb $(BUILD)/final.def
 
+# Timing views of the finished block, one corner a session
+VIEW_CORNERS = slow typ fast
+
+$(BUILD)/final_%.lib: $(BUILD)/final.odb $(call sources,flow/timing_model.tcl)
+	@echo "views: $* corner"
+	CORNER=$* $(call run_pnr,flow/timing_model.tcl,timing_model_$*)
+
+views: $(VIEW_CORNERS:%=$(BUILD)/final_%.lib)
+
 # Picture of the placed layout
 $(BUILD)/place.png: $(BUILD)/place.def $(call sources,scripts/picture.tcl)
 	@echo "picture: $@"
@@ -147,8 +156,10 @@ bench:
 
 ci: bench synth place equiv early check-floorplan check-floorplan-bad scan-sim xcheck
 
-signoff: $(BUILD)/final.def
-	signoff run $(SIGNOFF_CONFIG)
+# The project's own checks, then the whole sign-off
+signoff: $(BUILD)/final.def views scan-sim xcheck overflow
+	@cat $(BUILD)/route_report.txt $(BUILD)/route_clocks.txt
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD)

@@ -1,6 +1,7 @@
 # Capture engine placement
 
 source $::env(PROJECT)/flow/settings.tcl
+source $project/flow/stage_procs.tcl
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -21,17 +22,35 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 set_dont_use $dont_use_cells
 
 # Keep free sites beside the logic of a later stripe-disable change
-set spare_cells {}
+pad_spare_cells place
+
+# Free the read register and its OR cone from the west fence
+# The cone gathers all twelve banks, and fenced in the west strip it drew every bank's read bits
+# round the field, so its gates and the register are left to settle between the channels.
+set queue {}
 foreach inst [$block getInsts] {
-  foreach pattern $spare_patterns {
-    if {[string match $pattern [$inst getName]]} {
-      lappend spare_cells [$inst getName]
-      break
+  if {[string match $read_register_pattern [$inst getName]]} {
+    lappend queue $inst
+  }
+}
+set freed 0
+while {[llength $queue]} {
+  set queue [lassign $queue inst]
+  set group [$inst getGroup]
+  if {$group eq "NULL" || [$group getName] ne "west"} continue
+  $group removeInst $inst
+  incr freed
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      set source [$driver getInst]
+      if {[$driver isOutputSignal] && [$source findITerm CLK] eq "NULL"} {
+        lappend queue $source
+      }
     }
   }
 }
-set_placement_padding -instances $spare_cells -left $spare_padding -right $spare_padding
-puts "place: [llength $spare_cells] cells padded by $spare_padding sites each side"
+puts "place: $freed cells of the read register and its OR cone left the west fence"
 
 # Place globally
 # Buffers made inside global placement settle under the SRAM field, and their nets then overflow
@@ -46,76 +65,38 @@ source $project/flow/scan_stitch.tcl
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
+adopt_region_cells place
+detailed_placement
 
-# Keep new cells in the region where they stand
-# Repair buffers join no group, and the legalizer would move them out of the fences.
-set adopted 0
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || ![$inst isPlaced] || [$inst isFixed]} continue
-  lassign [$inst getLocation] x y
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        [lindex [$region getGroups] 0] addInst $inst
-        incr adopted
-        break
-      }
-    }
-    if {[$inst getGroup] ne "NULL"} break
-  }
-}
-puts "place: $adopted repair cells joined the region under them"
-
+# Repair setup at the slow corner
+# The bank read registers drive the OR chain across the field, which needs repeaters along the
+# whole way. The margin covers part of what routed wires will cost.
+set start [clock seconds]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin {*}$repair_options
+adopt_region_cells place
 detailed_placement
 check_placement -verbose
+puts "place: timing repair took [expr {[clock seconds] - $start}] s"
 
-# Join the repair cells to the supplies
+# Join the new cells to the supplies
 global_connect
-set floating 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr floating
-    }
-  }
-}
-if {$floating > 0} {
-  error "place: $floating supply pins left without a net"
-}
+check_supplies place
 
 # Estimate congestion
 set start [clock seconds]
-global_route -allow_congestion -verbose -congestion_report_file $build/place_congestion.rpt
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_iterations $congestion_iterations -verbose \
+    -congestion_report_file $build/place_congestion.rpt
 puts "place: congestion estimate took [expr {[clock seconds] - $start}] s"
 
 # Time the placement at the slow corner
 # The functional constraints bring the uncertainty and the 5% derate, and the clocks are ideal.
 estimate_parasitics -placement
-set worst [dict create]
-set total [dict create]
-foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-  set clock [$end endpoint_clock]
-  set name [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]
-  set slack [$end slack]
-  if {![dict exists $worst $name]} {
-    dict set worst $name $slack
-    dict set total $name 0.0
-  }
-  dict set worst $name [expr {min($slack, [dict get $worst $name])}]
-  dict set total $name [expr {[dict get $total $name] + min($slack, 0.0)}]
-}
-set report [open $build/place_timing.txt w]
-puts $report "Placement timing, slow corner, ideal clocks, estimated wires"
-puts $report [format "%-12s %10s %10s" clock WNS/ns TNS/ns]
-foreach name [lsort [dict keys $worst]] {
-  set line [format "%-12s %10s %10s" $name [sta::format_time [dict get $worst $name] 3] \
-      [sta::format_time [dict get $total $name] 3]]
-  puts $report $line
-  puts "place: $line"
-}
-close $report
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $build/place_timing.txt
-report_checks -path_delay min -group_path_count 1 -digits 3 >> $build/place_timing.txt
+report_stage_timing place "Placement timing, slow corner, ideal clocks, estimated wires" $build/place_timing.txt
+puts "place: [llength [$block getInsts]] instances"
 
 write_db $build/place.odb
 write_def $build/place.def

@@ -107,6 +107,57 @@ set clock_wire_rc {2.49e-3 1.45e-4}
 set place_density 0.60
 set spare_padding 2
 set spare_patterns {ring_controller.* stripes*.select.*}
+set place_setup_margin 0.15
+set read_register_pattern {ring_controller.read_data*}
+# Repair sizes and buffers but swaps no pins and builds no new logic, which would join no unit
+# and could land in a channel.
+set repair_options {-skip_pin_swap -skip_gate_cloning}
+
+# Clock trees
+# The kit's fanout limit of 8 binds the trees too, so leaf clusters hold 8 sinks at most.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_buffer_distance 400
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_reach 2.0
+# The SRAMs hold A_DIN and A_ADDR about 0.9 ns past their clock at the slow corner, where the
+# earliest data arrives 0.44 ns after the edge, and their 6.8 ns read path had 0.29 ns to spare.
+# Clocking them 1.0 ns early covers the hold with margin and gives the read path as much, while
+# the writes into them keep 2.7 ns of their 3.7 ns of setup slack.
+set sram_clock_advance 1.0
+set cts_setup_margin 0.1
+set hold_margin 0.1
+
+# Routing
+# The field leaves only the column gaps and the strips for vertical wires, and any cut of global
+# routing capacity overflows there (25,000 tracks at 0.65, 0.5 and 0.15, 500 at 0.05 on Metal2),
+# so the global router keeps every track and gets more rounds to clear the last overflow.
+set layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+set congestion_iterations 100
+# Detailed routing took up to 165 ps of hold slack from the input ports, whose registers clock later
+# once the tree is routed, so hold is repaired at global route with more in hand than after the tree.
+set route_hold_margin 0.25
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 30
+set route_end_iteration 64
+
+# Extraction
+# Layer values follow the kit's extraction correlation, and the pattern rules serve the routed layout.
+set layer_rc [dict create \
+    Metal1 {8.54576e-03 1e-10} \
+    Metal2 {2.53519e-03 1.69121e-04} \
+    Metal3 {1.54329e-03 1.82832e-04} \
+    Metal4 {6.31424e-04 1.66454e-04} \
+    Metal5 {6.84051e-04 8.57431e-05}]
+set via_resistance [dict create Via1 2.0e-3 Via2 2.0e-3 Via3 2.0e-3 Via4 2.0e-3 TopVia1 0.4e-3 TopVia2 0.22e-3]
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# Finishing
+# Decap cells break the kit's Metal1 rule M1.b, so only fill cells close the rows.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set kit_gds [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds $kit/sg13g2_sram/gds/$sram_master.gds]
+set gds_layer_map $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 # Measure the synthesized cell area and what the scan swap will add
 set cell_sizes [dict create]

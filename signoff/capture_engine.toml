@@ -1,4 +1,4 @@
-include = "signoff/capture_engine.limits.toml"
+include = ["signoff/capture_engine.limits.toml", "signoff/supply_sources.toml"]
 name = "capture_engine-$revision"
 design = "design.json"
 patience = 3

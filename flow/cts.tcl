@@ -1,0 +1,286 @@
+# Capture engine clock trees
+
+source $::env(PROJECT)/flow/settings.tcl
+source $project/flow/stage_procs.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_corner_libraries {slow fast}
+read_db $build/place.odb
+set block [ord::get_db_block]
+read_sdc $func_sdc
+
+set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
+set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_dont_use $dont_use_cells
+
+# Take the SRAM clock pins off the tree
+# The SRAMs sample their inputs about 1 ns after the clock edge at the slow corner, so they are
+# clocked ahead of the registers from a branch of their own, hung on the tree after it is built.
+set sram_clocks [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set pin [$inst findITerm A_CLK]
+  dict set sram_clocks [$inst getName] [[$pin getNet] getName]
+  $pin disconnect
+}
+puts "cts: [dict size $sram_clocks] SRAM clock pins taken off the tree"
+
+# Build the trees with the fences lifted
+set start [clock seconds]
+set fences [lift_regions cts]
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance
+restore_regions cts $fences
+adopt_region_cells cts
+puts "cts: tree synthesis took [expr {[clock seconds] - $start}] s"
+
+# Legalize the clock buffers
+pad_spare_cells cts
+detailed_placement
+estimate_parasitics -placement
+
+# Find the mean register latency of each clock
+proc mean_latency {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set inst [$pin instance]
+    if {[get_property $inst ref_name] in [concat $::sram_master $::clock_gate_cells]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# List the ungated nets of a tree with their driver's arrival
+# Each entry holds the net, its arrival, its load count and the driver location.
+proc tree_taps {root_net} {
+  set taps {}
+  set queue [list $root_net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[lsearch -exact $::cts_buffers [[$inst getMaster] getName]] < 0} continue
+      if {[string match sram_clock_* [$inst getName]]} continue
+      set output [[$inst getFirstOutput] getNet]
+      if {$output eq "NULL"} continue
+      set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+      lassign [$inst getLocation] x y
+      set loads [expr {[llength [$output getITerms]] - 1}]
+      foreach load [$output getITerms] {
+        if {[string match sram_clock_* [[$load getInst] getName]]} {
+          set loads $::cts_cluster_size
+        }
+      }
+      lappend taps [list $output [get_property $pin arrival_max_rise] $loads $x $y]
+      lappend queue $output
+    }
+  }
+  return $taps
+}
+
+# Measure the wire from a tap to a point in a channel, in millimetres
+# The SRAMs close every vertical layer, so a wire that changes rows of the field climbs in a
+# strip or a column gap, whichever makes the shortest way.
+proc branch_distance {tap_x tap_y x y} {
+  if {abs($tap_y - $y) < $::channel_width * $::dbu / 2} {
+    return [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / (1000.0 * $::dbu)}]
+  }
+  set shortest 1e9
+  foreach passage $::passages {
+    set length [expr {abs($tap_x - $passage) + abs($passage - $x) + abs($tap_y - $y)}]
+    set shortest [expr {min($shortest, $length)}]
+  }
+  return [expr {$shortest / (1000.0 * $::dbu)}]
+}
+
+# Pick the tap whose estimated arrival at a point comes nearest the target
+# The estimate adds the two branch buffers, a wire delay per millimetre and the error of the last
+# pass to the tap's arrival, and a nearer tap wins between taps of about the same arrival.
+proc pick_tap {taps x y target correction} {
+  set best ""
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap net arrival loads tap_x tap_y
+    if {$loads >= $::cts_cluster_size} continue
+    set distance [branch_distance $tap_x $tap_y $x $y]
+    if {$distance > $::sram_clock_reach} continue
+    set estimate [expr {$arrival + 0.35 + 0.25 * $distance + $correction}]
+    set cost [expr {abs($estimate - $target) + 0.1 * $distance}]
+    if {$cost < $best_cost} {
+      set best [list $net $arrival $estimate $tap_x $tap_y]
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no tap of the tree within reach of $x $y"
+  }
+  return $best
+}
+
+# Hang each facing SRAM pair on a branch of its own
+# A pair shares a channel and its clock pins face each other across it, so one buffer in the
+# middle of the channel drives both. A head buffer beside the tap drives the long wire, so the
+# registers below the tap hardly feel the branch. Each branch is moved up or down the tree until
+# the pins arrive within 50 ps of the target, and a second round corrects what later branches
+# changed.
+set dbu [$block getDbUnitsPerMicron]
+set field_left [expr {$core_margin_x + $west_strip_width}]
+set passages [list [expr {round(($field_left - $macro_halo) * $dbu)}]]
+for {set stripe 1} {$stripe < $stripes} {incr stripe} {
+  set gap_middle [expr {$field_left + $stripe * ($sram_width + $column_gap) - $column_gap / 2}]
+  lappend passages [expr {round($gap_middle * $dbu)}]
+}
+lappend passages [expr {round(($field_left + $field_width + $macro_halo) * $dbu)}]
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+proc branch_buffer {name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] $::buffer_master $name]
+  $inst setLocation [expr {$x - [$::buffer_master getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+set pairs [dict create]
+foreach name [lsort [dict keys $sram_clocks]] {
+  lassign [lrange [regexp -all -inline {\d+} $name] end-1 end] stripe bank
+  dict lappend pairs "$stripe [expr {$bank / 2}]" $name
+}
+set branches [dict create]
+dict for {key members} $pairs {
+  lassign $key stripe channel
+  set clock_net [$block findNet [dict get $sram_clocks [lindex $members 0]]]
+  set port [[lindex [$clock_net getBTerms] 0] getName]
+  set clock ""
+  foreach candidate [all_clocks] {
+    if {[get_full_name [get_property $candidate sources]] eq $port} {
+      set clock [get_name $candidate]
+    }
+  }
+  set target [expr {[mean_latency $clock] - $sram_clock_advance}]
+  set sum_y 0
+  set pins {}
+  foreach name $members {
+    set pin [[$block findInst $name] findITerm A_CLK]
+    lassign [$pin getAvgXY] - pin_x pin_y
+    set sum_y [expr {$sum_y + $pin_y}]
+    lappend pins $pin
+  }
+  set x $pin_x
+  set y [expr {round($sum_y / [llength $pins])}]
+  set buffer [branch_buffer "sram_clock_buffer_${stripe}_$channel" $x $y]
+  set head [branch_buffer "sram_clock_head_${stripe}_$channel" $x $y]
+  set branch [odb::dbNet_create $block "sram_clock_${stripe}_$channel"]
+  $branch setSigType CLOCK
+  [$buffer findITerm X] connect $branch
+  foreach pin $pins {
+    $pin connect $branch
+  }
+  set trunk [odb::dbNet_create $block "sram_clock_trunk_${stripe}_$channel"]
+  $trunk setSigType CLOCK
+  [$head findITerm X] connect $trunk
+  [$buffer findITerm A] connect $trunk
+  dict set branches $key [list $head $buffer $clock_net $target $x $y $members]
+}
+
+# Arrival of the latest SRAM clock pin of a pair
+proc pair_arrival {members} {
+  set arrival 0.0
+  foreach name $members {
+    set arrival [expr {max($arrival, [get_property [get_pins "$name/A_CLK"] arrival_max_rise])}]
+  }
+  return $arrival
+}
+
+# Hang a head buffer on a tap, beside the tap's driver
+proc hang_head {head tap tap_x tap_y} {
+  set input [$head findITerm A]
+  $input disconnect
+  $input connect $tap
+  $head setLocation $tap_x $tap_y
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  dict for {key branch} $branches {
+    lassign $branch head buffer clock_net target x y members
+    set best ""
+    if {[[$head findITerm A] getNet] ne "NULL"} {
+      estimate_parasitics -placement
+      lassign [$head getLocation] head_x head_y
+      set best [list [[$head findITerm A] getNet] [pair_arrival $members] $head_x $head_y]
+      if {abs([lindex $best 1] - $target) <= 0.05} continue
+    }
+    set correction 0.0
+    for {set pass 1} {$pass <= 4} {incr pass} {
+      lassign [pick_tap [tree_taps $clock_net] $x $y $target $correction] tap - estimate tap_x tap_y
+      hang_head $head $tap $tap_x $tap_y
+      estimate_parasitics -placement
+      set arrival [pair_arrival $members]
+      if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+        set best [list $tap $arrival $tap_x $tap_y]
+      }
+      if {abs($arrival - $target) <= 0.05} break
+      set correction [expr {$correction + $arrival - $estimate}]
+    }
+    lassign $best tap - tap_x tap_y
+    hang_head $head $tap $tap_x $tap_y
+  }
+}
+
+# Report the branches and keep repairs off them
+estimate_parasitics -placement
+set branch_report {}
+dict for {key branch} $branches {
+  lassign $key stripe channel
+  lassign $branch head buffer clock_net target x y members
+  set tap [[$head findITerm A] getNet]
+  set line [format "stripe %d channel %s: tap %s, SRAM clock at %.3f ns, target %.3f ns" \
+      $stripe [lindex {A B} $channel] [$tap getName] [pair_arrival $members] $target]
+  lappend branch_report $line
+  puts "cts: $line"
+  foreach inst [list $head $buffer] {
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
+  }
+}
+adopt_region_cells cts
+detailed_placement
+
+# Time the trees
+# Port delays follow the built tree, so the constraints are read again now that it stands.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage_timing cts "Clock tree timing before repair, slow and fast corners, estimated wires" \
+    $build/cts_timing_before.txt
+
+# Repair setup, then hold at both corners
+set start [clock seconds]
+repair_timing -setup -setup_margin $cts_setup_margin {*}$repair_options
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+adopt_region_cells cts
+detailed_placement
+check_placement -verbose
+puts "cts: timing repair took [expr {[clock seconds] - $start}] s"
+
+# Join the new cells to the supplies
+global_connect
+check_supplies cts
+
+# Report the trees and the timing
+estimate_parasitics -placement
+report_stage_timing cts "Clock tree timing, slow and fast corners, estimated wires" $build/cts_timing.txt
+set handle [open $build/cts_timing.txt a]
+puts $handle "\nSRAM clock branches, advance $sram_clock_advance ns, slow corner"
+puts $handle [join $branch_report \n]
+close $handle
+source $project/scripts/clock_report.tcl
+write_clock_report $build/cts_clocks.txt
+
+write_db $build/cts.odb
+write_def $build/cts.def
+puts "cts: written $build/cts.odb"

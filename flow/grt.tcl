@@ -1,0 +1,85 @@
+# Capture engine global routing
+
+source $::env(PROJECT)/flow/settings.tcl
+source $project/flow/stage_procs.tcl
+source $project/flow/route_report.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_corner_libraries {slow fast}
+read_db $build/cts.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
+set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
+set_routed_wire_values
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_dont_use $dont_use_cells
+pad_spare_cells grt
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally
+set start [clock seconds]
+global_route -allow_congestion -congestion_iterations $congestion_iterations -verbose \
+    -congestion_report_file $build/grt_congestion.rpt
+puts "grt: global routing took [expr {[clock seconds] - $start}] s"
+
+# Time the global routes
+estimate_parasitics -global_routing
+report_stage_timing grt "Global route timing before repair, slow and fast corners, estimated wires" \
+    $build/grt_timing_before.txt
+
+# Repair what the routed wires took back
+# Setup repair resizes about a thousand cells, and routing those again incrementally sent them
+# round the crowded gaps (-1.7 ns became -3.6 ns), so setup is repaired only where it fails and
+# the whole block is then routed again (-1.7 ns became -0.7 ns). Hold repair alone routes
+# incrementally. Load and slew are left to the earlier stages, because buffers added here moved
+# a met design to -2.3 ns once routed.
+set start [clock seconds]
+set setup_met [expr {[sta::worst_slack -max] >= 0.0}]
+if {$setup_met} {
+  global_route -start_incremental
+} else {
+  repair_timing -setup -setup_margin 0.0 {*}$repair_options
+}
+repair_timing -hold -hold_margin $route_hold_margin {*}$repair_options
+adopt_region_cells grt
+detailed_placement
+check_placement -verbose
+if {$setup_met} {
+  global_route -end_incremental
+} else {
+  global_route -allow_congestion -congestion_iterations $congestion_iterations -verbose \
+      -congestion_report_file $build/grt_congestion.rpt
+}
+puts "grt: timing repair took [expr {[clock seconds] - $start}] s"
+
+# Repair antennas on the global routes
+set start [clock seconds]
+repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+adopt_region_cells grt
+detailed_placement
+check_placement -verbose
+puts "grt: antenna repair took [expr {[clock seconds] - $start}] s"
+
+# Join the new cells to the supplies
+global_connect
+check_supplies grt
+
+# Report timing, congestion and the SRAM pins
+estimate_parasitics -global_routing
+report_stage_timing grt "Global route timing, slow and fast corners, estimated wires" $build/grt_timing.txt
+set overflow [write_route_report grt $build/grt_report.txt]
+
+write_db $build/grt.odb
+write_def $build/grt.def
+puts "grt: written $build/grt.odb"
+if {$overflow > 0} {
+  error "grt: $overflow tracks of overflow are left"
+}

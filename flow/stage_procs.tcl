@@ -1,0 +1,236 @@
+# Shared stage procedures
+
+# Read the cell and SRAM timing of each corner
+proc read_corner_libraries {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $::corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Give the timer the layer values of routed wires
+proc set_routed_wire_values {} {
+  dict for {layer values} $::layer_rc {
+    set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+  }
+  dict for {via resistance} $::via_resistance {
+    set_layer_rc -via $via -resistance $resistance
+  }
+}
+
+# List the fences of a cell's neighbours
+proc neighbour_groups {inst} {
+  set names {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst} continue
+      set group [$neighbour getGroup]
+      if {$group ne "NULL"} {
+        lappend names [$group getName]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# Measure how far a point lies from a box
+proc box_distance {x y box} {
+  lassign $box left bottom right top
+  set dx [expr {$x < $left ? $left - $x : ($x > $right ? $x - $right : 0)}]
+  set dy [expr {$y < $bottom ? $bottom - $y : ($y > $top ? $y - $top : 0)}]
+  return [expr {$dx + $dy}]
+}
+
+# Tell whether a cell may join a channel
+# The channels hold the bank logic and the repeaters that serve it, and nothing of other units.
+proc channel_member {inst} {
+  set name [$inst getName]
+  if {[string match stripes* $name]} {
+    return 1
+  }
+  return [expr {[string first . $name] < 0 &&
+      [regexp {^sg13g2_(buf|inv|tie|dlygate|antenna)} [[$inst getMaster] getName]]}]
+}
+
+# Add new unfenced cells to the fence under them or next to them
+# Repair and clock buffers join no group, and the legalizer would move them out of the fences.
+# A cell that repair left on a macro joins the nearest fence if a neighbour sits in it, and
+# otherwise stays free for the legalizer to move to the nearest free row.
+proc adopt_region_cells {stage} {
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set fences {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend fences [list [lindex [$region getGroups] 0] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    }
+  }
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![$inst isPlaced] || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    set nearest ""
+    set nearest_distance 1e12
+    foreach fence $fences {
+      lassign $fence group box
+      set distance [box_distance $x $y $box]
+      if {$distance < $nearest_distance} {
+        set nearest $group
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest_distance > 0 && !([inside_any $x $y $macros] &&
+        [$nearest getName] in [neighbour_groups $inst])} continue
+    if {[string match channels_* [$nearest getName]] && ![channel_member $inst]} continue
+    $nearest addInst $inst
+    incr adopted
+  }
+
+  # Send cells of other units back out of the channels
+  set evicted 0
+  foreach group [$block getGroups] {
+    if {![string match channels_* [$group getName]]} continue
+    foreach inst [$group getInsts] {
+      if {![channel_member $inst]} {
+        $group removeInst $inst
+        incr evicted
+      }
+    }
+  }
+  puts "$stage: $adopted new cells joined a fence, $evicted left the channels"
+}
+
+# Tell whether a point lies in one of a list of boxes
+proc inside_any {x y boxes} {
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Lift the fences and return what restores them
+# The tree builder treats every fence as an obstruction for its own buffers, which then pile up
+# outside the west fence with leaf wires of over a millimetre.
+proc lift_regions {stage} {
+  set block [ord::get_db_block]
+  set saved {}
+  foreach region [$block getRegions] {
+    set boxes {}
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set members {}
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        lappend members [$inst getName]
+      }
+      odb::dbGroup_destroy $group
+    }
+    lappend saved [list [$region getName] [$region getRegionType] $boxes $members]
+    odb::dbRegion_destroy $region
+  }
+  puts "$stage: [llength $saved] fences lifted"
+  return $saved
+}
+
+# Put the fences back with their members
+proc restore_regions {stage saved} {
+  set block [ord::get_db_block]
+  foreach entry $saved {
+    lassign $entry name type boxes members
+    set region [odb::dbRegion_create $block $name]
+    foreach box $boxes {
+      odb::dbBox_create $region {*}$box
+    }
+    $region setRegionType $type
+    set group [odb::dbGroup_create $region $name]
+    foreach member $members {
+      $group addInst [$block findInst $member]
+    }
+  }
+  puts "$stage: [llength $saved] fences restored"
+}
+
+# Pad the cells of a later stripe-disable change
+proc pad_spare_cells {stage} {
+  set spare_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $::spare_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend spare_cells [$inst getName]
+        break
+      }
+    }
+  }
+  set_placement_padding -instances $spare_cells -left $::spare_padding -right $::spare_padding
+  puts "$stage: [llength $spare_cells] cells padded by $::spare_padding sites each side"
+}
+
+# Check that every cell has its supplies
+proc check_supplies {stage} {
+  set floating 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr floating
+      }
+    }
+  }
+  if {$floating > 0} {
+    error "$stage: $floating supply pins left without a net"
+  }
+}
+
+# Summarize setup and hold by clock
+# Each line gives the worst and total negative slack over all endpoints of a clock, and the file
+# gets the worst paths after the table.
+proc report_stage_timing {stage title file} {
+  set handle [open $file w]
+  puts $handle $title
+  puts $handle [format "%-12s %10s %10s %10s %10s" clock "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+  foreach check {max min} {
+    set worst($check) [dict create]
+    set total($check) [dict create]
+    foreach end [find_timing_paths -path_delay $check -group_path_count 1000000 -endpoint_path_count 1] {
+      set clock [$end endpoint_clock]
+      set name [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]
+      set slack [$end slack]
+      if {![dict exists $worst($check) $name]} {
+        dict set worst($check) $name $slack
+        dict set total($check) $name 0.0
+      }
+      dict set worst($check) $name [expr {min($slack, [dict get $worst($check) $name])}]
+      dict set total($check) $name [expr {[dict get $total($check) $name] + min($slack, 0.0)}]
+    }
+  }
+  set names [lsort -unique [concat [dict keys $worst(max)] [dict keys $worst(min)]]]
+  foreach name $names {
+    set fields [list $name]
+    foreach check {max min} {
+      foreach table [list worst total] {
+        set values [set ${table}($check)]
+        lappend fields [expr {[dict exists $values $name] ? [sta::format_time [dict get $values $name] 3] : "-"}]
+      }
+    }
+    set line [format "%-12s %10s %10s %10s %10s" {*}$fields]
+    puts $handle $line
+    puts "$stage: $line"
+  }
+  close $handle
+  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $file
+  report_checks -path_delay min -group_path_count 2 -fields {slew cap} -digits 3 >> $file
+}
