@@ -197,6 +197,16 @@ set macro_area [expr {$sram_count * $sram_width * $sram_height}]
 set core_area [expr {($macro_area + $cell_area) / $utilization}]
 set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
 set core_width [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
+
+# Hold the outline fixed since RTL freeze
+# The derivation above gave this core for the frozen RTL, and the outline stays so for every later
+# netlist, such as the stripe-disable change, however its area moves.
+set frozen_core {3024.00 1512.00}
+if {[format "%.2f %.2f" $core_width $core_height] ne $frozen_core} {
+  puts [format "settings: the area would give a core of %.2f x %.2f um, the frozen outline is kept" \
+      $core_width $core_height]
+}
+lassign $frozen_core core_width core_height
 set field_width [expr {$stripes * $sram_width + ($stripes - 1) * $column_gap}]
 set field_height [expr {$banks * $sram_height + 2 * $channel_width + $pair_gap}]
 set west_strip_width [expr {$core_width - $field_width - $east_strip_width}]
