@@ -11,6 +11,8 @@ THREADS ?= 8
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 OPENROAD ?= openroad
 SIGNOFF_CONFIG = signoff/capture_engine.toml
+# A whole run records its figures in runs/signoff.csv, for the record check of later runs
+SIGNOFF_FLAGS ?= --record
 BENCH_CHECKS = lock,design,bench,coverage,mutants
 
 include tools/tools.mk
@@ -159,7 +161,7 @@ ci: bench synth place equiv early check-floorplan check-floorplan-bad scan-sim x
 # The project's own checks, then the whole sign-off
 signoff: $(BUILD)/final.def views scan-sim xcheck overflow
 	@cat $(BUILD)/route_report.txt $(BUILD)/route_clocks.txt
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)
