@@ -13,14 +13,14 @@ Placement and pins
 Place the block with its west edge toward the pad front end and its east edge
 toward the host link. Pins are on these edges:
 
-=======  =================================================================
-Edge     Pins
-=======  =================================================================
-West     ``sample_valid``, ``sample_data``
-East     ``command_*``, ``readout_*``, ``trigger_out``
-South    ``capture_clk``, ``host_clk``, ``capture_rst_n``, ``host_rst_n``,
-         ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-=======  =================================================================
+=====  =================================================================
+Edge   Pins
+=====  =================================================================
+West   ``sample_valid``, ``sample_data``
+East   ``command_*``, ``readout_*``, ``trigger_out``
+South  ``capture_clk``, ``host_clk``, ``capture_rst_n``, ``host_rst_n``,
+       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+=====  =================================================================
 
 Signal routing inside the block uses Metal1 to Metal5. The block's supply pins
 are its vertical TopMetal1 straps (``VDD`` and ``VSS``). TopMetal2 is free for the
@@ -39,12 +39,12 @@ budget its own share on top of the block's figure in the sign-off report.
 Clocks and resets
 -----------------
 
-================  ==========  =================================================
-Port              Period      Note
-================  ==========  =================================================
-``capture_clk``   8.695 ns    same clock as the pad front end's sample bus
-``host_clk``      10.0 ns     asynchronous to ``capture_clk``
-================  ==========  =================================================
+===============  ========  ============================================
+Port             Period    Note
+===============  ========  ============================================
+``capture_clk``  8.695 ns  same clock as the pad front end's sample bus
+``host_clk``     10.0 ns   asynchronous to ``capture_clk``
+===============  ========  ============================================
 
 Both reset ports are asynchronous and active low. Each is synchronized inside
 the block. Hold each low for at least four cycles of its own clock.
@@ -56,14 +56,14 @@ Port delays count from the mean clock arrival at the block's registers, so the
 chip's clock tree must deliver each clock to the port at the insertion delay
 that the block's Liberty gives.
 
-================================  ======  ==========================
-Ports                             Clock   Budget outside the block
-================================  ======  ==========================
-``sample_*`` (inputs)             capture 3.5 ns
-``command_*``, ``readout_*``      host    4.5 ns in and out
-``trigger_out``                   capture 4.8 ns
-scan and test ports               both    4.35 ns (func), 8 ns (shift)
-================================  ======  ==========================
+============================  =======  ============================
+Ports                         Clock    Budget outside the block
+============================  =======  ============================
+``sample_*`` (inputs)         capture  3.5 ns
+``command_*``, ``readout_*``  host     4.5 ns in and out
+``trigger_out``               capture  4.8 ns
+scan and test ports           both     4.35 ns (func), 8 ns (shift)
+============================  =======  ============================
 
 ``trigger_out`` rises exactly four capture cycles after the sample that caused
 it is taken, for every sample.

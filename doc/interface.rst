@@ -12,27 +12,27 @@ floorplan, the pipeline inside and the derived sizes are in the plan.
 Ports
 -----
 
-===================  =====  ====  ============  ==========================================
-Port                 Width  Dir   Clock         Use
-===================  =====  ====  ============  ==========================================
-``capture_clk``      1      in                  capture clock, 115 MHz
-``capture_rst_n``    1      in    async         capture domain reset, active low
-``host_clk``         1      in                  host clock, 100 MHz, asynchronous
-``host_rst_n``       1      in    async         host domain reset, active low
-``sample_valid``     1      in    capture_clk   the sample bus holds a sample
-``sample_data``      64     in    capture_clk   channel 0 in bit 0
-``command_valid``    1      in    host_clk      command word offered
-``command_data``     32     in    host_clk      command word
-``command_ready``    1      out   host_clk      command word taken when valid and ready
-``readout_valid``    1      out   host_clk      readout word offered
-``readout_data``     64     out   host_clk      readout word
-``readout_ready``    1      in    host_clk      readout word taken when valid and ready
-``trigger_out``      1      out   capture_clk   one-cycle pulse for each trigger
-``scan_en``          1      in                  scan shift enable, low in functional mode
-``test_mode``        1      in                  test mode, low in functional mode
-``scan_in``          8      in                  scan chain inputs
-``scan_out``         8      out                 scan chain outputs
-===================  =====  ====  ============  ==========================================
+=================  =====  ===  ===========  =========================================
+Port               Width  Dir  Clock        Use
+=================  =====  ===  ===========  =========================================
+``capture_clk``    1      in                capture clock, 115 MHz
+``capture_rst_n``  1      in   async        capture domain reset, active low
+``host_clk``       1      in                host clock, 100 MHz, asynchronous
+``host_rst_n``     1      in   async        host domain reset, active low
+``sample_valid``   1      in   capture_clk  the sample bus holds a sample
+``sample_data``    64     in   capture_clk  channel 0 in bit 0
+``command_valid``  1      in   host_clk     command word offered
+``command_data``   32     in   host_clk     command word
+``command_ready``  1      out  host_clk     command word taken when valid and ready
+``readout_valid``  1      out  host_clk     readout word offered
+``readout_data``   64     out  host_clk     readout word
+``readout_ready``  1      in   host_clk     readout word taken when valid and ready
+``trigger_out``    1      out  capture_clk  one-cycle pulse for each trigger
+``scan_en``        1      in                scan shift enable, low in functional mode
+``test_mode``      1      in                test mode, low in functional mode
+``scan_in``        8      in                scan chain inputs
+``scan_out``       8      out               scan chain outputs
+=================  =====  ===  ===========  =========================================
 
 Both streams follow the usual valid/ready rule: a word moves on a rising edge of
 ``host_clk`` at which both valid and ready are high. Once ``readout_valid`` is
@@ -70,20 +70,20 @@ Commands
 
 Every command is one 32-bit word.
 
-=========  ==========  ===================================
-Bits       Field       Use
-=========  ==========  ===================================
-31:28      opcode      see the table below
-27:16      address     register address (``WRITE``, ``READ``)
-15:0       data        register data (``WRITE``)
-=========  ==========  ===================================
+=====  =======  ======================================
+Bits   Field    Use
+=====  =======  ======================================
+31:28  opcode   see the table below
+27:16  address  register address (``WRITE``, ``READ``)
+15:0   data     register data (``WRITE``)
+=====  =======  ======================================
 
 The address and data fields of commands that do not use them must be zero;
 the engine ignores them.
 
-======  ===========  =====================================================
+======  ===========  =============================================
 Code    Command      Action
-======  ===========  =====================================================
+======  ===========  =============================================
 1       ``WRITE``    write ``data`` to the register at ``address``
 2       ``READ``     read the register at ``address``
 3       ``ARM``      empty the ring and start a capture
@@ -91,7 +91,7 @@ Code    Command      Action
 5       ``READOUT``  send every line of the ring, oldest first
 6       ``MEMTEST``  run the memory test of all twelve SRAMs
 others               refused with error 1
-======  ===========  =====================================================
+======  ===========  =============================================
 
 Commands are carried out one at a time, in the order in which they arrive.
 Each command has exactly one answer on the readout stream, and the answer to
@@ -103,16 +103,16 @@ never mixed into a readout, and a readout never starts inside a reply.
 The engine is either idle or armed. It is armed from an accepted ``ARM`` until
 the capture ends, by ``STOP`` or by the end of the post-trigger count.
 
-=============  ==========================  ==============================
-Command        Idle                        Armed
-=============  ==========================  ==============================
-``WRITE``      register written, ack       refused with error 3
-``READ``       read data                   read data
-``ARM``        capture starts, ack         refused with error 3
-``STOP``       ack, nothing else           capture ends, then ack
-``READOUT``    lines, then end packet      refused with error 3
-``MEMTEST``    test, then result packet    refused with error 3
-=============  ==========================  ==============================
+===========  ========================  ======================
+Command      Idle                      Armed
+===========  ========================  ======================
+``WRITE``    register written, ack     refused with error 3
+``READ``     read data                 read data
+``ARM``      capture starts, ack       refused with error 3
+``STOP``     ack, nothing else         capture ends, then ack
+``READOUT``  lines, then end packet    refused with error 3
+``MEMTEST``  test, then result packet  refused with error 3
+===========  ========================  ======================
 
 A write to an address that holds no register, or to a read-only register, is
 refused with error 2. A read of an address that holds no register is refused
@@ -130,39 +130,39 @@ Readout packets
 
 Every answer is a packet that starts with a header word.
 
-=========  ==========  ========================================================
-Bits       Field       Use
-=========  ==========  ========================================================
-63:60      kind        see the table below
-59:56      opcode      opcode of the command answered
-55:44      address     address field of the command answered
-43:32      zero
-31:0       payload     by kind
-=========  ==========  ========================================================
+=====  =======  =====================================
+Bits   Field    Use
+=====  =======  =====================================
+63:60  kind     see the table below
+59:56  opcode   opcode of the command answered
+55:44  address  address field of the command answered
+43:32  zero
+31:0   payload  by kind
+=====  =======  =====================================
 
-====  =================  ========================================================
-Kind  Packet             Payload
-====  =================  ========================================================
-1     ack                zero
-2     read data          register value in bits 15:0
-3     error              error code in bits 7:0
-4     line               line address in bits 10:0, and four data words follow
-5     readout end        number of line packets sent, in bits 11:0
-6     memory test        failing SRAMs in bits 11:0 (bit ``4*stripe+bank``)
-====  =================  ========================================================
+====  ===========  =====================================================
+Kind  Packet       Payload
+====  ===========  =====================================================
+1     ack          zero
+2     read data    register value in bits 15:0
+3     error        error code in bits 7:0
+4     line         line address in bits 10:0, and four data words follow
+5     readout end  number of line packets sent, in bits 11:0
+6     memory test  failing SRAMs in bits 11:0 (bit ``4*stripe+bank``)
+====  ===========  =====================================================
 
 A line packet carries no opcode or address (both fields are zero). Every other
 packet, the readout end included, echoes the opcode and address fields of its
 command. Its four data
 words are the line's bits 63:0, 127:64, 191:128 and 255:192, in that order.
 
-====  =============================================================
+====  ==============================================================
 Code  Error
-====  =============================================================
+====  ==============================================================
 1     unknown opcode
 2     no register at the address, or a write to a read-only register
 3     the engine is armed
-====  =============================================================
+====  ==============================================================
 
 An accepted ``READOUT`` answers with one line packet for each line of the
 ring that holds data of the last capture, oldest first, followed by one
@@ -184,55 +184,55 @@ and ignored on write. ``P`` is the number of pattern comparators, six in this
 revision. All registers of pattern comparators numbered ``P`` or above are
 absent.
 
-=============================  ======  =====  ======================================
-Address                        Access  Reset  Register
-=============================  ======  =====  ======================================
-0x000                          RO      0x0001 revision
-0x001                          RO      0      status
-0x002                          RW      0      ring configuration
-0x100 + 16k + 0..3             RW      0      pattern ``k`` value, channels 16i+15:16i
-0x100 + 16k + 4..7             RW      0      pattern ``k`` care mask
-0x100 + 16k + 8..11            RW      0      pattern ``k`` edge mask
-0x200 + 4r + 0                 RW      0      range ``r`` group select, bits 1:0
-0x200 + 4r + 1                 RW      0      range ``r`` low bound
-0x200 + 4r + 2                 RW      0      range ``r`` high bound
-0x280 + 4c + 0                 RW      0      counter ``c`` limit, bits 15:0
-0x280 + 4c + 1                 RW      0      counter ``c`` limit, bits 31:16
-0x280 + 4c + 2                 RO      0      counter ``c`` count, bits 15:0
-0x280 + 4c + 3                 RO      0      counter ``c`` count, bits 31:16
-0x300 + 16L + 0                RW      0      level ``L`` branch 0 pattern mask
-0x300 + 16L + 1                RW      0      level ``L`` branch 0 other mask
-0x300 + 16L + 2                RW      0      level ``L`` branch 0 control
-0x300 + 16L + 3                RW      0      level ``L`` branch 1 pattern mask
-0x300 + 16L + 4                RW      0      level ``L`` branch 1 other mask
-0x300 + 16L + 5                RW      0      level ``L`` branch 1 control
-0x300 + 16L + 6                RW      0      level ``L`` store pattern mask
-0x300 + 16L + 7                RW      0      level ``L`` store other mask
-0x300 + 16L + 8                RW      0x0001 level ``L`` store control
-=============================  ======  =====  ======================================
+===================  ======  ======  ========================================
+Address              Access  Reset   Register
+===================  ======  ======  ========================================
+0x000                RO      0x0001  revision
+0x001                RO      0       status
+0x002                RW      0       ring configuration
+0x100 + 16k + 0..3   RW      0       pattern ``k`` value, channels 16i+15:16i
+0x100 + 16k + 4..7   RW      0       pattern ``k`` care mask
+0x100 + 16k + 8..11  RW      0       pattern ``k`` edge mask
+0x200 + 4r + 0       RW      0       range ``r`` group select, bits 1:0
+0x200 + 4r + 1       RW      0       range ``r`` low bound
+0x200 + 4r + 2       RW      0       range ``r`` high bound
+0x280 + 4c + 0       RW      0       counter ``c`` limit, bits 15:0
+0x280 + 4c + 1       RW      0       counter ``c`` limit, bits 31:16
+0x280 + 4c + 2       RO      0       counter ``c`` count, bits 15:0
+0x280 + 4c + 3       RO      0       counter ``c`` count, bits 31:16
+0x300 + 16L + 0      RW      0       level ``L`` branch 0 pattern mask
+0x300 + 16L + 1      RW      0       level ``L`` branch 0 other mask
+0x300 + 16L + 2      RW      0       level ``L`` branch 0 control
+0x300 + 16L + 3      RW      0       level ``L`` branch 1 pattern mask
+0x300 + 16L + 4      RW      0       level ``L`` branch 1 other mask
+0x300 + 16L + 5      RW      0       level ``L`` branch 1 control
+0x300 + 16L + 6      RW      0       level ``L`` store pattern mask
+0x300 + 16L + 7      RW      0       level ``L`` store other mask
+0x300 + 16L + 8      RW      0x0001  level ``L`` store control
+===================  ======  ======  ========================================
 
 ``k`` runs from 0 to ``P-1``, ``r`` and ``c`` from 0 to 3, ``i`` from 0 to 3 and ``L``
 from 0 to 7. Every other address holds no register.
 
 Status (0x001):
 
-====  ===============================================================
+====  =======================================================
 Bit   Meaning
-====  ===============================================================
+====  =======================================================
 0     armed
 1     the capture has triggered (kept until the next ``ARM``)
 2     the ring has wrapped in the last capture
 10:8  current sequencer level
-====  ===============================================================
+====  =======================================================
 
 Ring configuration (0x002):
 
-=====  ===============================================================
+=====  =========================================================================
 Bits   Field
-=====  ===============================================================
+=====  =========================================================================
 10:0   post-trigger depth ``D`` in lines, 0 to 2047
 13:11  reserved, read as zero (the stripe-disable field of the derated revision)
-=====  ===============================================================
+=====  =========================================================================
 
 Counter count registers: a read of bits 15:0 also copies bits 31:16 of the same
 count into a holding register, and a read of bits 31:16 returns the holding
@@ -265,12 +265,12 @@ stays reached until it is cleared.
 
 The other mask of a condition selects flags as follows.
 
-=====  =====================================
-Bits   Flag
-=====  =====================================
-3:0    range comparator 3..0 matches
-7:4    counter 3..0 reached
-=====  =====================================
+====  =============================
+Bits  Flag
+====  =============================
+3:0   range comparator 3..0 matches
+7:4   counter 3..0 reached
+====  =============================
 
 Bit ``k`` of a pattern mask selects pattern comparator ``k``. A condition is true
 when its mode is *all* and every selected flag is set, or when its mode is
@@ -279,14 +279,14 @@ selected is always true in mode *all* and never true in mode *any*.
 
 Branch control and store control:
 
-=====  =========  ================================================
-Bits   Field      Use
-=====  =========  ================================================
-0      all        mode: 1 for all, 0 for any
-3:1    next       level to go to (branch control only)
-4      trigger    taking this branch fires a trigger (branch control only)
-15:8   actions    counter ``c`` action in bits 9+2c:8+2c (branch control only)
-=====  =========  ================================================
+====  =======  ============================================================
+Bits  Field    Use
+====  =======  ============================================================
+0     all      mode: 1 for all, 0 for any
+3:1   next     level to go to (branch control only)
+4     trigger  taking this branch fires a trigger (branch control only)
+15:8  actions  counter ``c`` action in bits 9+2c:8+2c (branch control only)
+====  =======  ============================================================
 
 Counter actions are 0 for none, 1 for increment, 2 for clear and 3 for none.
 
@@ -328,13 +328,13 @@ sample and emits a record in these cases:
 A record is a 32-bit header followed by one halfword for each 16-channel group
 that its group mask names, in increasing group order.
 
-=====  ===========  ===================================================
-Bits   Field        Use
-=====  ===========  ===================================================
-3:0    type         bit 0 always 1, bit 1 overflow, bit 2 start, bit 3 trigger
-7:4    group mask   groups that follow (bit ``g`` for channels 16g+15:16g)
-31:8   delta        capture cycles since the previous record
-=====  ===========  ===================================================
+====  ==========  ==========================================================
+Bits  Field       Use
+====  ==========  ==========================================================
+3:0   type        bit 0 always 1, bit 1 overflow, bit 2 start, bit 3 trigger
+7:4   group mask  groups that follow (bit ``g`` for channels 16g+15:16g)
+31:8  delta       capture cycles since the previous record
+====  ==========  ==========================================================
 
 The group mask of a change record names the groups that differ from the last
 stored sample; that of a trigger record that did not change is zero. After a
@@ -401,14 +401,14 @@ oldest line still held to the last line written.
 Timing of events
 ----------------
 
-================================  =============================================
-Event                             Timing
-================================  =============================================
-sample taken to ``trigger_out``   exactly 4 capture cycles
-``ARM`` word taken to armed       4 to 12 capture cycles
-capture throughput                one sample and one record every capture cycle
-readout                           one 64-bit word per host cycle while ready
-================================  =============================================
+===============================  =============================================
+Event                            Timing
+===============================  =============================================
+sample taken to ``trigger_out``  exactly 4 capture cycles
+``ARM`` word taken to armed      4 to 12 capture cycles
+capture throughput               one sample and one record every capture cycle
+readout                          one 64-bit word per host cycle while ready
+===============================  =============================================
 
 The engine never applies backpressure to the sample bus. If a change arrives in
 every capture cycle, a record is emitted in every capture cycle.
@@ -461,8 +461,8 @@ base revision only as follows.
 - With every stripe disabled, ``READOUT`` sends the end packet alone, with a
   count of zero.
 
-====  =============================================================
+====  ==================================
 Code  Error (derated revision)
-====  =============================================================
+====  ==================================
 4     ``ARM`` with every stripe disabled
-====  =============================================================
+====  ==================================

@@ -13,13 +13,13 @@ units, pipeline, floorplan, power grid and the sizes and margins behind them.
 Clocks and modes
 ----------------
 
-=============  ===============  ==========  =====================================
-Clock          Port             Period      Contents
-=============  ===============  ==========  =====================================
-capture_clk    ``capture_clk``  8.695 ns    capture, trigger, ring, SRAMs, command
-                                            decoder, readout engine, memory test
-host_clk       ``host_clk``     10.0 ns     host side of both stream FIFOs
-=============  ===============  ==========  =====================================
+===========  ===============  ========  ======================================
+Clock        Port             Period    Contents
+===========  ===============  ========  ======================================
+capture_clk  ``capture_clk``  8.695 ns  capture, trigger, ring, SRAMs, command
+                                        decoder, readout engine, memory test
+host_clk     ``host_clk``     10.0 ns   host side of both stream FIFOs
+===========  ===============  ========  ======================================
 
 The two clocks are asynchronous. They meet only in the two stream FIFOs and in
 the reset synchronizers. Each domain has its own reset port, asserted
@@ -28,12 +28,12 @@ Both FIFOs, the command decoder and the readout engine sit on a stream reset,
 which is asserted while either reset port is low, so that no FIFO pointer is
 left half reset and a host reset returns the capture-side stream logic to idle.
 
-======  ==================  =========================  ==========================
-Mode    Clocks              ``scan_en``, ``test_mode``   Use
-======  ==================  =========================  ==========================
-func    8.695 ns, 10.0 ns   low, low                   normal operation
-shift   40 ns on both       high, high                 scan shift
-======  ==================  =========================  ==========================
+=====  =================  ==========================  ================
+Mode   Clocks             ``scan_en``, ``test_mode``  Use
+=====  =================  ==========================  ================
+func   8.695 ns, 10.0 ns  low, low                    normal operation
+shift  40 ns on both      high, high                  scan shift
+=====  =================  ==========================  ================
 
 Uncertainty is 3% of each period for setup and 50 ps for hold. Scan is full
 scan in eight chains: chains 0 to 6 hold capture-domain flops and chain 7 the
@@ -49,38 +49,38 @@ clock gate wrapper instantiates ``sg13g2_slgcp_1`` with its test enable on
 Units
 -----
 
-============================  ========  ===================================================
-Unit                          Domain    Function
-============================  ========  ===================================================
-``sample_input``              capture   registers the sample bus and its valid bit (E0)
-``pattern_comparator`` x P    capture   value, care and edge masks over all channels (E1)
-``range_comparator`` x 4      capture   bounds on one selected 16-channel group (E1)
-``trigger_counter`` x 4       capture   32-bit count, limit and reached flag (E2)
-``trigger_sequencer``         capture   eight levels, branch, actions, store qualifier (E2)
-``record_builder``            capture   change detection, delta count, record assembly (E3)
-``record_packer``             capture   records into 256-bit lines
-``ring_controller``           capture   capture state, line pointers, stop and drain,
-                                        access arbitration, ring registers
-``line_sequence`` x 2         capture   first line, next line and wrap of the ring
-``stripe_select`` x 3         capture   chip-select and write-enable decode of one stripe
-``sram_bank`` x 12            capture   macro wrapper, ties, read register, read OR chain
-``trigger_output``            capture   trigger retiming (E3) and output register (E4)
-``command_decoder``           capture   command words, configuration bus, replies
-``readout_engine``            capture   line and reply packets into the readout FIFO
-``memory_test``               capture   march test of all twelve SRAMs
-``stream_fifo`` x 2           both      command FIFO 32 x 8, readout FIFO 64 x 16
-============================  ========  ===================================================
+==========================  =======  ===================================================
+Unit                        Domain   Function
+==========================  =======  ===================================================
+``sample_input``            capture  registers the sample bus and its valid bit (E0)
+``pattern_comparator`` x P  capture  value, care and edge masks over all channels (E1)
+``range_comparator`` x 4    capture  bounds on one selected 16-channel group (E1)
+``trigger_counter`` x 4     capture  32-bit count, limit and reached flag (E2)
+``trigger_sequencer``       capture  eight levels, branch, actions, store qualifier (E2)
+``record_builder``          capture  change detection, delta count, record assembly (E3)
+``record_packer``           capture  records into 256-bit lines
+``ring_controller``         capture  capture state, line pointers, stop and drain,
+                                     access arbitration, ring registers
+``line_sequence`` x 2       capture  first line, next line and wrap of the ring
+``stripe_select`` x 3       capture  chip-select and write-enable decode of one stripe
+``sram_bank`` x 12          capture  macro wrapper, ties, read register, read OR chain
+``trigger_output``          capture  trigger retiming (E3) and output register (E4)
+``command_decoder``         capture  command words, configuration bus, replies
+``readout_engine``          capture  line and reply packets into the readout FIFO
+``memory_test``             capture  march test of all twelve SRAMs
+``stream_fifo`` x 2         both     command FIFO 32 x 8, readout FIFO 64 x 16
+==========================  =======  ===================================================
 
 The number of pattern comparators ``P`` is the sizing parameter (``PATTERNS``).
 It is set to six, the value whose placed design comes nearest the planned
 31,000 cells:
 
-==========  ====================  ===================
-``P``       cells after synthesis  cells after placement
-==========  ====================  ===================
-8           26,249                35,697
-6           24,540                33,118
-==========  ====================  ===================
+=====  =====================  =====================
+``P``  cells after synthesis  cells after placement
+=====  =====================  =====================
+8      26,249                 35,697
+6      24,540                 33,118
+=====  =====================  =====================
 
 Each comparator adds about 1,290 placed cells with its scan flops, buffers and
 clock gates, so even six comparators leave the placed design about 2,100 cells
@@ -103,15 +103,15 @@ Every stage from E0 to E3 carries the sample's valid bit and a live bit, which
 marks a sample taken while the capture is open. The stages advance in every
 cycle, so the trigger latency is fixed.
 
-=====  ===================================================  =======================
-Edge   Registered                                           Place
-=====  ===================================================  =======================
-E0     sample, valid, live                                  west edge
-E1     pattern and range flags, sample, valid, live         west strip
-E2     level, counts, reached flags, trigger, store         west strip
-E3     record; trigger retimed                              west; south band
-E4     ``trigger_out``                                      east edge
-=====  ===================================================  =======================
+====  ============================================  ================
+Edge  Registered                                    Place
+====  ============================================  ================
+E0    sample, valid, live                           west edge
+E1    pattern and range flags, sample, valid, live  west strip
+E2    level, counts, reached flags, trigger, store  west strip
+E3    record; trigger retimed                       west; south band
+E4    ``trigger_out``                               east edge
+====  ============================================  ================
 
 The sequencer loop closes in one cycle: each level's two branch conditions and
 its store condition are computed in parallel from the E1 flags and the
@@ -132,15 +132,15 @@ Unit interfaces
 The configuration bus runs from the command decoder to every unit that holds
 registers. The decoder drives it from registers.
 
-================  =====  ================================================
-Signal            Width  Use
-================  =====  ================================================
-cfg_write         1      one-cycle write strobe
-cfg_read          1      one-cycle read strobe
-cfg_address       12     register address, valid with a strobe
-cfg_write_data    16     write data, valid with cfg_write
-cfg_read_data     16     from each unit, ORed at the top
-================  =====  ================================================
+==============  =====  =====================================
+Signal          Width  Use
+==============  =====  =====================================
+cfg_write       1      one-cycle write strobe
+cfg_read        1      one-cycle read strobe
+cfg_address     12     register address, valid with a strobe
+cfg_write_data  16     write data, valid with cfg_write
+cfg_read_data   16     from each unit, ORed at the top
+==============  =====  =====================================
 
 A unit writes its register at the edge that ends the strobe cycle. In the cycle
 after a read strobe that names one of its registers, a unit drives that
@@ -153,23 +153,23 @@ controller, and every other register in the unit that uses it.
 
 Capture control runs between the ring controller and the capture path:
 
-=====================  ====  ================================================
-Signal                 Dir   Use
-=====================  ====  ================================================
-arm                    out   one-cycle pulse: level 0, counts cleared, start
-                             record pending, open line emptied
-capture_open           out   samples taken while high are live
-pack_enable            out   the packer drops every record while low
-flush                  out   one-cycle pulse: close and write the open line
-close_trigger_line     out   post-trigger depth is zero
-pipeline_busy          in    a live sample or its record is still on its way
-flush_done             in    one-cycle pulse: the flush has written its line,
-                             or there was nothing to write
-line_write             in    one-cycle pulse with line_data (256 bits)
-line_has_trigger       in    with line_write: the line holds the trigger record
-sequencer_level        in    current level, for the status register
-triggered              in    the capture has triggered
-=====================  ====  ================================================
+==================  ===  ==================================================
+Signal              Dir  Use
+==================  ===  ==================================================
+arm                 out  one-cycle pulse: level 0, counts cleared, start
+                         record pending, open line emptied
+capture_open        out  samples taken while high are live
+pack_enable         out  the packer drops every record while low
+flush               out  one-cycle pulse: close and write the open line
+close_trigger_line  out  post-trigger depth is zero
+pipeline_busy       in   a live sample or its record is still on its way
+flush_done          in   one-cycle pulse: the flush has written its line,
+                         or there was nothing to write
+line_write          in   one-cycle pulse with line_data (256 bits)
+line_has_trigger    in   with line_write: the line holds the trigger record
+sequencer_level     in   current level, for the status register
+triggered           in   the capture has triggered
+==================  ===  ==================================================
 
 A ``STOP`` lowers ``capture_open``. Once ``pipeline_busy`` is low the controller
 pulses ``flush``, and the capture ends at ``flush_done``. At the end of the
@@ -208,28 +208,28 @@ the core. Banks 0 and 1 face each other across channel A, and banks 2 and 3
 across channel B. The lower bank of each pair is mirrored (MX) so that its pins
 face up.
 
-=====================  ===========  =============================================
-Dimension              Size (um)    Derivation
-=====================  ===========  =============================================
-field width            2,434.08     3 x 784.48, two column gaps of 40.32, halos
-field height           1,005.31     4 x 191.34, two channels of 110, pair gap 19.95
-west strip             389.76       core width less field and east strip
-east strip             200.16       stream FIFOs, decoder, readout, memory test
-south band             506.69       core height less field
-=====================  ===========  =============================================
+============  =========  ===============================================
+Dimension     Size (um)  Derivation
+============  =========  ===============================================
+field width   2,434.08   3 x 784.48, two column gaps of 40.32, halos
+field height  1,005.31   4 x 191.34, two channels of 110, pair gap 19.95
+west strip    389.76     core width less field and east strip
+east strip    200.16     stream FIFOs, decoder, readout, memory test
+south band    506.69     core height less field
+============  =========  ===============================================
 
-============================  ====================================================
-Region                        Contents
-============================  ====================================================
-West strip, west south band   ``sample_input`` at the west pins, comparators,
-                              counters, ``trigger_sequencer``, ``record_builder``,
-                              ``record_packer``, ``ring_controller``
-Channel A of each stripe      bank 0 and 1 wrappers with their read registers and
-                              OR chain, that stripe's ``stripe_select``
-Channel B of each stripe      the same for banks 2 and 3
-East strip                    stream FIFOs, ``command_decoder``, ``readout_engine``,
-                              ``memory_test``, ``trigger_output``
-============================  ====================================================
+===========================  ======================================================
+Region                       Contents
+===========================  ======================================================
+West strip, west south band  ``sample_input`` at the west pins, comparators,
+                             counters, ``trigger_sequencer``, ``record_builder``,
+                             ``record_packer``, ``ring_controller``
+Channel A of each stripe     bank 0 and 1 wrappers with their read registers and
+                             OR chain, that stripe's ``stripe_select``
+Channel B of each stripe     the same for banks 2 and 3
+East strip                   stream FIFOs, ``command_decoder``, ``readout_engine``,
+                             ``memory_test``, ``trigger_output``
+===========================  ======================================================
 
 The ring controller is placed in the west region, beside the packer that feeds
 it, rather than in the south band. The field blocks Metal2 to Metal4, so from
@@ -277,3 +277,46 @@ together. The macros' hold requirement on ``A_DIN`` and ``A_ADDR`` is up to
 to the hold margin of every macro input, and takes ``t`` from the setup window
 of the inputs, which have over 5 ns to spare. The advance is set from the
 first clock tree, up to the 1.4 ns of the hold requirement.
+
+Clock trees
+-----------
+
+Each clock has its own tree, built with leaf clusters of eight sinks at most
+because the kit's fanout limit of 8 binds the tree too. The twelve SRAM clock
+pins are taken off the capture tree before it is built and hung afterwards on
+a tap of each channel's branch that arrives about 0.5 ns before the mean
+register leaf, so the macros are clocked early. Once the tree is built, the
+constraints are read again, because the port delays follow the mean clock
+arrival, and setup and hold are repaired.
+
+In the routed layout of ``make signoff`` at commit e1c5740:
+
+===========  ======  =========  =========  =====  ===============
+Clock        Corner  Mean (ns)  Skew (ns)  Sinks  SRAM advance
+===========  ======  =========  =========  =====  ===============
+capture_clk  slow    2.554      0.338      5,974  0.81 to 1.00 ns
+capture_clk  fast    1.109      0.166      5,974  0.36 to 0.42 ns
+host_clk     slow    1.206      0.044      367
+host_clk     fast    0.533      0.013      367
+===========  ======  =========  =========  =====  ===============
+
+The registers on port paths lie within 0.075 ns of the mean arrival at the
+slow corner, against the 0.300 ns that sign-off allows. The SRAM advance
+covers most of the macros' hold requirement on their inputs, and hold repair
+added 203 buffers in all.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1577f27, the last commit that changed ``rtl/``.
+Later RTL changes need a reason from a report, a review finding or a failing
+test. The outline was fixed from the frozen RTL in commit 9bca22b:
+
+=======  ==========  ===========  ==========
+Outline  Width (um)  Height (um)  Area (mm2)
+=======  ==========  ===========  ==========
+core     3,024.00    1,512.00     4.5723
+die      3,044.16    1,534.68     4.6718
+=======  ==========  ===========  ==========
+
+The block is one flat level, so the sign-off timing is its flat timing.

@@ -7,17 +7,28 @@ hold is not judged. Cells are placed standard cells, macros excluded. A run
 named after a tree was made from that commit with the files named in its
 record changed in the working tree.
 
-========  =================  =========  ===========  ===========  =========  ==========  ========  =====  ======
-Run       Source             Stage      WNS capture  TNS capture  WNS host   Hold WNS    Overflow  DRC    Cells
-========  =================  =========  ===========  ===========  =========  ==========  ========  =====  ======
-P8        tree of 3aa539a    place      +0.274       0.0          +1.703     ideal       5 tracks  -      35,697
-P6        tree of 3aa539a    place      +0.271       0.0          +1.960     ideal       27 tracks -      33,118
-P6-CI     31e41d3, clean     place      -0.545       -2.165       +1.648     ideal       -         -      33,141
-========  =================  =========  ===========  ===========  =========  ==========  ========  =====  ======
+======  ===============  =====  ===========  ===========  ========  ========  =========  ===  ======
+Run     Source           Stage  WNS capture  TNS capture  WNS host  Hold WNS  Overflow   DRC  Cells
+======  ===============  =====  ===========  ===========  ========  ========  =========  ===  ======
+P8      tree of 3aa539a  place  +0.274       0.0          +1.703    ideal     5 tracks   -    35,697
+P6      tree of 3aa539a  place  +0.271       0.0          +1.960    ideal     27 tracks  -    33,118
+P6-CI   31e41d3, clean   place  -0.545       -2.165       +1.648    ideal     -          -    33,141
+ROUTE1  tree of bcd5580  route  -2.438       -15.578      +1.671    +0.071    0          0    -
+ROUTE2  tree of 1577f27  route  +0.141       0.0          +1.369    +0.126    0          0    -
+REL     e1c5740, clean   place  +0.894       0.0          +1.676    ideal     -          -    33,028
+REL     e1c5740, clean   cts    +1.447       0.0          +1.385    +0.100    -          -    -
+REL     e1c5740, clean   grt    -0.627       -0.627       +1.105    +0.157    0          -    -
+REL     e1c5740, clean   route  +1.170       0.0          +1.188    +0.089    0          0    40,088
+======  ===============  =====  ===========  ===========  ========  ========  =========  ===  ======
 
 Overflow at placement is the placer's congestion estimate, not global
 routing. P8 and P6 had timing repair in the placement stage, which commit
-31e41d3 did not yet hold.
+31e41d3 did not yet hold. Global routing reads setup about 0.6 ns worse than
+the tree stage and the extracted route, as the estimated wires of the global
+routes are pessimistic. Hold is the worse of the slow and fast corners. The
+routed cell count includes the clock tree, repair and hold buffers and 31
+antenna diodes, and leaves out fill cells. REL is ``make signoff`` on a clean
+checkout; its whole sign-off is recorded in signoff-run.rst.
 
 Records
 -------
@@ -29,3 +40,5 @@ Records
 - scan-out-unknown.rst: the four-state reset check finds ``scan_out`` unknown
   in the placed netlist
 - mutants.rst: the mutant runs and the tests that they called for
+- first-route.rst: the first routed layouts, the channel fences and the
+  read registers' reset
