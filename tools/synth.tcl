@@ -32,6 +32,9 @@ set_register_policy keep
 set_keep_registers
 # Keep the units as modules, with logic optimized across their borders, so that cells can be counted by unit.
 set_keep_hierarchy -all -across
+# Keep the bank wrappers' borders, so each bank's OR of the read chain stays beside its macro and a
+# channel carries 64 read bits; optimised across, the chain became one tree of all 768 bits.
+set_keep_hierarchy sram_bank stripe_select
 
 # Read the design
 set patterns [expr {[info exists ::env(PATTERNS)] ? $::env(PATTERNS) : 6}]
