@@ -83,7 +83,7 @@ $(STAMPS)/grt.md5: $(BUILD)/cts.odb $(call sources,flow/grt.tcl) $(FUNC_SDC) FOR
 $(STAMPS)/route.md5: $(BUILD)/grt.odb $(call sources,flow/route.tcl) $(FUNC_SDC) FORCE
 	$(call stamp)
 
-$(STAMPS)/finish.md5: $(BUILD)/route.odb $(call sources,flow/finish.tcl) $(FUNC_SDC) FORCE
+$(STAMPS)/finish.md5: $(BUILD)/route.odb $(call sources,flow/finish.tcl) scripts/def_to_gds.py $(FUNC_SDC) FORCE
 	$(call stamp)
 
 $(BUILD)/cts.odb: $(STAMPS)/cts.md5

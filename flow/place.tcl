@@ -62,6 +62,10 @@ puts "place: global placement took [expr {[clock seconds] - $start}] s"
 # Stitch the chains by location
 source $project/flow/scan_stitch.tcl
 
+# Buffer the ports
+# Every switching port needs its own buffer, the scan outputs behind their test_mode gates too.
+buffer_ports -inputs -outputs
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design

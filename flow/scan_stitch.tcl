@@ -100,8 +100,9 @@ proc remove_dead_net {net} {
 
 # Find the chain-end gate and its enable
 set scan_out_gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set scan_out_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set test_mode [$block findBTerm test_mode]
-if {$scan_out_gate_master eq "NULL" || $test_mode eq "NULL" || [$test_mode getNet] eq "NULL"} {
+if {$scan_out_gate_master eq "NULL" || $scan_out_buffer_master eq "NULL" || $test_mode eq "NULL" || [$test_mode getNet] eq "NULL"} {
   error "scan_stitch: no and2 cell or no test_mode net"
 }
 
@@ -139,6 +140,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
   [$gate findITerm X] connect $gated
-  $output connect $gated
+
+  # Drive the port from a buffer of its own, as every switching port has
+  set buffer [odb::dbInst_create $block $scan_out_buffer_master "scan_out_buffer_$chain"]
+  $buffer setLocation [lindex $location 0] [lindex $location 1]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated
+  set driven [odb::dbNet_create $block "scan_out_driven_$chain"]
+  [$buffer findITerm X] connect $driven
+  $output connect $driven
   puts "scan_stitch: chain $chain holds [llength $chains($chain)] flops"
 }

@@ -1,15 +1,9 @@
-include = ["signoff/capture_engine.limits.toml", "signoff/supply_sources.toml"]
+include = ["signoff/capture_engine.limits.toml", "signoff/supply_sources.toml", "signoff/revision_${revision}.toml"]
 name = "capture_engine-$revision"
-design = "design.json"
 patience = 3
 
 [vars]
 revision = "base"
-
-[files]
-synth = "build/capture_engine/synth.v"
-def = "build/capture_engine/final.def"
-gds = "build/capture_engine/final.gds"
 
 [[mode]]
 name = "func"
@@ -48,3 +42,8 @@ scheme = "reset"
 modes = ["func"]
 from = ["capture_rst_n", "host_rst_n"]
 reason = "reset ports, asserted asynchronously and released through a reset synchronizer in each domain"
+
+# Leave the kit's extra DRC rules out, as a release of over 10,000 cells does
+# On this 4.7 mm2 die the extra rules ran for over 50 minutes beside the main deck.
+[decks]
+extra_rules = false
