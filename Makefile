@@ -121,7 +121,12 @@ $(BUILD)/place.png: $(BUILD)/place.def $(call sources,scripts/picture.tcl)
 	@echo "picture: $@"
 	BUILD=$(BUILD) PROJECT=$(CURDIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui -exit scripts/picture.tcl 2>&1 | tee $(BUILD)/logs/picture.log
 
-picture: $(BUILD)/place.png
+# Picture of the finished layout
+$(BUILD)/final.png: $(BUILD)/final.def $(call sources,scripts/picture.tcl)
+	@echo "picture: $@"
+	STAGE=final BUILD=$(BUILD) PROJECT=$(CURDIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui -exit scripts/picture.tcl 2>&1 | tee $(BUILD)/logs/picture_final.log
+
+picture: $(BUILD)/place.png $(BUILD)/final.png
 
 # Equivalence of the placed netlist with the RTL
 $(BUILD)/place.v: $(BUILD)/place.odb scripts/write_netlist.tcl

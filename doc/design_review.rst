@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work, from the requirements and the
 plan alone, by working concrete cases through it. A second reading of the plan
-added cases 15 to 19. Each finding below was shown with a failing case. The
+added cases 15 to 19. Cases 20 and 21 came from changes to the plan that the
+first layouts called for, and were reviewed the same way. Each finding below was shown with a failing case. The
 table gives the fix, or the reason for none, and the bench run (``+test=NAME``)
 or flow run that covers it.
 
@@ -66,7 +67,8 @@ or flow run that covers it.
      - blocks function (derated revision)
      - The line sequence gives the first line, the next line and the wrap;
        the ring controller uses pointer equality, never a constant.
-     - derated revision bench, not built yet
+     - derated revision bench (``derated``, ``derated_wrap`` and
+       ``derated_random`` runs of the derated revision's bench change)
    * - 8
      - The grid misses ``VDDARRAY!``, which lies 45.5 to 191.3 um from the pin
        edge.
@@ -104,13 +106,15 @@ or flow run that covers it.
      - serious
      - The macros' clock pins are clocked early, by an amount set from the
        first clock tree.
-     - hold at both corners after the clock tree, not run yet
+     - hold at both corners after the clock tree and in sign-off's slack
+       check (run records first-route and read-chain-hierarchy)
    * - 14
      - A twelve-way read OR in the east strip puts 384 read bits beside 128
        write bits in each channel.
      - serious
      - The OR is chained inside each channel, so each carries 64 read bits.
-     - global-route congestion of the channels, not run yet
+     - global routing with no overflow on any layer (run table), and the
+       read chain kept inside each bank (run record read-chain-hierarchy)
    * - 15
      - A delta overflow record updates the last stored sample while the
        qualifier hides a change, so the later qualified sample makes no
@@ -145,4 +149,21 @@ or flow run that covers it.
        makes the readout start inside a skipped stripe and never end.
      - blocks function (derated revision)
      - A write that changes the field empties the ring.
-     - derated revision bench, not built yet
+     - ``derated`` run of the derated revision's bench change
+   * - 20
+     - The ring controller in the south band. The field blocks Metal2 to
+       Metal4, so its write data and read return reach the channels only
+       through the two column gaps, and 14% of the die is over 115% routing
+       demand.
+     - serious
+     - The ring controller sits in the west region beside the packer, and
+       write data enters each channel from its west end.
+     - run record ring-controller-region; global routing without overflow
+   * - 21
+     - A readout FIFO of 8 words. The pointer round trip through both
+       synchronizers is longer than 8 host cycles, so a long readout stalls
+       for about 400 host cycles and cannot run at one word per cycle.
+     - minor
+     - The readout FIFO holds 16 words.
+     - bench: readouts of 100 lines or more must deliver one word per host
+       cycle

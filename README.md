@@ -9,58 +9,78 @@ and counter conditions on the same samples. A host configures, arms, stops
 and reads it through a command stream and a readout stream at 100 MHz. The
 block is one flat level, `capture_engine`.
 
-![Placed capture engine](doc/capture_engine_place.png)
+![Routed capture engine](doc/capture_engine_final.png)
 
-The picture shows the placed design of run P6-CI: the 3 by 4 field of SRAMs
-against the north edge, the logic in the west strip, the south band and the
-east strip, and the TopMetal1 supply straps.
+The picture shows the routed block of run REL2 without its TopMetal1 supply
+straps: the 3 by 4 field of SRAMs against the north edge with the bank logic
+in the channels between each facing pair, and the logic in the west strip,
+the south band and the east strip.
 
 ## Targets and results
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Setup, capture_clk, slow corner | met | placed: see the status below | P6-CI |
-| Setup, host_clk, slow corner | met | placed: +1.648 ns | P6-CI |
-| Hold, both corners | met | not measured on a routed layout yet | |
-| Global-routing overflow | none on any layer | not run on a committed flow yet | |
-| SRAM pins reached | all | not run on a committed flow yet | |
-| Trigger-out latency | same for every sample, at most 5 | 4 cycles (min 4, max 4) | BENCH-84361ef |
-| Records per cycle, sustained | 1.0 | 1.0 | BENCH-84361ef |
-| Static IR drop per rail | 3% | not run yet | |
-| Placed cells | about 31,000 | 33,118 with six pattern comparators | P6 |
-| Cells, sign-off bound | at most 62,000 | 24,540 after synthesis | P6-CI |
+All figures come from run REL2, `make signoff` on a clean checkout of commit
+21f284c (runs/README.rst lists every run). The block is **not signed off**:
+the whole sign-off is open on the slew of 18 SRAM input pins (below).
 
-Runs are listed in [runs/README.rst](runs/README.rst). BENCH-84361ef is
-`make bench` at commit 84361ef. P6-CI is a clean checkout of commit 31e41d3
-run as CI runs it. The block is **not signed off**: no whole sign-off run has
-been made yet.
+| Target | Limit | Result |
+|---|---|---|
+| Setup, slow corner, 5% OCV, func | met at 115 and 100 MHz | +1.204 ns (worst of both clocks, sign-off slack) |
+| Hold, slow and fast corners | met | +0.159 ns |
+| Setup and hold, shift mode | met | passed |
+| Global-routing overflow | none on any layer | 0 on Metal2 to Metal5 |
+| SRAM pins reached | all | 4,176 of 4,176 |
+| Detailed-routing violations | none | 0 |
+| Trigger-out latency | the same for every sample, at most 5 | 4 cycles (min 4, max 4) |
+| Records per cycle, sustained | 1.0 | 1.0 |
+| Static IR drop per rail | 3% | VDD 0.03%, VSS 0.08% |
+| Slew, load and fanout | within Liberty and SDC limits | **18 SRAM `A_DIN` pins over their slew limit** |
+| Placed cells | about 31,000 | 34,344 after placement, 41,455 routed (5,557 of them hold buffers) |
+| Cells after synthesis | at most 62,000 | 25,541 |
+| Utilization at the start | 52% | 52.0% of a 3,024 x 1,512 um core |
+
+The routed cell count excludes fill. The IR figures rest on the kit's
+typical SRAM view, and the power that drives them on a workload run without
+cell delays.
 
 ## Status
 
 Closed:
 
 - Specification (doc/interface.rst, doc/plan.rst), integration notes and the
-  design review table (doc/design_review.rst).
-- RTL of every unit, with six pattern comparators.
-- Reference model and self-checking testbench: nine runs pass, mutants 27 of
-  30 (bar 26) and 18 of 20 in control logic, coverage 99.6% of lines and
-  98.2% of branches.
-- Constraints for the `func` and `shift` modes, with every crossing bounded.
-- Synthesis, floorplan, power grid, scan insertion of eight chains,
-  placement, the equivalence proof of the placed netlist, the early sign-off,
-  the floorplan and scan check, the scan shift simulation and the four-state
-  reset simulation, all in CI.
+  design review table (doc/design_review.rst), with the second review's cases.
+- RTL of every unit, with six pattern comparators, frozen at commit 1577f27.
+  The outline is fixed at a core of 3,024.00 x 1,512.00 um and a die of
+  3,044.16 x 1,534.68 um (4.6718 mm2).
+- Reference model and self-checking bench: nine runs, mutants 27 of 30 (bar
+  26) and 18 of 20 in control logic, coverage 99.6% of lines and 98.2% of
+  branches, all in CI.
+- Constraints for `func` and `shift`, synthesis, floorplan, power grid, scan
+  (eight chains), placement, clock trees with the SRAMs clocked early,
+  routing, fill, GDS and the timing views.
+- The project's own checks: scan shift through all eight chains, four-state
+  reset simulation of the synthesized and placed netlists, the floorplan and
+  scan check with its bad case, overflow and SRAM pins by layer, clock skew
+  and insertion delay. All pass in run REL2.
+- The derated (stripe-disable) revision's RTL and bench changes as patches
+  (eco/), tested on the RTL: twelve runs pass.
 
 Open:
 
-- Placed setup slack of `capture_clk` is -0.545 ns in the committed flow,
-  outside the 5% aim (-0.43 ns), because the placement stage does not repair
-  timing yet.
-- Clock trees, routing, GDS and the whole sign-off run.
-- The derated (stripe-disable) revision.
+- 18 `A_DIN` pins of the stripe 0 macros exceed their slew limit (worst
+  2.333 ns against 0.595 ns at the slow corner). Hold repair at global route
+  buffers 5,557 endpoints for a 0.25 ns margin, and the buffers beside the
+  write-data nets slow them. This is listed in signoff/pending.
+- The kit's extra DRC rules are left out of sign-off, as a release of over
+  10,000 cells leaves them out. On this die they ran for over 50 minutes
+  beside the main deck and were stopped.
+- The derated revision as a scripted change on the routed layout, with its
+  own sign-off.
 - The delta-overflow test takes 16.8 million cycles (about four minutes), so
   it runs in `make signoff` and not among the sign-off bench runs.
 - Five surviving mutants that no specified behaviour shows (runs/mutants.rst).
+- The placed design holds about 3,300 cells more than the planned 31,000 with
+  the fewest comparators allowed, and hold repair adds 5,557 more; the plan
+  gives the reasons.
 
 ## Using the repository
 
@@ -68,10 +88,10 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the bench with mutants, synthesis, the flow through placement, the
-equivalence proof of the placed netlist, the early sign-off, the floorplan and
-scan check with its bad case, and the scan shift and reset simulations. It
-takes about 10 minutes on 8 threads.
+It runs the bench with coverage and mutants, synthesis, the flow through
+placement, the equivalence proof of the placed netlist, the early sign-off,
+the floorplan and scan check with its bad case, and the scan shift and reset
+simulations. It took 11 minutes on 4 threads beside other runs.
 
 | Target | What it does |
 |---|---|
@@ -96,6 +116,7 @@ are in [tools/README.rst](tools/README.rst). Build output goes to `build/`.
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and finishing stages |
 | `tools/` | everything that names the team's tools |
 | `tests/` | scan shift and reset simulations, bad-input cases, the long overflow run |
+| `eco/` | the derated revision's RTL and bench changes as patches |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, plan, integration notes, design review |
 | `runs/` | run table and run records |
