@@ -19,6 +19,11 @@ REL     e1c5740, clean   place  +0.894       0.0          +1.676    ideal     - 
 REL     e1c5740, clean   cts    +1.447       0.0          +1.385    +0.100    -          -    -
 REL     e1c5740, clean   grt    -0.627       -0.627       +1.105    +0.157    0          -    -
 REL     e1c5740, clean   route  +1.170       0.0          +1.188    +0.089    0          0    40,088
+REL2    21f284c, clean   place  +1.086       0.0          +1.731    ideal     -          -    34,344
+REL2    21f284c, clean   cts    +1.608       0.0          +1.533    +0.100    -          -    -
+REL2    21f284c, clean   grt    +1.022       0.0          +1.339    +0.243    0          -    -
+REL2    21f284c, clean   route  +1.160       0.0          +1.403    +0.132    0          0    41,455
+REL2    21f284c, whole   final  +1.204       0.0          both      +0.159    0          0    41,455
 ======  ===============  =====  ===========  ===========  ========  ========  =========  ===  ======
 
 Overflow at placement is the placer's congestion estimate, not global
@@ -28,7 +33,10 @@ the tree stage and the extracted route, as the estimated wires of the global
 routes are pessimistic. Hold is the worse of the slow and fast corners. The
 routed cell count includes the clock tree, repair and hold buffers and 31
 antenna diodes, and leaves out fill cells. REL is ``make signoff`` on a clean
-checkout; its whole sign-off is recorded in signoff-run.rst.
+checkout at commit e1c5740, and its sign-off is recorded in
+read-chain-hierarchy.rst. REL2 is the same at commit 21f284c, recorded in
+signoff-run.rst; its whole row gives the worst slack over both clocks and
+all corners.
 
 Records
 -------
@@ -42,3 +50,6 @@ Records
 - mutants.rst: the mutant runs and the tests that they called for
 - first-route.rst: the first routed layouts, the channel fences and the
   read registers' reset
+- read-chain-hierarchy.rst: the read chain kept inside the banks after the
+  first whole sign-off
+- signoff-run.rst: the whole sign-off of run REL2, by mode and corner
