@@ -3,7 +3,9 @@
 ECO_BUILD = build/eco
 ECO_RTL = $(ECO_BUILD)/rtl
 
-.PHONY: eco-rtl eco-lint eco-synth eco-bench
+.PHONY: eco-rtl eco-lint eco-synth eco-bench eco-tb eco-design eco-layout eco-equiv eco-signoff
+
+include tools/eco_equiv.mk
 
 # Copy the base RTL and apply the change
 # Offsets and fuzz count as failures too, because the patch must match the frozen rtl/ line for line.
@@ -68,6 +70,61 @@ eco-bench: eco-rtl
 	    d["files"] = [f.replace("rtl/", "$(ECO_RTL)/", 1) for f in d["files"]]; \
 	    d["bench"]["files"] = [f.replace("tb/capture_engine_tb.sv", "$(ECO_TB)") for f in d["bench"]["files"]]; \
 	    json.dump(d, sys.stdout, indent=2)' > $(ECO_BUILD)/design.json
-	sed -e 's|^design = .*|design = "$(ECO_BUILD)/design.json"|' \
+	sed -e 's|^design = .*|design = "$(ECO_BUILD)/design.json"|' signoff/revision_base.toml > $(ECO_BUILD)/revision_derated.toml
+	sed -e 's|signoff/revision_[$$]{revision}.toml|$(ECO_BUILD)/revision_derated.toml|' \
 	    -e 's|^revision = .*|revision = "derated"|' $(SIGNOFF_CONFIG) > $(ECO_BUILD)/capture_engine.toml
 	signoff run $(ECO_BUILD)/capture_engine.toml --only design,bench --out $(ECO_BUILD)/bench
+
+# Copy the testbench and apply the derated revision's change
+ECO_TB_COPY = $(ECO_BUILD)/tb
+
+eco-tb:
+	@rm -rf $(ECO_TB_COPY) && mkdir -p $(ECO_BUILD)
+	cp -r tb $(ECO_TB_COPY)
+	@if ! patch -p1 -d $(ECO_BUILD) --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	        < eco/tb.patch > $(ECO_BUILD)/tb_patch.log 2>&1 || grep -Eq 'offset|fuzz' $(ECO_BUILD)/tb_patch.log; then \
+	    cat $(ECO_BUILD)/tb_patch.log; rm -rf $(ECO_TB_COPY); \
+	    echo "eco-tb: FAIL, eco/tb.patch does not apply cleanly to tb/"; exit 1; \
+	fi
+	@cat $(ECO_BUILD)/tb_patch.log
+	@echo "eco-tb: patched copy in $(ECO_TB_COPY)"
+
+# Describe the derated revision for sign-off
+# The description lists the patched copies in build/eco, so it is written by make and never committed.
+eco-design: eco-rtl eco-tb
+	python3 eco/design.py design.json --rtl $(ECO_RTL) --bench $(ECO_TB_COPY) -o eco/design.json
+
+# Carry the change into the routed base layout
+# The stage reads the routed base from BUILD and the synthesized patched copy from build/eco/synth.
+ECO_NETLIST = $(ECO_BUILD)/synth/synth.v
+
+$(ECO_NETLIST): $(RTL) eco/rtl.patch $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+	$(MAKE) --no-print-directory eco-synth THREADS=$(THREADS)
+
+$(STAMPS)/eco.md5: $(BUILD)/final.odb $(ECO_NETLIST) eco/patch.py scripts/def_to_gds.py \
+        $(call sources,flow/eco.tcl) $(FUNC_SDC) FORCE
+	$(call stamp)
+
+$(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.v $(BUILD)/eco.gds &: $(STAMPS)/eco.md5
+	@echo "eco: stripe-disable change on the routed layout"
+	ECO_NETLIST=$(abspath $(ECO_NETLIST)) $(call run_pnr,flow/eco.tcl,eco)
+
+eco-layout: $(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.v $(BUILD)/eco.gds
+
+# Prove the changed layout equal to the patched RTL
+$(STAMPS)/eco_equiv.md5: $(BUILD)/eco.v $(ECO_NETLIST) $(RTL) eco/rtl.patch tools/equiv.yaml tools/eco_equiv.mk \
+        scripts/drop_ports.py FORCE
+	$(call stamp,PATTERNS=$(PATTERNS))
+
+$(BUILD)/eco_equiv.pass: $(STAMPS)/eco_equiv.md5
+	@echo "eco-equiv: changed layout against the patched RTL"
+	$(call run_eco_equivalence,$(BUILD)/eco.v,$(sort $(wildcard $(ECO_RTL)/*.sv)),$(ECO_BUILD)/synth/synth_stages)
+	touch $@
+
+eco-equiv: $(BUILD)/eco_equiv.pass
+
+# Sign off the derated revision
+ECO_SIGNOFF_OUT = build/signoff-eco
+
+eco-signoff: eco-layout eco-equiv eco-design
+	signoff run $(SIGNOFF_CONFIG) -D revision=eco -j $(THREADS) --out $(ECO_SIGNOFF_OUT)
