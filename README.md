@@ -63,6 +63,8 @@ Closed:
   and insertion delay. All pass in run REL2.
 - The derated (stripe-disable) revision's RTL and bench changes as patches
   (eco/), tested on the RTL: twelve runs pass.
+- The derated revision's stage on the routed layout and its equivalence job
+  (`make eco-layout eco-equiv`).
 
 Open:
 
@@ -73,8 +75,11 @@ Open:
 - The kit's extra DRC rules are left out of sign-off, as a release of over
   10,000 cells leaves them out. On this die they ran for over 50 minutes
   beside the main deck and were stopped.
-- The derated revision as a scripted change on the routed layout, with its
-  own sign-off.
+- The derated revision's whole sign-off. Its scripted change on the routed
+  layout (flow/eco.tcl, `make eco-layout`) exists and, on a routed base of
+  this tree, passed equivalence with the patched RTL, the frozen-layout check
+  (ports, pins, outline, clock tree) and the slack check (+0.064 ns setup),
+  with the base's slew misses; the whole run has not finished.
 - The delta-overflow test takes 16.8 million cycles (about four minutes), so
   it runs in `make signoff` and not among the sign-off bench runs.
 - Five surviving mutants that no specified behaviour shows (runs/mutants.rst).
@@ -100,6 +105,7 @@ simulations. It took 11 minutes on 4 threads beside other runs.
 | `make cts`, `make grt`, `make route`, `make finish` | clock trees, global and detailed routing, fill, GDS |
 | `make signoff` | every stage, the whole sign-off and the project's own checks |
 | `make overflow` | the long delta-overflow run |
+| `make eco-layout`, `make eco-equiv`, `make eco-signoff` | the derated revision on the routed layout |
 
 The project needs the installed sign-off command `signoff`, OpenROAD, Yosys,
 Verilator and KLayout, the IHP SG13G2 PDK under `$PDK_ROOT`, and the team's
