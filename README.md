@@ -75,11 +75,13 @@ Open:
 - The kit's extra DRC rules are left out of sign-off, as a release of over
   10,000 cells leaves them out. On this die they ran for over 50 minutes
   beside the main deck and were stopped.
-- The derated revision's whole sign-off. Its scripted change on the routed
-  layout (flow/eco.tcl, `make eco-layout`) exists and, on a routed base of
-  this tree, passed equivalence with the patched RTL, the frozen-layout check
-  (ports, pins, outline, clock tree) and the slack check (+0.064 ns setup),
-  with the base's slew misses; the whole run has not finished.
+- The derated revision's sign-off record. Its scripted change on the routed
+  base of 21f284c (`make eco-layout`) added 137 cells and removed 38, moved
+  none, and was proved equal to the patched RTL. Its whole sign-off
+  (`-D revision=eco`, run without `--record`) passed 29 checks, setup
+  +0.064 ns and hold +0.160 ns included, left electrical open on the base's
+  slew misses, and failed the record check because runs/signoff.csv has no
+  row for it yet.
 - The delta-overflow test takes 16.8 million cycles (about four minutes), so
   it runs in `make signoff` and not among the sign-off bench runs.
 - Five surviving mutants that no specified behaviour shows (runs/mutants.rst).
