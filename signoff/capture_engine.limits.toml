@@ -90,3 +90,9 @@ max = 5
 figure = "trigger_latency_spread"
 value = "bench_trigger_latency_max - bench_trigger_latency_min"
 max = 0
+
+# Outline fixed at RTL freeze from 52% starting utilization: die 3,044.16 x 1,534.68 um
+[[goal]]
+figure = "die_area_um2"
+min = 4671000
+max = 4672000
