@@ -1,40 +1,103 @@
 Integration notes
 =================
 
-The capture engine is delivered as a hard block with its GDS, LEF, Liberty at
-the slow, typical and fast corners, netlist, SPEF and the SDC of each mode. This
-page lists what the chip must provide around it. Ports, commands and
-registers are described in the interface description, and the floorplan and
-clocking in the plan.
+The capture engine is delivered as a hard block in two revisions, the base
+revision and the derated revision with the stripe-disable field. Both share
+one outline, one set of pins and one supply grid, and each comes with its own
+GDS, netlist, LEF abstract, Liberty at three corners, SPEF at three corners
+and the SDC of each mode. This page lists what the chip must provide around
+the block. Ports, commands and registers are described in the interface
+description, and the floorplan and clocking in the plan.
+
+Views
+-----
+
+``make views`` writes the views of each revision from its finished layout
+into ``build/capture_engine/views/base`` and ``build/capture_engine/views/eco``.
+The LEF and the Liberty files are also released with the repository in
+``views/base`` and ``views/eco``.
+
+============================  =============================================
+File                          Contents
+============================  =============================================
+``capture_engine.gds``        the finished layout, with the kit's cells
+``capture_engine.v``          the routed netlist, fill cells included
+``capture_engine.lef``        the abstract, one macro of class BLOCK
+``capture_engine_slow.lib``   timing view at ``slow_1p08V_125C``
+``capture_engine_typ.lib``    timing view at ``typ_1p20V_25C``
+``capture_engine_fast.lib``   timing view at ``fast_1p32V_m40C``
+``capture_engine_*.spef``     parasitics of the same three corners
+``capture_engine_func.sdc``   functional mode constraints
+``capture_engine_shift.sdc``  scan shift constraints
+``reports/timing_*.txt``      setup and hold of both modes at the slow and
+                              fast corners, from the files above
+============================  =============================================
+
+The first line of every released file names the make target and the script
+that wrote it. Never edit a released view by hand. Sign-off compares each one
+with the view rebuilt from the layout, and fails if a LEF differs at all or a
+Liberty figure by more than 1%.
 
 Placement and pins
 ------------------
 
-Place the block with its west edge toward the pad front end and its east edge
-toward the host link. Pins are on these edges:
+The die is 3,044.16 x 1,534.68 um. Place the block with its west edge toward
+the pad front end and its east edge toward the host link. Both revisions have
+the pins below, at the same places.
 
-=====  =================================================================
-Edge   Pins
-=====  =================================================================
-West   ``sample_valid``, ``sample_data``
-East   ``command_*``, ``readout_*``, ``trigger_out``
-South  ``capture_clk``, ``host_clk``, ``capture_rst_n``, ``host_rst_n``,
-       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-=====  =================================================================
+======================  =====  ======  ==========================  ================
+Port                    Edge   Layer   Position (um), bit 0 first  Spacing (um)
+======================  =====  ======  ==========================  ================
+``sample_valid``        West   Metal3  23.10
+``sample_data[63:0]``   West   Metal3  46.20 to 1511.58            23.10 to 23.52
+``scan_in[7:0]``        South  Metal4  78.72 to 1041.12            137.28 to 137.76
+``scan_en``             South  Metal4  1178.40
+``test_mode``           South  Metal4  1315.68
+``capture_rst_n``       South  Metal4  1453.44
+``capture_clk``         South  Metal4  1590.72
+``host_clk``            South  Metal4  1728.48
+``host_rst_n``          South  Metal4  1865.76
+``scan_out[7:0]``       South  Metal4  2003.04 to 2965.44          137.28 to 137.76
+``trigger_out``         East   Metal3  18.90
+``command_valid``       East   Metal3  33.60
+``command_ready``       East   Metal3  48.72
+``command_data[31:0]``  East   Metal3  63.84 to 527.94             14.70 to 15.12
+``readout_valid``       East   Metal3  542.64
+``readout_ready``       East   Metal3  557.76
+``readout_data[63:0]``  East   Metal3  572.88 to 1515.78           14.70 to 15.12
+======================  =====  ======  ==========================  ================
 
-Signal routing inside the block uses Metal1 to Metal5. The block's supply pins
-are its vertical TopMetal1 straps (``VDD`` and ``VSS``). TopMetal2 is free for the
-chip, and the chip joins the TopMetal1 straps where its own TopMetal2 straps
-cross them.
+A position is the centre of the pin along its edge, in um from the lower left
+corner of the die, so it is a y value on the west and east edges and an x value
+on the south edge. Every pin shape is 0.20 um wide and reaches 0.72 um into the
+block. The bits of each bus follow one another in order.
+``python3 scripts/views.py pins`` prints this table from the abstracts and
+fails if the two revisions differ.
+
+The abstract blocks Metal1 to Metal5 over the whole die, so the chip routes
+over the block on TopMetal2 only, and on TopMetal1 between the straps. The
+supply pins are the vertical TopMetal1 straps, which run over the full height
+of the die.
+
+=======  =========  ======  ==========  ============================  ==========
+Pin      Layer      Straps  Width (um)  First and last centre x (um)  Pitch (um)
+=======  =========  ======  ==========  ============================  ==========
+``VDD``  TopMetal1  40      5           67.88, 3016.28                75.6
+``VSS``  TopMetal1  40      5           30.08, 2978.48                75.6
+=======  =========  ======  ==========  ============================  ==========
 
 Power
 -----
 
-The block's static IR drop is judged from feed points on its TopMetal1 straps
-at the pitch of an assumed chip grid of TopMetal2 straps every 100 um. The 3%
-limit per rail applies to the drop inside the block from those points. Drop in
-the chip's grid above them is the chip's, and the two add, so the chip must
-budget its own share on top of the block's figure in the sign-off report.
+Join the straps from your own TopMetal2 grid, with vias where your straps cross
+them. The block's static IR drop is judged from feed points on its TopMetal1
+straps, one on every strap every 100 um, at y = 61.34 + 100k um (k = 0 to 14).
+These stand for a chip grid of horizontal TopMetal2 straps at a 100 um pitch,
+600 points on each rail. If your grid feeds the straps less often, the drop
+inside the block is larger than the sign-off figure. The 3% limit per rail
+applies to the drop inside the block from those points. Drop in the chip's
+grid above them is the chip's, and the two add, so the chip must budget its
+own share on top of the block's figure in the sign-off report.
 
 Clocks and resets
 -----------------
@@ -46,15 +109,89 @@ Port             Period    Note
 ``host_clk``     10.0 ns   asynchronous to ``capture_clk``
 ===============  ========  ============================================
 
-Both reset ports are asynchronous and active low. Each is synchronized inside
-the block. Hold each low for at least four cycles of its own clock.
+Both reset ports are active low. You can assert a reset at any time,
+asynchronously to its clock. Each port is released through a two-flop
+synchronizer in its own domain, so the release need not be timed to the
+clock either. Hold each reset low for at least four cycles of its own clock.
+
+- A capture reset (``capture_rst_n``) returns the whole capture domain to its
+  reset state. Capture stops, the ring is emptied and ``trigger_out`` is low.
+- A host reset (``host_rst_n``) returns the command decoder and the readout
+  to idle and discards any reply under way. The configuration, the capture in
+  progress and the ring are kept.
+- Either reset empties both stream FIFOs. ``command_ready`` and
+  ``readout_valid`` stay low while either side is in reset and for a few
+  cycles of each clock after both resets have ended.
+
+The path from each reset port to its synchronizer is bounded to 4.35 ns inside
+the block. In scan shift, hold both reset ports high, because ``test_mode``
+passes them straight to every register and a low reset would clear the chains.
+
+Timing views
+------------
+
+Each Liberty file was written in a session that had only its own corner
+loaded, from the functional constraints without their driving cells, so its
+arcs start at the block's pins. The Liberty models functional mode only
+(``scan_en`` and ``test_mode`` low). For shift mode, time the netlist with its
+SPEF and the shift SDC. The setup, hold and output arcs already contain the
+block's 5% early and late derates. Set the derate of the block's instance to 1
+in the chip's constraints unless you want that margin twice.
+
+The clock pins carry the earliest and latest insertion delay from the pin to
+the block's clocked elements. The values below are for a sharp edge at the pin,
+and the Liberty tables give them for slower edges too. The earliest
+``capture_clk`` arrival is at the SRAMs, which are clocked about 1 ns ahead of
+the registers.
+
+========  ======  ===============  =============  ===========
+Revision  Corner  Clock            Earliest (ns)  Latest (ns)
+========  ======  ===============  =============  ===========
+base      slow    ``capture_clk``  1.573          2.813
+base      slow    ``host_clk``     1.114          1.160
+base      typ     ``capture_clk``  0.966          1.735
+base      typ     ``host_clk``     0.702          0.731
+base      fast    ``capture_clk``  0.618          1.123
+base      fast    ``host_clk``     0.479          0.498
+eco       slow    ``capture_clk``  1.577          2.883
+eco       slow    ``host_clk``     1.115          1.161
+eco       typ     ``capture_clk``  0.968          1.770
+eco       typ     ``host_clk``     0.703          0.731
+eco       fast    ``capture_clk``  0.619          1.144
+eco       fast    ``host_clk``     0.479          0.498
+========  ======  ===============  =============  ===========
+
+``python3 scripts/views.py clocks`` prints this table from the Liberty files.
+
+The SPEF of the typical corner holds the extracted capacitance as it is. The
+slow corner's SPEF scales it by 1.12 and the fast corner's by 0.88, through the
+capacitance unit in the header, as the sign-off corners do. Resistance is the
+same in all three.
+
+The SDC files need nothing else to read. Each port delay names a reference
+pin, the clock pin of the register whose arrival stays nearest the mean of its
+clock at all three corners, so the delays follow the clock tree at any corner.
 
 Timing budgets
 --------------
 
-Port delays count from the mean clock arrival at the block's registers, so the
-chip's clock tree must deliver each clock to the port at the insertion delay
-that the block's Liberty gives.
+Port delays count from the mean clock arrival at the block's registers, so
+the chip's clock tree must deliver each clock to the block's pin that much
+earlier than to the chip's own registers at the other end of each port.
+``make views`` prints the mean arrival of each clock. With the layouts of this
+release it is as follows.
+
+========  ===============  ========  ========  ========
+Revision  Clock            Slow      Typical   Fast
+========  ===============  ========  ========  ========
+base      ``capture_clk``  2.788 ns  1.708 ns  1.102 ns
+base      ``host_clk``     1.265 ns  0.789 ns  0.529 ns
+eco       ``capture_clk``  2.792 ns  1.711 ns  1.103 ns
+eco       ``host_clk``     1.266 ns  0.790 ns  0.529 ns
+========  ===============  ========  ========  ========
+
+These arrivals include the ``sg13g2_buf_4`` that the constraints assume at
+every input, so they lie a little above the Liberty's values for a sharp edge.
 
 ============================  =======  ============================
 Ports                         Clock    Budget outside the block
@@ -79,3 +216,44 @@ mode tie ``scan_en``, ``test_mode`` and ``scan_in`` low.
 
 The SRAMs' BIST ports are tied off inside the block. Memory test runs through
 the command stream (``MEMTEST``).
+
+Derated revision
+----------------
+
+The derated revision is the base layout with the stripe-disable change made on
+its routed metal. Its outline, pins and supply straps are those of the base
+revision, and its SDC is written from the same constraints, so the same
+floorplan, power grid and budgets serve both. Use the
+derated revision's own netlist, GDS, Liberty and SPEF with it, because the
+change added 137 cells and removed 38. The two revisions' views share their
+cell and library names, so a chip loads one revision at a time.
+
+What differs at the ports is this.
+
+- Bits 13:11 of the ring configuration register (0x002) are the stripe-disable
+  field, and read back as written. On the base revision they read as zero.
+- ``ARM`` with all three stripes disabled is refused with error 4.
+- A write that changes the field empties the ring, as ``ARM`` does.
+
+The interface description, section "Derated revision", gives the whole
+behaviour.
+
+In the timing views, the three new field registers hang on late leaves of the
+capture tree, so the latest ``capture_clk`` insertion is 0.070 ns longer at the
+slow corner than on the base revision. The setup, hold and output arcs of the
+ports move by 10 ps or less. The minimum period of ``capture_clk`` at the slow
+corner rises from 7.621 ns to 8.838 ns, because a path through the new logic of
+the ring controller is longer than any path of the base revision. At 8.838 ns
+it exceeds the 8.695 ns period, so the derated revision's slow view does not
+yet meet the functional clock.
+
+Producing the views
+-------------------
+
+``make views`` builds both revisions from ``final.odb`` and ``eco.odb``,
+writing each Liberty file and each SPEF in a session of its own. Both took
+1 minute 47 seconds with two jobs of four threads. ``make views-base`` and
+``make views-eco`` build one revision. ``make release-views`` copies the LEF
+and the Liberty files of both into ``views/``, unchanged. Run it after the
+layout that you sign off has been built, and commit the result together with
+the layout's sign-off record.

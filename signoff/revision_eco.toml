@@ -13,3 +13,12 @@ start = "build/capture_engine/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["ring_controller.stripe_disable*"]
 reason = "the three flops of the stripe-disable field are new sinks on the clock leaves of the ring configuration register"
+
+# Released views, held to the ones rebuilt from this layout by make views
+[[rebuilt]]
+committed = "views/eco/*.lef"
+built = "build/capture_engine/views/eco/*.lef"
+
+[[rebuilt]]
+committed = "views/eco/*.lib"
+built = "build/capture_engine/views/eco/*.lib"

@@ -1,0 +1,72 @@
+# Hand-off views of both revisions
+
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = slow typ fast
+VIEW_MODES = func shift
+REPORT_CORNERS = slow fast
+RELEASED_VIEWS = capture_engine.lef $(VIEW_CORNERS:%=capture_engine_%.lib)
+
+.PHONY: views views-base views-eco release-views
+
+# Every view of one revision
+view_files = $(addprefix $(VIEWS)/$(1)/,capture_engine.gds capture_engine.v capture_engine.lef \
+    $(VIEW_CORNERS:%=capture_engine_%.spef) $(VIEW_CORNERS:%=capture_engine_%.lib) \
+    $(VIEW_MODES:%=capture_engine_%.sdc) \
+    $(foreach mode,$(VIEW_MODES),$(REPORT_CORNERS:%=reports/timing_$(mode)_%.txt)))
+
+# Rules of one revision, from its finished layout
+# $(1) names the revision and $(2) its layout in BUILD.
+define revision_views
+$(VIEWS)/$(1)/capture_engine.gds: $(BUILD)/$(2).odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(2).gds $$@
+
+$(VIEWS)/$(1)/capture_engine.v: $(BUILD)/$(2).odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(2).v $$@
+
+$(VIEWS)/$(1)/capture_engine.lef: $(BUILD)/$(2).odb $(call sources,flow/abstract.tcl) scripts/views.py
+	@echo "views: $(1) abstract"
+	@mkdir -p $(BUILD)/logs
+	REVISION=$(1) LAYOUT=$(2) $$(call run_pnr,flow/abstract.tcl,views_$(1)_abstract)
+	python3 scripts/views.py check-lef $$@
+
+$(VIEWS)/$(1)/capture_engine_%.spef: $(BUILD)/$(2).odb $(call sources,flow/extract.tcl)
+	@echo "views: $(1) parasitics, $$* corner"
+	@mkdir -p $(BUILD)/logs
+	REVISION=$(1) LAYOUT=$(2) CORNER=$$* $$(call run_pnr,flow/extract.tcl,views_$(1)_extract_$$*)
+
+$(VIEWS)/$(1)/capture_engine_%.sdc: constraints/%.sdc $(VIEW_CORNERS:%=$(VIEWS)/$(1)/capture_engine_%.spef) \
+        $(call sources,flow/resolve_sdc.tcl) scripts/views.py
+	@echo "views: $(1) constraints, $$* mode"
+	REVISION=$(1) LAYOUT=$(2) MODE=$$* $$(call run_pnr,flow/resolve_sdc.tcl,views_$(1)_sdc_$$*)
+	python3 scripts/views.py check-sdc $$@
+
+# Leave out the driving cells, which the timing views would count into every arc
+$(VIEWS)/$(1)/timing_model.sdc: $(VIEWS)/$(1)/capture_engine_func.sdc
+	grep -v '^set_driving_cell' $$< > $$@
+
+$(VIEWS)/$(1)/capture_engine_%.lib: $(VIEWS)/$(1)/timing_model.sdc $(VIEWS)/$(1)/capture_engine_%.spef \
+        $(call sources,flow/timing_model.tcl)
+	@echo "views: $(1) timing view, $$* corner"
+	REVISION=$(1) LAYOUT=$(2) CORNER=$$* $$(call run_pnr,flow/timing_model.tcl,views_$(1)_timing_model_$$*)
+
+$(VIEWS)/$(1)/reports/timing_%.txt: $(VIEW_MODES:%=$(VIEWS)/$(1)/capture_engine_%.sdc) \
+        $(REPORT_CORNERS:%=$(VIEWS)/$(1)/capture_engine_%.spef) $(call sources,flow/view_timing.tcl)
+	@echo "views: $(1) timing report $$*"
+	REVISION=$(1) LAYOUT=$(2) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	    $$(call run_pnr,flow/view_timing.tcl,views_$(1)_timing_$$*)
+
+views-$(1): $(call view_files,$(1))
+endef
+
+$(eval $(call revision_views,base,final))
+$(eval $(call revision_views,eco,eco))
+
+views: views-base views-eco
+
+# Copy the released views into the repository
+# The built views already carry their header, so the released copies equal them byte for byte.
+release-views: $(foreach revision,base eco,$(RELEASED_VIEWS:%=$(VIEWS)/$(revision)/%))
+	$(foreach revision,base eco,mkdir -p views/$(revision) && cp $(RELEASED_VIEWS:%=$(VIEWS)/$(revision)/%) views/$(revision)/;)
+	@echo "release-views: $(words $^) views copied to views/base and views/eco"
