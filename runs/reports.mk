@@ -1,0 +1,60 @@
+# Layout pictures and timing excerpts
+
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+               $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+SIGNOFF_RUN ?= build/signoff/capture_engine-base
+WORST_PATHS_BAD = $(BUILD)/worst_paths_bad
+
+.PHONY: unit-picture unit-picture-final worst-paths worst-paths-bad hold-classes
+
+# Cells coloured by unit
+$(BUILD)/%_units.png: $(BUILD)/%.def scripts/unit_picture.py
+	@echo "unit-picture: $@"
+	@mkdir -p $(BUILD)/logs
+	$(PICTURE_PYTHON) scripts/unit_picture.py $< $@ $(addprefix --lef ,$(PICTURE_LEFS)) 2>&1 \
+	    | tee $(BUILD)/logs/$*_units.log
+
+unit-picture: $(BUILD)/place_units.png
+unit-picture-final: $(BUILD)/final_units.png
+
+# Worst paths of the last whole sign-off
+worst-paths:
+	@mkdir -p $(BUILD)
+	python3 scripts/worst_paths.py $(SIGNOFF_RUN) -o $(BUILD)/worst_paths.rst
+
+# Show that the excerpt refuses a missing report, an unparsed row and a clock short of paths
+# Each case is a copy of the run's reports with one fault, so the run itself is left alone.
+worst-paths-bad:
+	@echo "worst-paths-bad: the excerpt must refuse three broken copies of $(SIGNOFF_RUN)"
+	@rm -rf $(WORST_PATHS_BAD)
+	@for case in missing garbled short; do \
+	    for corner in $(SIGNOFF_RUN)/timing/func/*/; do \
+	        copy=$(WORST_PATHS_BAD)/$$case/timing/func/$$(basename $$corner); \
+	        mkdir -p $$copy; \
+	        cp $$corner/effective.sdc $$corner/setup.rpt $$corner/hold.rpt $$copy/; \
+	    done; \
+	done
+	@rm $(WORST_PATHS_BAD)/missing/timing/func/fast_*/hold.rpt
+	@sed -i '0,/library setup time/s//library setup tme/' $(WORST_PATHS_BAD)/garbled/timing/func/slow_*/setup.rpt
+	@awk '/^Path Group: host_clk$$/ && ++seen > 2 { $$0 = "Path Group: spare_clk" } 1' \
+	    $(SIGNOFF_RUN)/timing/func/slow_*/setup.rpt > $(WORST_PATHS_BAD)/short.rpt
+	@mv $(WORST_PATHS_BAD)/short.rpt $(WORST_PATHS_BAD)/short/timing/func/slow_*/setup.rpt
+	@for case in missing garbled short; do \
+	    if python3 scripts/worst_paths.py $(WORST_PATHS_BAD)/$$case -o /dev/null > $(WORST_PATHS_BAD)/$$case.log 2>&1; then \
+	        echo "worst-paths-bad: FAIL, the $$case case passed"; exit 1; \
+	    fi; \
+	    grep -q "worst_paths: FAIL" $(WORST_PATHS_BAD)/$$case.log; \
+	    echo "worst-paths-bad: $$case: $$(grep 'worst_paths: FAIL' $(WORST_PATHS_BAD)/$$case.log)"; \
+	done
+	@echo "worst-paths-bad: PASS, every broken copy is refused"
+
+# Hold slack by endpoint class on the finished layout
+# Loss runs from the global routing estimate to the sign-off extraction of the fast corner.
+HOLD_SPEF ?= $(SIGNOFF_RUN)/parasitics/fast_1p32V_m40C.spef
+
+hold-classes: $(BUILD)/final.odb scripts/hold_classes.tcl scripts/hold_summary.py
+	@test -f $(HOLD_SPEF) || { echo "hold-classes: FAIL, no extraction at $(HOLD_SPEF)"; exit 1; }
+	HOLD_DB=$(BUILD)/final.odb HOLD_SPEF=$(HOLD_SPEF) HOLD_OUT=$(BUILD)/hold_classes.csv \
+	    $(call run_pnr,scripts/hold_classes.tcl,hold_classes)
+	python3 scripts/hold_summary.py $(BUILD)/hold_classes.csv | tee $(BUILD)/hold_classes.txt
