@@ -25,7 +25,7 @@ FUNC_SDC = constraints/func.sdc
 # A stage's inputs are its script and the project files that the script sources.
 sources = $(shell python3 scripts/tcl_sources.py $(1))
 
-.PHONY: all synth floorplan pdn place cts grt route finish views picture equiv early check-floorplan check-floorplan-bad bench ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route finish picture equiv early check-floorplan check-floorplan-bad bench ci signoff clean FORCE
 
 all: place
 
@@ -107,15 +107,6 @@ grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 finish: $(BUILD)/final.odb $(BUILD)/final.def
 
-# Timing views of the finished block, one corner a session
-VIEW_CORNERS = slow typ fast
-
-$(BUILD)/final_%.lib: $(BUILD)/final.odb $(call sources,flow/timing_model.tcl)
-	@echo "views: $* corner"
-	CORNER=$* $(call run_pnr,flow/timing_model.tcl,timing_model_$*)
-
-views: $(VIEW_CORNERS:%=$(BUILD)/final_%.lib)
-
 # Picture of the placed layout
 $(BUILD)/place.png: $(BUILD)/place.def $(call sources,scripts/picture.tcl)
 	@echo "picture: $@"
@@ -174,3 +165,5 @@ clean:
 include tests/tests.mk
 include tests/overflow.mk
 include eco/eco.mk
+include views/views.mk
+include runs/reports.mk
