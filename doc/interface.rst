@@ -59,11 +59,46 @@ discarded, and the command that it answered counts as completed. The
 configuration, the trigger sequencer, the capture in progress and the contents
 of the ring are kept.
 
-Either reset empties both stream FIFOs. ``command_ready`` and
-``readout_valid`` stay low while either side of their FIFO is in reset, and for
-a few cycles of each clock after both resets have ended. The first command
-offered after that is taken and answered normally: its reply is the first word
-on the readout stream.
+A host reset also discards a ``STOP`` that has not taken effect in the capture
+domain when ``host_rst_n`` falls, and the capture then goes on as if the
+``STOP`` had never been sent. A ``STOP`` that has taken effect is carried out
+in full, with the open line written as for any ``STOP``, and only its ack is
+lost. A ``STOP`` never takes effect after ``host_rst_n`` has fallen, so no
+sample taken after the fall is left out of the capture because of it. Read the
+status register after the reset to learn whether the capture still runs. With
+the timing of ``STOP`` given under Commands, the outcome follows from the time
+between the ``STOP`` word and the fall of ``host_rst_n``:
+
+=================================  ========================  =====================================
+Time from the word to the fall     ``STOP``                  Capture after the reset
+=================================  ========================  =====================================
+less than 4 capture cycles         discarded                 goes on
+4 to 12 capture cycles             discarded or carried out  goes on, or stopped before the fall
+12 capture cycles or more          carried out               stopped before the fall
+=================================  ========================  =====================================
+
+Either reset empties both stream FIFOs. ``readout_valid`` stays low while
+either side of its FIFO is in reset. ``command_ready`` is low from the
+assertion of either reset until the rising edge of ``host_clk`` given below. A
+command offered earlier waits, and the first command taken is answered
+normally, with its reply as the first word on the readout stream.
+
+Both resets reach the stream FIFOs through one combined reset, so only the
+later of the two releases counts, and a reset of one domain alone counts as
+released last. Counted from that release, ``command_ready`` rises at the fifth
+rising edge of ``host_clk`` when the third rising edge of ``capture_clk``
+comes before the third rising edge of ``host_clk``, and at the sixth
+otherwise. Where those two edges fall within a setup time of each other,
+either count can result. At the clock frequencies given under Ports, and with
+each reset released by a flop on the rising edge of its own clock, this gives:
+
+=================  ===================================================================
+Released last      ``command_ready`` rises at rising edge of ``host_clk``
+=================  ===================================================================
+``host_rst_n``     5
+``capture_rst_n``  5, or 6 when the first ``host_clk`` edge comes less than 6.1 ns
+                   after the release
+=================  ===================================================================
 
 Commands
 --------
@@ -120,8 +155,9 @@ with error 2. A refused command changes nothing. Where more than one error
 applies, the lowest code is given, so a write to a read-only register while
 armed is refused with error 2.
 
-``ARM`` takes effect in the capture domain between 4 and 12 capture cycles after
-the command word is taken at the port. The ack of ``STOP`` is sent only once
+``ARM`` and ``STOP`` take effect in the capture domain between 4 and 12 capture
+cycles after the command word is taken at the port, when no earlier command is
+waiting or being answered. The ack of ``STOP`` is sent only once
 the capture has ended and its last line has been written, so that a
 ``READOUT`` issued after it sees the whole capture.
 
@@ -432,6 +468,8 @@ command. These cases remain:
   taken. No readout end packet is sent.
 - A host reset during a capture: the capture goes on, and the trigger still
   fires. Commands sent after the reset are answered normally.
+- A host reset while a ``STOP`` is in flight: the ``STOP`` is carried out only
+  if it took effect before ``host_rst_n`` fell, as given under Resets.
 - Memory test against readout and capture: neither can run while the other
   runs, because they are commands, and the engine refuses ``MEMTEST`` while
   armed.

@@ -8,7 +8,7 @@
    localparam longint DELTA_LIMIT = 64'hff_ffff;
  
    localparam logic [3:0] OP_WRITE = 4'd1;
-@@ -104,7 +105,7 @@
+@@ -109,7 +110,7 @@
      endfunction
  
      function logic [15:0] write_mask(logic [11:0] address);
@@ -17,7 +17,7 @@
        if (address >= 12'h200 && address < 12'h210 && address[1:0] == 2'd0) return 16'h0003;
        if (address >= 12'h300 && address < 12'h380) begin
          case (address[3:0])
-@@ -163,6 +164,28 @@
+@@ -168,6 +169,28 @@
        return registers[12'h002][10:0];
      endfunction
  
@@ -46,7 +46,7 @@
      // Flags of one sample
  
      function logic [7:0] pattern_flags(logic [63:0] sample);
-@@ -199,7 +222,7 @@
+@@ -204,7 +227,7 @@
      function void write_line();
        logic [255:0] line = '0;
        for (int h = 0; h < fill; h++) line[16*h +: 16] = open_line[h];
@@ -55,7 +55,7 @@
  
        // Track the post-trigger count
        if (open_has_trigger) begin
-@@ -211,7 +234,7 @@
+@@ -216,7 +239,7 @@
        end
  
        // Advance the write position
@@ -64,7 +64,7 @@
        if (write_position == 0) wrapped = 1;
        fill = 0;
        open_has_trigger = 0;
-@@ -367,7 +390,7 @@
+@@ -372,7 +395,7 @@
      endfunction
  
      function int lines_held();
@@ -73,7 +73,7 @@
      endfunction
  
      function void capture_reset();
-@@ -401,7 +424,11 @@
+@@ -420,7 +443,11 @@
            if (access(address) != READ_WRITE) replies.push_back(header(KIND_ERROR, word, 32'd2));
            else if (armed) replies.push_back(header(KIND_ERROR, word, 32'd3));
            else begin
@@ -86,7 +86,7 @@
              decode();
              replies.push_back(header(KIND_ACK, word, 32'd0));
            end
-@@ -412,6 +439,7 @@
+@@ -431,6 +458,7 @@
          end
          OP_ARM: begin
            if (armed) replies.push_back(header(KIND_ERROR, word, 32'd3));
@@ -94,7 +94,7 @@
            else begin
              arm();
              replies.push_back(header(KIND_ACK, word, 32'd0));
-@@ -427,9 +455,9 @@
+@@ -446,9 +474,9 @@
              int first = wrapped ? write_position : 0;
              int total = lines_held();
              for (int i = 0; i < total; i++) begin
@@ -109,7 +109,7 @@
            end
 --- a/tb/capture_engine_tb.sv
 +++ b/tb/capture_engine_tb.sv
-@@ -183,6 +183,7 @@
+@@ -204,6 +204,7 @@
      int line_words_left = 0;
      logic [255:0] line_buffer = '0;
      logic [255:0] received_lines[$];
@@ -117,7 +117,7 @@
  
      // ARM words sent while a capture may be ending, answered by an ack or by error 3
      localparam logic [63:0] EITHER_ARM_REPLY = {4'hf, OP_ARM, 56'd0};
-@@ -221,6 +222,7 @@
+@@ -257,6 +258,7 @@
          if (line_words_left == 0) received_lines.push_back(line_buffer);
        end else if (word[63:60] == KIND_LINE) begin
          line_words_left = 4;
@@ -125,7 +125,7 @@
        end
      endfunction
  
-@@ -379,11 +381,22 @@
+@@ -422,11 +424,22 @@
      endtask
  
      task readout();
@@ -148,7 +148,7 @@
        note($sformatf("readout of %0d lines, %0d words in %0d host cycles", received_lines.size(), words_received,
                       last_word_cycle - first_word_cycle + 1));
        // Hold readouts of 100 lines or more to one word per host cycle. The rate is specified but the
-@@ -450,8 +463,18 @@
+@@ -493,8 +506,18 @@
        write_register('h308 + 16 * level, store_control);
      endfunction
  
@@ -168,7 +168,7 @@
      endfunction
  
      // Samples
-@@ -485,6 +508,8 @@
+@@ -528,6 +551,8 @@
  
      task capture_reset(int cycles = 6);
        idle_valid = 1'b0;
@@ -177,7 +177,7 @@
        capture_reset_active = 1'b1;
        capture_cycles(cycles + 1);
        capture_reset_active = 1'b0;
-@@ -1289,6 +1314,254 @@
+@@ -1493,6 +1518,254 @@
               "overflow record decoded");
      endtask
  
@@ -432,7 +432,7 @@
      // Random programs and stimulus against the model
  
      function void random_configuration();
-@@ -1370,7 +1643,8 @@
+@@ -1574,7 +1847,8 @@
      endfunction
  
      task watchdog();
@@ -442,7 +442,7 @@
        #(limit_ns);
        fail($sformatf("watchdog after %0.0f ns", limit_ns));
        finish_run();
-@@ -1397,6 +1671,9 @@
+@@ -1601,6 +1875,9 @@
          "resets": test_resets();
          "overflow": test_overflow();
          "random": test_random();

@@ -17,16 +17,122 @@ count holding register loaded by any read    reads of the limits around a carry
 
 The run after the change (commit 84361ef, six comparators) caught 27 of 30 in
 all modules and 18 of 20 in control logic, and coverage reached 99.6% of lines
-and 98.2% of branches. Five survivors remain, and no behaviour that the
-interface description fixes shows them:
+and 98.2% of branches. Five survivors remained:
 
 - The command FIFO's ``read_active`` synchronizer stuck at 1, and the first
-  stage of the host stream reset synchronizer stuck at 1. Both only move the
-  rise of ``command_ready`` after a reset by one to three host cycles, which
-  the specification leaves free.
-- A memory test step in its last state changes SRAM pins only while no request
-  is made.
-- ``line_has_trigger`` and ``stop_request`` without reset. The first is cleared
-  by the first clock edge inside the reset. The second shows only when a host
-  reset falls in the one cycle between the decode of ``STOP`` and its arrival
-  at the ring controller, which the specification does not fix.
+  stage of the host stream reset synchronizer stuck at 1. Both move the rise of
+  ``command_ready`` after a reset, which the specification left free.
+- The last state of the memory test taken as any other state for its step
+  count, which changes the count only while the test makes no request.
+- ``line_has_trigger`` and ``stop_request`` without reset. The second shows
+  only when a host reset falls in the cycle between the decode of ``STOP`` and
+  its arrival at the ring controller, which the specification did not fix.
+
+Open behaviour settled
+----------------------
+
+The capture engine interface, section "Resets", now fixes both open points as
+the RTL behaves.
+
+A host reset resets the command decoder but not the ring controller, so a
+``STOP`` that has not reached the ring controller when ``host_rst_n`` falls is
+lost and the capture goes on. A ``STOP`` that has reached it is carried out and
+only its ack is lost. The rule is that a ``STOP`` never takes effect after
+``host_rst_n`` has fallen. With the ``STOP`` timing of 4 to 12 capture cycles,
+which the section "Commands" now gives beside that of ``ARM``, a fall less than
+4 cycles after the word discards the ``STOP`` and a fall 12 or more cycles
+after it lets the ``STOP`` complete.
+
+Both resets reach the stream FIFOs through one combined reset. From the later
+release, the write side of the command FIFO leaves its reset after two host
+edges, the read side goes active at the third capture edge, and its state
+crosses two host flops before ``command_ready`` rises. ``command_ready``
+therefore rises at the fifth host edge when the third capture edge comes before
+the third host edge, and at the sixth otherwise. The stuck ``read_active``
+synchronizer raises it at the third host edge. The stuck first stage raises it
+at the fourth, but only when the third capture edge comes before the second
+host edge, which needs a host release just after a rising edge with a capture
+edge close behind.
+
+Tests added
+-----------
+
+Both tests are steps at the start of the ``resets`` run.
+
+==============================  ======================================================
+Step                            Checks
+==============================  ======================================================
+``command_ready`` after nine    the host edge at which ``command_ready`` rises, against
+releases                        the rule and the edges seen in the run, and a command
+                                offered during the reset, which must wait and then be
+                                answered
+host reset across a ``STOP``    the status after the reset against the bounds of 4 and
+in flight                       12 capture cycles, and the ring against the model with
+                                or without the ``STOP``, whichever the status names
+==============================  ======================================================
+
+The nine releases are one of ``host_rst_n`` 0.1 ns after a rising edge of
+``host_clk`` that a capture edge follows within 0.2 to 2 ns, three of each
+reset alone at a falling edge of its clock, and one of each order with both
+resets asserted. The first one also checks that the third capture edge came
+before the second host edge, so that it shows the stuck first stage.
+
+The ``STOP`` sweep drops ``host_rst_n`` at each of 13 falling edges of
+``capture_clk`` after the ``STOP`` word, with a changed sample taken at the
+rising edge that follows the fall. The bench keeps a copy of the model without
+the ``STOP`` until the status read after the reset shows which one to follow.
+In the sweep, falls up to 4.85 capture cycles after the word discarded the
+``STOP`` and falls from 5.94 cycles on carried it out. The ``resets`` run grew
+from 469 to 487 us of simulated time, about 0.2 s.
+
+Mutants 8, 11 and 108 of the draw now fail as follows::
+
+    8:   BENCH FAIL resets at 333.750 ns: host_rst_n released at a rising edge: command_ready rose at host edge 3 after the release, expected 5
+    11:  BENCH FAIL resets at 343.750 ns: host_rst_n released at a rising edge: command_ready rose at host edge 4 after the release, expected 5
+    108: BENCH FAIL resets at 9618.700 ns: readout word 33 expected 00000000af1804eb seen 000008b1af1804eb
+
+Mutant 108 carries out the ``STOP`` at the fall 4.85 cycles after the word,
+and the last line then holds the sample taken after the fall.
+
+Each new check was also seen to fail on a bad input: a sweep cut to three
+falls and a host release without the close capture edge both fail their
+reach checks, and a model window of 7 to 12 cycles fails the sweep at 5.94
+cycles.
+
+Results
+-------
+
+Both runs are ``signoff run signoff/capture_engine.toml --only
+lock,design,bench,coverage,mutants`` at commit c31a011, before and after the
+bench change:
+
+============================  ==========  ==========
+Figure                        Before      After
+============================  ==========  ==========
+Mutants, all modules          27 of 30    29 of 30
+Mutants, control logic        18 of 20    19 of 20
+Lines covered                 99.57%      99.57%
+Branches covered              97.88%      97.88%
+RTL simulation, all runs (s)  10.8        10.4
+============================  ==========  ==========
+
+The simulation time is wall time and moves with the load of the machine.
+
+Two survivors remain, and both are equivalent:
+
+- ``line_has_trigger`` without reset. The ring controller reads it only
+  together with ``line_write``, which has its reset and is low throughout a
+  capture reset and in the first cycle after it. Its next value is zero at
+  every edge at which the packer writes no line, and the packer writes none
+  during the reset or in the cycle after it, because the fill count and the
+  staged record are reset. So the first edge inside the reset clears the flop,
+  and a capture reset lasts at least four capture cycles (capture engine
+  interface, section "Resets"). Without any edge inside the reset, the first
+  edge after it clears the flop while ``line_write`` is still low.
+- The last state of the memory test taken as any other state for ``step``.
+  The step count then runs on through that state and may stay nonzero in idle.
+  It reaches the SRAMs only through the request bank and the write flag, which
+  the ring controller takes only while the test makes a request, and the test
+  makes none in its last state or in idle. Reads are issued only in the read
+  phases, and the bank of a read is compared only where the read was issued.
+  The next start clears the count.

@@ -114,6 +114,26 @@ package capture_bench_pkg;
     logic [31:0] drive_command_data = '0;
     bit drive_readout_ready = 1'b0;
 
+    // Host reset placed by a test: asserted at a falling edge of capture_clk, or released just after a
+    // rising edge of host_clk
+    bit host_reset_at_capture = 1'b0;
+    bit host_release_at_rise = 1'b0;
+    realtime last_capture_rise = 0.0;
+    realtime last_host_rise = 0.0;
+    longint capture_cycle_at_host_rise = 0;
+
+    // The model as it would be without the last STOP, kept while a host reset may discard that STOP
+    capture_model unstopped;
+    bit keep_unstopped = 1'b0;
+    realtime stop_taken_at = 0.0;
+    longint stop_taken_cycle = 0;
+    stop_fate_t stop_outcome = STOP_EITHER;
+
+    // Keep these counts free of any assignment in the test task, because Verilator 5.046 carried a zero
+    // assigned at the top of that task past the waits of its loop to the check at its end
+    int stops_discarded = 0;
+    int stops_carried_out = 0;
+
     function void capture_edge();
       bit expected = 1'b0;
       capture_cycle++;
@@ -128,6 +148,7 @@ package capture_bench_pkg;
       end else begin
         bit was_armed = model.armed;
         expected = model.step(pins.sample_valid, pins.sample_data);
+        if (unstopped != null) void'(unstopped.step(pins.sample_valid, pins.sample_data));
         if (trace && pins.sample_valid && model.armed)
           note($sformatf("sample %h level %0d counts %0d %0d %0d %0d trigger %b", pins.sample_data, model.level,
                          model.count[0], model.count[1], model.count[2], model.count[3], expected));
@@ -190,6 +211,10 @@ package capture_bench_pkg;
     int arms_acked = 0;
     int arms_refused = 0;
 
+    // Status read after a host reset that may have discarded a STOP
+    localparam logic [63:0] EITHER_STATUS_REPLY = {4'hf, OP_READ, 56'd0};
+    localparam logic [31:0] READ_STATUS = {OP_READ, 12'h001, 16'd0};
+
     function void receive(logic [63:0] word);
       words_received++;
       if (words_received == 1) first_word_cycle = host_cycle;
@@ -209,6 +234,17 @@ package capture_bench_pkg;
           end else begin
             fail($sformatf("readout word %0d expected an ack or error 3 of ARM, seen %h", words_received, word));
           end
+        end else if (expected === EITHER_STATUS_REPLY) begin
+          // Go on with the model whose status the design gives
+          if (word === model.header(KIND_READ, READ_STATUS, {16'd0, model.status()})) begin
+            stop_outcome = STOP_CARRIED_OUT;
+          end else if (word === model.header(KIND_READ, READ_STATUS, {16'd0, unstopped.status()})) begin
+            model = unstopped;
+            stop_outcome = STOP_DISCARDED;
+          end else begin
+            fail($sformatf("readout word %0d expected the status with or without the STOP, seen %h", words_received, word));
+          end
+          unstopped = null;
         end else if (word !== expected) begin
           fail($sformatf("readout word %0d expected %h seen %h", words_received, expected, word));
         end
@@ -249,7 +285,14 @@ package capture_bench_pkg;
           if (either_arms > 0 && word[31:28] == OP_ARM) begin
             either_arms--;
             expected_replies.push_back(EITHER_ARM_REPLY);
+          end else if (unstopped != null && word == READ_STATUS) begin
+            expected_replies.push_back(EITHER_STATUS_REPLY);
           end else begin
+            if (keep_unstopped && word[31:28] == OP_STOP && model.armed) begin
+              unstopped = new model;
+              stop_taken_at = last_host_rise;
+              stop_taken_cycle = capture_cycle_at_host_rise;
+            end
             model.command(word, expected_replies);
           end
           commands_taken++;
@@ -504,6 +547,67 @@ package capture_bench_pkg;
       host_reset_active = 1'b1;
       host_cycles(cycles + 1);
       host_reset_active = 1'b0;
+    endtask
+
+    // Release at the first rising edge of host_clk that a capture edge follows within 0.2 to 2 ns, so that
+    // the capture side leaves its reset well ahead of the host side
+    task host_reset_released_at_rise(int cycles = 6);
+      host_reset_active = 1'b1;
+      host_cycles(cycles + 1);
+      host_release_at_rise = 1'b1;
+      while (host_reset_active) next_host();
+    endtask
+
+    function bit release_host_now();
+      realtime gap = last_capture_rise + capture_period - $realtime;
+      if (!host_release_at_rise || gap < 0.2 || gap > 2.0) return 1'b0;
+      host_release_at_rise = 1'b0;
+      host_reset_active = 1'b0;
+      return 1'b1;
+    endfunction
+
+    // Count rising edges from the later reset release to the rise of command_ready, and check the count
+    // against the model, which compares the third capture edge with the third host edge
+    realtime third_capture_rise = 0.0;
+
+    task check_ready_rise(string order, bit capture_ahead = 1'b0);
+      realtime second_host_rise = 0.0;
+      realtime third_host_rise = 0.0;
+      int edges = 0;
+      int expected;
+      bit close;
+
+      // Wait for a reset, then for the release of the later one
+      while (pins.host_rst_n === 1'b1 && pins.capture_rst_n === 1'b1) @(pins.host_rst_n or pins.capture_rst_n);
+      while (pins.host_rst_n !== 1'b1 || pins.capture_rst_n !== 1'b1) @(pins.host_rst_n or pins.capture_rst_n);
+      third_capture_rise = 0.0;
+      fork
+        begin
+          repeat (3) @(posedge pins.capture_clk);
+          third_capture_rise = $realtime;
+        end
+      join_none
+
+      while (edges < 12) begin
+        @(posedge pins.host_clk);
+        edges++;
+        if (edges == 2) second_host_rise = $realtime;
+        if (edges == 3) third_host_rise = $realtime;
+        #0.05;
+        if (pins.command_ready === 1'b1) break;
+      end
+
+      // Accept either count where the two edges meet within 50 ps
+      while (third_capture_rise == 0.0) @(posedge pins.capture_clk);
+      expected = model.ready_edge(third_capture_rise < third_host_rise);
+      close = third_capture_rise > third_host_rise - 0.05 && third_capture_rise < third_host_rise + 0.05;
+      note($sformatf("%s: command_ready at host edge %0d, third capture edge %0.3f ns after the third host edge",
+                     order, edges, third_capture_rise - third_host_rise));
+      if (pins.command_ready !== 1'b1)
+        fail($sformatf("%s: command_ready still low %0d host edges after the release", order, edges));
+      else if (edges != expected && !(close && (edges == 5 || edges == 6)))
+        fail($sformatf("%s: command_ready rose at host edge %0d after the release, expected %0d", order, edges, expected));
+      if (capture_ahead) intend(third_capture_rise < second_host_rise, "third capture edge ahead of the second host edge");
     endtask
 
     // Give the reset synchronizers time before the bus carries samples again
@@ -1091,9 +1195,109 @@ package capture_bench_pkg;
       return next;
     endfunction
 
+    // command_ready after each order of reset releases
+    task test_reset_releases();
+      wait_replies();
+
+      note("host reset released just after a rising edge of host_clk, with a capture edge close behind");
+      fork
+        host_reset_released_at_rise();
+        check_ready_rise("host_rst_n released at a rising edge", 1'b1);
+      join
+
+      for (int i = 0; i < 3; i++) begin
+        note("host reset alone, released at a falling edge of host_clk");
+        fork
+          host_reset();
+          check_ready_rise("host_rst_n alone");
+        join
+        note("capture reset alone");
+        fork
+          capture_reset();
+          check_ready_rise("capture_rst_n alone");
+        join
+        host_cycles(1 + i);
+      end
+
+      note("both resets, host_rst_n released last");
+      fork
+        capture_reset(6);
+        host_reset(12);
+        check_ready_rise("host_rst_n released last");
+      join
+
+      // Offer a command while command_ready is low, which must wait and then be taken
+      note("both resets, capture_rst_n released last, with a command offered during the reset");
+      fork
+        capture_reset(20);
+        host_reset(6);
+        begin
+          host_cycles(2);
+          read_register('h000);
+        end
+        check_ready_rise("capture_rst_n released last");
+      join
+      wait_replies();
+    endtask
+
+    function string stop_verdict();
+      if (stop_outcome == STOP_DISCARDED) return "discarded";
+      return "carried out";
+    endfunction
+
+    // STOP in flight when host_rst_n falls, at each capture cycle after its word
+    task test_stop_in_flight();
+      real cycles;
+      stop_fate_t fate;
+
+      for (int offset = 0; offset < 13; offset++) begin
+        arm();
+        repeat (20) drive(1'b1, plain_change());
+        idle_valid = 1'b0;
+        capture_cycles(2);
+
+        // Keep a model without the STOP for the case in which the reset discards it
+        keep_unstopped = 1'b1;
+        send_command(OP_STOP);
+        wait_taken();
+        keep_unstopped = 1'b0;
+        while (capture_cycle < stop_taken_cycle + offset) next_capture();
+
+        // Fall at the next falling edge of capture_clk, with a sample taken at the rising edge after it
+        push_sample(1'b1, plain_change());
+        host_reset_at_capture = 1'b1;
+        next_capture();
+        cycles = ($realtime - 0.1 - stop_taken_at) / capture_period;
+        repeat (3) drive(1'b1, plain_change());
+        idle_valid = 1'b0;
+        host_cycles(7);
+        host_reset_active = 1'b0;
+
+        // Read the status to learn whether the STOP was carried out, then check the ring
+        read_register('h001);
+        wait_replies();
+        fate = model.stop_fate(cycles);
+        note($sformatf("host reset %0.2f capture cycles after the STOP word: STOP %s", cycles, stop_verdict()));
+        if (fate != STOP_EITHER && stop_outcome != fate)
+          fail($sformatf("STOP %s by a host reset %0.2f capture cycles after its word", stop_verdict(), cycles));
+        if (stop_outcome == STOP_DISCARDED) begin
+          stops_discarded++;
+          stop();
+        end else begin
+          stops_carried_out++;
+        end
+        readout();
+      end
+      intend(stops_discarded != 0 && stops_carried_out != 0, "host reset before and after the STOP took effect");
+    endtask
+
     task test_resets();
       int resets_before;
+      test_reset_releases();
       configure_for_resets();
+
+      note("host reset at each capture cycle after a STOP word, with a sample taken just after it falls");
+      test_stop_in_flight();
 
       note("host reset in mid-capture, then a command in the first host cycle after it");
       arm();
@@ -1471,6 +1675,13 @@ module capture_engine_tb;
       pins.capture_rst_n = !bench.capture_reset_active;
       pins.sample_valid = bench.drive_valid;
       pins.sample_data = bench.drive_data;
+
+      // Assert host_rst_n between two capture edges when a test asks for it, as the asynchronous assertion allows
+      if (bench.host_reset_at_capture) begin
+        bench.host_reset_at_capture = 1'b0;
+        bench.host_reset_active = 1'b1;
+        pins.host_rst_n = 1'b0;
+      end
     end
   end
 
@@ -1481,6 +1692,23 @@ module capture_engine_tb;
       pins.command_valid = bench.drive_command_valid;
       pins.command_data = bench.drive_command_data;
       pins.readout_ready = bench.drive_readout_ready;
+    end
+  end
+
+  // Note the rising edges, and release host_rst_n 0.1 ns after one when a test asks for it, as a reset flop
+  // clocked by host_clk would
+  always @(posedge pins.capture_clk) begin
+    if (bench != null) bench.last_capture_rise = $realtime;
+  end
+
+  always @(posedge pins.host_clk) begin
+    if (bench != null) begin
+      bench.last_host_rise = $realtime;
+      bench.capture_cycle_at_host_rise = bench.capture_cycle;
+      if (bench.release_host_now()) begin
+        #0.1;
+        pins.host_rst_n = 1'b1;
+      end
     end
   end
 

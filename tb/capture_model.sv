@@ -27,7 +27,12 @@ package capture_model_pkg;
   localparam logic [3:0] RECORD_START = 4'b0100;
   localparam logic [3:0] RECORD_TRIGGER = 4'b1000;
 
+  // Capture cycles from a command word taken at the port to ARM or STOP in the capture domain
+  localparam int EFFECT_MIN_CYCLES = 4;
+  localparam int EFFECT_MAX_CYCLES = 12;
+
   typedef enum int {ABSENT, READ_ONLY, READ_WRITE} access_t;
+  typedef enum int {STOP_DISCARDED, STOP_EITHER, STOP_CARRIED_OUT} stop_fate_t;
 
   class capture_model;
 
@@ -385,6 +390,20 @@ package capture_model_pkg;
       fill = 0;
       open_has_trigger = 0;
       empty_ring();
+    endfunction
+
+    // Resets of the streams
+
+    // Rising edge of host_clk, counted from the later reset release, at which command_ready rises
+    function int ready_edge(bit capture_edge_first);
+      return capture_edge_first ? 5 : 6;
+    endfunction
+
+    // Fate of a STOP in flight when host_rst_n falls the given number of capture cycles after its word
+    function stop_fate_t stop_fate(real cycles);
+      if (cycles < real'(EFFECT_MIN_CYCLES)) return STOP_DISCARDED;
+      if (cycles >= real'(EFFECT_MAX_CYCLES)) return STOP_CARRIED_OUT;
+      return STOP_EITHER;
     endfunction
 
     // Commands and their replies
