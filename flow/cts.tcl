@@ -249,6 +249,82 @@ dict for {key branch} $branches {
 adopt_region_cells cts
 detailed_placement
 
+# Hold the port registers at the mean latency
+# The port budgets count from the mean register latency, so a port register that the tree clocks
+# late loses that much hold and one clocked early loses setup. Each leaf buffer of port registers
+# that lies off the mean is hung on the tap that brings it nearest, and kept there only if it gains.
+source $project/scripts/clock_report.tcl
+proc leaf_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set moved_leaves 0
+foreach clock_object [all_clocks] {
+  set clock [get_name $clock_object]
+  set root [$block findNet [get_full_name [get_nets -of_objects [get_ports $clock]]]]
+  set mean [mean_latency $clock]
+  set leaves [dict create]
+  foreach pin [port_registers $clock] {
+    set net [[[$block findInst [get_full_name [$pin instance]]] findITerm CLK] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ni $cts_buffers} continue
+    dict lappend leaves [$driver getName] $pin
+  }
+  dict for {name pins} $leaves {
+    set leaf [$block findInst $name]
+    set input [$leaf findITerm A]
+    set before [leaf_arrival $pins]
+    if {abs($before - $mean) <= $port_latency_tolerance} continue
+    set best [list [$input getNet] $before]
+    set leaf_delay [expr {$before - [get_property [get_pins $name/A] arrival_max_rise]}]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set correction 0.0
+    for {set pass 1} {$pass <= 3} {incr pass} {
+      set choice ""
+      set lowest 1e9
+      foreach tap [tree_taps $root] {
+        lassign $tap net arrival loads tap_x tap_y
+        if {$loads >= $cts_cluster_size || $net eq [[$leaf getFirstOutput] getNet]} continue
+        set distance [expr {(abs($tap_x - $leaf_x) + abs($tap_y - $leaf_y)) / (1000.0 * $dbu)}]
+        if {$distance > 1.0} continue
+        set estimate [expr {$arrival + $leaf_delay + 0.25 * $distance + $correction}]
+        set cost [expr {abs($estimate - $mean) + 0.1 * $distance}]
+        if {$cost < $lowest} {
+          set choice [list $net $estimate]
+          set lowest $cost
+        }
+      }
+      if {$choice eq ""} break
+      $input disconnect
+      $input connect [lindex $choice 0]
+      estimate_parasitics -placement
+      set arrival [leaf_arrival $pins]
+      if {abs($arrival - $mean) < abs([lindex $best 1] - $mean)} {
+        set best [list [lindex $choice 0] $arrival]
+      }
+      if {abs($arrival - $mean) <= $port_latency_tolerance} break
+      set correction [expr {$correction + $arrival - [lindex $choice 1]}]
+    }
+    $input disconnect
+    $input connect [lindex $best 0]
+    if {[lindex $best 1] != $before} {
+      incr moved_leaves
+    }
+    puts [format "cts: %s leaf %s of %d port registers from %.3f to %.3f ns, mean %.3f ns" \
+        $clock $name [llength $pins] $before [lindex $best 1] $mean]
+  }
+}
+estimate_parasitics -placement
+puts "cts: $moved_leaves leaves of port registers hung nearer the mean"
+
 # Time the trees
 # Port delays follow the built tree, so the constraints are read again now that it stands.
 set ::clock_tree_built 1
@@ -258,10 +334,13 @@ estimate_parasitics -placement
 report_stage_timing cts "Clock tree timing before repair, slow and fast corners, estimated wires" \
     $build/cts_timing_before.txt
 
-# Repair setup, then hold at both corners
+# Repair slew and load, then setup
+# The tree builder moves clock gates towards their registers, which can leave an enable net
+# across the west region. Hold waits for global routing, whose estimates come far nearer the
+# extracted wires.
 set start [clock seconds]
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $cts_setup_margin {*}$repair_options
-repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 adopt_region_cells cts
 detailed_placement
 check_placement -verbose
@@ -278,7 +357,6 @@ set handle [open $build/cts_timing.txt a]
 puts $handle "\nSRAM clock branches, advance $sram_clock_advance ns, slow corner"
 puts $handle [join $branch_report \n]
 close $handle
-source $project/scripts/clock_report.tcl
 write_clock_report $build/cts_clocks.txt
 
 write_db $build/cts.odb

@@ -107,9 +107,7 @@ odb::dbBlockage_create $block {*}[microns_to_dbu $box]
 # Swapped flops are new instances, so the swap comes before any cell joins a region.
 source $project/flow/scan_swap.tcl
 
-# Give every tied pin its own tie cell
-# The SRAMs have about 200 tied pins each on their channel edge, which one shared tie would
-# serve with long wires over the field.
+# Give every tied pin of a cell its own tie
 repair_tie_fanout
 
 # Fence the bank logic into its channels

@@ -48,7 +48,7 @@ if {$setup_met} {
 } else {
   repair_timing -setup -setup_margin 0.0 {*}$repair_options
 }
-repair_timing -hold -hold_margin $route_hold_margin {*}$repair_options
+repair_hold_by_class grt $hold_margins
 adopt_region_cells grt
 detailed_placement
 check_placement -verbose

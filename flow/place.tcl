@@ -62,13 +62,120 @@ puts "place: global placement took [expr {[clock seconds] - $start}] s"
 # Stitch the chains by location
 source $project/flow/scan_stitch.tcl
 
+# Find the level that a net holds through buffers and inverters from a tie
+proc tied_level {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {$master eq "sg13g2_tiehi"} { return [expr {1 ^ $inverted}] }
+    if {$master eq "sg13g2_tielo"} { return $inverted }
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {1 ^ $inverted}]
+    } elseif {![string match sg13g2_buf_* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Share ties along each SRAM pin band
+# Synthesis feeds about 200 tied pins of each macro from one tie through a buffer tree, which
+# repair would replace with a tie for every pin. Neighbouring pins of one macro and one level
+# share a tie instead, up to the fanout limit and within a short span of the band, and the tie
+# stands in the channel beside them. The shared ties and their nets are kept from the repairs,
+# which would split them again. A net is never named like its cell, since sign-off then finds no
+# parasitics for it. The trees stay until global placement is done, because with the shared ties
+# in their place the placer left a third of each channel empty and strung the read nets of those
+# pins along it.
+set span [expr {round($tie_span * [$block getDbUnitsPerMicron])}]
+set tie_offset [expr {round(10 * [$block getDbUnitsPerMicron])}]
+set runs [dict create]
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $sram_master} continue
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set level [tied_level $net]
+    if {$level eq ""} continue
+    lassign [$iterm getAvgXY] - x y
+    dict lappend runs "[$macro getName] $level" [list $x $iterm]
+  }
+}
+set shared_ties 0
+set shared_nets {}
+set tied_pins 0
+dict for {key pins} $runs {
+  incr tied_pins [llength $pins]
+  set master [[ord::get_db] findMaster [expr {[lindex $key end] ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
+  set count $tie_fanout
+  foreach pin [lsort -integer -index 0 $pins] {
+    lassign $pin x iterm
+    if {$count >= $tie_fanout || $x - $first_x > $span} {
+      set name "sram_tie_$shared_ties"
+      set tie [odb::dbInst_create $block $master $name]
+      set tie_net [odb::dbNet_create $block "${name}_level"]
+      [$tie getFirstOutput] connect $tie_net
+      lappend shared_nets $tie_net
+      set macro [$iterm getInst]
+      lassign [lrange [regexp -all -inline {\d+} [$macro getName]] end-1 end] stripe bank
+      [$block findGroup channels_${stripe}_[expr {$bank < 2 ? "A" : "B"}]] addInst $tie
+      set box [$macro getBBox]
+      set side [expr {[lindex [$iterm getAvgXY] 2] < ([$box yMin] + [$box yMax]) / 2 ? -1 : 1}]
+      $tie setLocation $x [expr {[lindex [$iterm getAvgXY] 2] + $side * $tie_offset}]
+      $tie setPlacementStatus PLACED
+      incr shared_ties
+      set first_x $x
+      set count 0
+    }
+    $iterm disconnect
+    $iterm connect $tie_net
+    incr count
+  }
+}
+
+foreach net $shared_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+  $net setDoNotTouch 1
+}
+
+# Remove the buffers and ties left without loads
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(buf|inv|tie)} [[$inst getMaster] getName]]} continue
+    set net [[$inst getFirstOutput] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set found 1
+  }
+}
+puts "place: $tied_pins tied SRAM pins share $shared_ties ties, $removed buffers and ties left without loads removed"
+
 # Buffer the ports
 # Every switching port needs its own buffer, the scan outputs behind their test_mode gates too.
 buffer_ports -inputs -outputs
 
 # Repair and legalize
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 adopt_region_cells place
 detailed_placement
 

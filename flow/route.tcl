@@ -46,7 +46,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   global_route -start_incremental
   repair_timing -setup -setup_margin 0.0 {*}$repair_options
-  repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+  repair_hold_by_class route $hold_margins
   adopt_region_cells route
   detailed_placement
   check_placement -verbose

@@ -67,6 +67,11 @@ set unit_regions [dict create \
     west {sample_input.* patterns* ranges* counters* trigger_sequencer.* record_builder.* record_packer.* ring_controller.*} \
     east {command_fifo.* readout_fifo.* command_decoder.* readout_engine.* memory_test.* trigger_output.trigger_out*}]
 
+# Floorplan: ties
+# Neighbouring tied SRAM pins share a tie cell within the kit's fanout limit.
+set tie_fanout 8
+set tie_span 40.0
+
 # Floorplan: pins by edge
 set pin_edges [dict create \
     west {sample_valid sample_data*} \
@@ -108,6 +113,9 @@ set place_density 0.60
 set spare_padding 2
 set spare_patterns {ring_controller.* stripes*.select.*}
 set place_setup_margin 0.15
+# Slew and load are repaired with a fifth of each limit in hand, for what routing adds to the
+# estimates, such as a read net at 64.7 fF against an SRAM output's 64 fF.
+set electrical_margin 20
 set read_register_pattern {ring_controller.read_data*}
 # Repair sizes and buffers but swaps no pins and builds no new logic, which would join no unit
 # and could land in a channel.
@@ -127,7 +135,9 @@ set sram_clock_reach 2.0
 # the writes into them keep 2.7 ns of their 3.7 ns of setup slack.
 set sram_clock_advance 1.0
 set cts_setup_margin 0.1
-set hold_margin 0.1
+# Input and output registers are held within this much of the mean latency, which the port budgets
+# count from.
+set port_latency_tolerance 0.03
 
 # Routing
 # The field leaves only the column gaps and the strips for vertical wires, and any cut of global
@@ -135,9 +145,10 @@ set hold_margin 0.1
 # so the global router keeps every track and gets more rounds to clear the last overflow.
 set layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set congestion_iterations 100
-# Detailed routing took up to 165 ps of hold slack from the input ports, whose registers clock later
-# once the tree is routed, so hold is repaired at global route with more in hand than after the tree.
-set route_hold_margin 0.25
+# Hold is repaired at global route, whose estimates follow the extracted wires far better than the
+# placement's, with a margin for each class of endpoint. Each margin covers the largest loss from the
+# estimate to the extracted wires among endpoints near a miss, with 20 ps more (plan, Hold margins).
+set hold_margins [dict create removal 0.28 sram 0.15 scan 0.12 input 0.12 output 0.11 cross 0.07 leaf 0.05]
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
 set route_end_iteration 64

@@ -230,7 +230,136 @@ proc report_stage_timing {stage title file} {
     puts $handle $line
     puts "$stage: $line"
   }
+  set electrical [dict create]
+  foreach check {max_slew max_capacitance max_fanout} {
+    with_output_to_variable text {report_check_types -$check -violators}
+    dict set electrical $check [regexp -all -line {VIOLATED} $text]
+  }
+  puts $handle "Electrical violations: $electrical"
+  puts "$stage: electrical violations $electrical"
   close $handle
   report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $file
   report_checks -path_delay min -group_path_count 2 -fields {slew cap} -digits 3 >> $file
+}
+
+# Name the clock net of a register instance
+proc register_clock_net {inst_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} { return "" }
+  foreach pin_name {CLK A_CLK} {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return [[$iterm getNet] getName]
+    }
+  }
+  return ""
+}
+
+# Tell whether a pin is the output of a register or an SRAM
+proc is_register_output {pin} {
+  if {[get_property $pin direction] ne "output"} { return 0 }
+  set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+  return [expr {$inst ne "NULL" && ([$inst findITerm CLK] ne "NULL" || [$inst findITerm A_CLK] ne "NULL")}]
+}
+
+# Sort a hold endpoint into its class
+# Shift paths end on the scan data pins and removal checks on the reset pins. Flop to flop paths
+# are split by whether both registers hang on the same leaf net of the tree.
+proc hold_class {end_name start_name} {
+  if {[string first / $end_name] < 0} { return output }
+  set split [string last / $end_name]
+  set end_inst [string range $end_name 0 [expr {$split - 1}]]
+  set end_pin [string range $end_name [expr {$split + 1}] end]
+  set inst [[ord::get_db_block] findInst $end_inst]
+  if {[[$inst getMaster] getName] eq $::sram_master} { return sram }
+  if {$end_pin eq "SCD"} { return scan }
+  if {$end_pin eq "RESET_B"} { return removal }
+  if {[string first / $start_name] < 0} { return input }
+  set start_inst [string range $start_name 0 [expr {[string last / $start_name] - 1}]]
+  set start_net [register_clock_net $start_inst]
+  if {$start_net ne "" && $start_net eq [register_clock_net $end_inst]} { return leaf }
+  return cross
+}
+
+# List the worst hold path of every endpoint as slack, skew, startpoint and class
+# The path's pins run from the endpoint back through the launching register to the clock source.
+proc hold_endpoints {} {
+  set found [dict create]
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1] {
+    set pins [[$end path] pins]
+    set end_name [get_full_name [[$end vertex] pin]]
+    set start_name ""
+    foreach pin [lrange $pins 1 end] {
+      set name [get_full_name $pin]
+      if {[string first / $name] < 0 || [is_register_output $pin]} {
+        set start_name $name
+        break
+      }
+    }
+    set skew [expr {[$end target_clk_delay] - [$end source_clk_latency]}]
+    dict set found $end_name [list [sta::format_time [$end slack] 4] [sta::format_time $skew 4] \
+        $start_name [hold_class $end_name $start_name]]
+  }
+  return $found
+}
+
+# Repair hold class by class, each with its own margin
+# The other classes are taken out of the hold checks while one class is repaired.
+proc repair_hold_by_class {stage margins} {
+  set endpoints [hold_endpoints]
+  set members [dict create]
+  dict for {name values} $endpoints {
+    dict lappend members [lindex $values 3] $name
+  }
+  dict for {class margin} $margins {
+    if {![dict exists $members $class]} continue
+    set others {}
+    dict for {other names} $members {
+      if {$other ne $class} {
+        lappend others {*}$names
+      }
+    }
+    set others [concat [get_pins -quiet $others] [get_ports -quiet $others]]
+    set_false_path -hold -to $others
+    set before [llength [get_cells -quiet hold*]]
+    puts "$stage: hold repair of [llength [dict get $members $class]] $class endpoints with a margin of $margin ns"
+    repair_timing -hold -hold_margin $margin {*}$::repair_options
+    unset_path_exceptions -hold -to $others
+    puts "$stage: $class endpoints took [expr {[llength [get_cells -quiet hold*]] - $before}] hold buffers"
+  }
+  move_sram_hold_buffers $stage
+}
+
+# Move the hold buffers of SRAM inputs beside their pins
+# Repair puts a hold buffer beside the driver, where its small output would carry the whole
+# channel-long wire past the macro's slew limit. Beside the pin it drives a short stub, and the
+# long wire stays with the stronger repeater before it.
+proc move_sram_hold_buffers {stage} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $::sram_master} continue
+    lassign [lrange [regexp -all -inline {\d+} [$macro getName]] end-1 end] stripe bank
+    set group [$block findGroup channels_${stripe}_[expr {$bank < 2 ? "A" : "B"}]]
+    set box [$macro getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    set offset [expr {round(10 * [$block getDbUnitsPerMicron])}]
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach driver [$net getITerms] {
+        set buffer [$driver getInst]
+        if {![$driver isOutputSignal] || ![string match hold* [$buffer getName]]} continue
+        lassign [$iterm getAvgXY] - x y
+        set y [expr {$y < $middle ? $y - $offset : $y + $offset}]
+        if {[$buffer getGroup] ne "NULL"} {
+          [$buffer getGroup] removeInst $buffer
+        }
+        $group addInst $buffer
+        $buffer setLocation $x $y
+        incr moved
+      }
+    }
+  }
+  puts "$stage: $moved hold buffers of SRAM inputs moved beside their pins"
 }
