@@ -83,12 +83,45 @@ It is set to six, the value whose placed design comes nearest the planned
 =====  =====================  =====================
 
 Each comparator adds about 1,290 placed cells with its scan flops, buffers and
-clock gates, so even six comparators leave the placed design about 2,100 cells
-(7%) above the plan. The rest is in the stream FIFOs (6,078 cells), the ties of
-the SRAMs' unused BIST pins (one tie cell per pin, about 2,600) and the repair
-buffers on the long channel nets. The planned size stays at 31,000 cells,
-which the design exceeds by that margin, and the function is not cut to meet
-it.
+clock gates, and six is the fewest that the requirements accept, so the
+design stays at six. Once the SRAMs' tied pins share their tie cells and hold
+is repaired by class (see Hold margins), the placed design has 32,010 cells
+(run T7). The planned placed size is corrected to 32,000 cells, 3% above the
+first estimate of 31,000. Cells by unit in the placed design of run T7:
+
+=================  ======  ===========
+Unit               Cells   Area (um2)
+=================  ======  ===========
+sample_input          348       13,670
+patterns            3,569      106,556
+ranges                995       20,129
+counters            1,931       40,262
+trigger_sequencer   1,785       52,853
+record_builder        547       11,732
+record_packer       3,872       70,800
+ring_controller     1,420       35,918
+stripes             2,381       63,952
+command_fifo        1,253       28,762
+readout_fifo        4,856      104,344
+command_decoder       348        6,510
+readout_engine        275        5,929
+memory_test           224        4,975
+trigger_output          2          127
+synchronizers           6          294
+top-level logic     1,351       12,104
+ties                  732        5,313
+hold buffers           20          290
+repair buffers      6,095       56,488
+total              32,010      641,008
+=================  ======  ===========
+
+Repair buffers are the port, slew, load and setup buffers of placement. The
+clock trees (about 1,390 cells) and the hold buffers of global routing (about
+200) come on top in the routed design. Each of the twelve macros has about
+200 tied BIST and mask pins. Neighbouring pins of one macro at one level share
+a tie cell, up to the fanout limit of 8 and within 40 um of the pin band, so
+the 2,484 tied pins take 420 ties, where one tie for each pin gave 2,800 tie
+cells in run REL2.
 
 The readout FIFO is 16 words deep. With 8 words, the round trip of its
 pointers through the two synchronizers left the host without a word for
@@ -289,6 +322,11 @@ register leaf, so the macros are clocked early. Once the tree is built, the
 constraints are read again, because the port delays follow the mean clock
 arrival, and setup and hold are repaired.
 
+Each leaf buffer of port registers whose latency lies more than 30 ps from
+the mean register latency is then hung on the tap of the tree that brings it
+nearest the mean, because the port budgets count from the mean and a late
+port register loses its lateness from its hold.
+
 In the routed layout of ``make signoff`` at commit e1c5740:
 
 ===========  ======  =========  =========  =====  ===============
@@ -302,8 +340,58 @@ host_clk     fast    0.533      0.013      367
 
 The registers on port paths lie within 0.075 ns of the mean arrival at the
 slow corner, against the 0.300 ns that sign-off allows. The SRAM advance
-covers most of the macros' hold requirement on their inputs, and hold repair
-added 203 buffers in all.
+covers most of the macros' hold requirement on their inputs.
+
+Hold margins
+------------
+
+Hold is repaired once, at global routing, because the global routes estimate
+the wires of the routed tree and the data paths far better than placement
+does. Each class of endpoint is repaired with its own margin:
+
+=======  ==============================================================
+Class    Endpoints
+=======  ==============================================================
+leaf     flop to flop, both flops on the same leaf net of the tree
+cross    flop to flop across leaves
+scan     scan data pins, whose shift paths run flop to flop
+input    registers whose worst hold path starts at an input port
+output   output ports
+sram     SRAM input pins
+removal  reset pins of the registers
+=======  ==============================================================
+
+You measure the loss of each class with ``make hold-classes``: the hold slack
+of every endpoint at the fast corner with the global route estimate, less its
+slack on the extracted wires of sign-off, on the same netlist. On the routed
+layout of run REL2 (ns):
+
+=======  =========  ========  ========  ========  =============  ======
+Class    Endpoints  Loss p50  Loss p99  Loss max  Max near miss  Margin
+=======  =========  ========  ========  ========  =============  ======
+leaf     2,414      +0.005    +0.028    +0.092    +0.030         0.05
+cross    3,973      -0.001    +0.112    +0.186    +0.050         0.07
+scan     6,295      +0.006    +0.045    +0.200    +0.097         0.12
+input    88         +0.013    +0.131    +0.131    +0.095         0.12
+output   67         +0.012    +0.089    +0.089    +0.089         0.11
+sram     912        +0.034    +0.312    +0.557    +0.131         0.15
+removal  4,287      +0.093    +0.176    +0.253    none           0.28
+=======  =========  ========  ========  ========  =============  ======
+
+A large loss comes on long nets, whose hold slack is large anyway. The loss
+that counts is that of the endpoints near a miss, within 0.35 ns of it at the
+estimate, so each margin is the largest loss among those, rounded up to 10 ps,
+with 20 ps more. No removal check comes near a miss, so its margin covers its
+largest loss. With placement estimates the loss of the cross class had a
+median of 0.32 ns and reached 0.64 ns, so hold is not repaired after the tree.
+
+Repair puts a hold buffer beside the driver. On an SRAM input its small output
+would then drive the channel-long wire past the macro's slew limit of 0.595 ns
+(2.333 ns in run REL2), so such buffers are moved beside the pin, and the
+stronger repeater ahead of them keeps the long wire.
+
+The blanket margin of 0.25 ns in run REL2 took 5,557 hold buffers, 5,327 of
+them on scan paths. The class margins of run T7 took 199 at global routing.
 
 RTL freeze
 ----------

@@ -6,7 +6,7 @@ PICTURE_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 SIGNOFF_RUN ?= build/signoff/capture_engine-base
 WORST_PATHS_BAD = $(BUILD)/worst_paths_bad
 
-.PHONY: unit-picture unit-picture-final worst-paths worst-paths-bad hold-classes
+.PHONY: unit-picture unit-picture-final worst-paths worst-paths-bad hold-classes cell-table
 
 # Cells coloured by unit
 $(BUILD)/%_units.png: $(BUILD)/%.def scripts/unit_picture.py
@@ -58,3 +58,9 @@ hold-classes: $(BUILD)/final.odb scripts/hold_classes.tcl scripts/hold_summary.p
 	HOLD_DB=$(BUILD)/final.odb HOLD_SPEF=$(HOLD_SPEF) HOLD_OUT=$(BUILD)/hold_classes.csv \
 	    $(call run_pnr,scripts/hold_classes.tcl,hold_classes)
 	python3 scripts/hold_summary.py $(BUILD)/hold_classes.csv | tee $(BUILD)/hold_classes.txt
+
+# Cells and standard-cell area by unit, placed and routed
+$(BUILD)/%_cells.txt: $(BUILD)/%.def scripts/cell_table.py scripts/unit_picture.py
+	$(PICTURE_PYTHON) scripts/cell_table.py $< $(addprefix --lef ,$(PICTURE_LEFS)) | tee $@
+
+cell-table: $(BUILD)/place_cells.txt $(BUILD)/final_cells.txt
