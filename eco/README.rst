@@ -137,3 +137,167 @@ after writing 0xffff and sees the field::
 
 With the field held at zero, the figures match the base exactly
 (``bench_cycles=19742``, trigger latency 4, one record per cycle).
+
+Layout change
+-------------
+
+``flow/eco.tcl`` carries the change into the routed base layout
+(``final.odb``) as a scripted stage. ``patch.py`` compares the routed
+connectivity with the synthesized netlist of the patched copy and lists the
+cells to remove and add, the new nets and the pins to connect. The stage then
+places the new cells among the cells they connect to, legalizes them with every
+cell of the base locked, repairs timing on the new cells and the nets they
+touch, and routes only those nets again. Macros, pins, the clock tree and the
+power grid are never changed, and no cell of the base is resized or moved.
+
+Two rules keep the new logic as fast as the base:
+
+- A new cell that has neighbours in its own unit is placed among them alone.
+  ``stripe_disable`` and the write data leave the ring controller for the
+  channels and the decoder, and without this rule they pull the new gates of
+  the ring controller away from the line compare that they join.
+- The repairs aim for the setup slack of the base, which the stage measures
+  before it changes anything. Each corner is timed with the capacitance factor
+  of sign-off (1.12 at the slow corner and 0.88 at the fast corner), so the
+  repairs see long nets such as ``memory_test_busy`` as sign-off does and
+  buffer them.
+
+Targets
+~~~~~~~
+
+These targets work on the base layout in ``BUILD`` (``build/capture_engine``
+by default) and write their results there. The stage reads the synthesized
+patched copy from ``build/eco/synth``.
+
+=========================  =====================================================
+Target                     Action
+=========================  =====================================================
+``make eco-layout``        runs the stage on ``final.odb`` and writes
+                           ``eco.odb``, ``eco.def``, ``eco.v`` and ``eco.gds``
+``make eco-changes``       compares ``eco.def`` with ``final.def`` and writes
+                           ``eco_changes.txt``
+``make eco-changes-bad``   shows that the comparison refuses two bad inputs
+``make eco-equiv``         proves ``eco.v`` equal to the patched RTL
+``make eco-gatesim``       runs every run of the derated bench on ``eco.v``
+``make eco-scan-sim``      traces the eight scan chains of ``eco.v`` and shifts
+                           through them
+``make eco-xcheck``        resets the synthesized patched copy and ``eco.v``
+                           from X
+``make eco-signoff``       runs the targets above but ``eco-changes-bad``, then
+                           the whole sign-off with ``-D revision=eco``
+=========================  =====================================================
+
+To work in a folder of your own, give both folders on the command line and
+keep make from building the base again, for example::
+
+    make eco-layout eco-changes BUILD=build/mine/capture_engine ECO_BUILD=build/mine/eco \
+        -o build/mine/capture_engine/final.odb -o build/mine/capture_engine/final.def \
+        -o build/mine/eco/synth/synth.v
+
+The folder must hold ``final.odb`` and ``final.def`` of the base, and
+``ECO_BUILD`` the patched copy, its bench and its synthesis. ``eco-signoff``
+reads the files named in ``signoff/revision_eco.toml``, so it runs in the
+default folders only.
+
+``eco-gatesim`` simulates ``eco.v`` with the kit's cell and SRAM models from
+an all-X start, as ``make xcheck`` does, once for each run that
+``design.py`` lists (nine of the base bench and three of the field). The bench
+exits with code 0 even when it fails, so a run passes only when its log holds
+``BENCH PASS`` and no ``BENCH FAIL``. ``eco-scan-sim`` and ``eco-xcheck`` are
+the checks of ``tests/`` on the changed netlist, and write to ``eco_scan`` and
+``eco_xcheck``.
+
+Change report
+~~~~~~~~~~~~~
+
+``change_report.py`` reads the components and the net connections of both
+DEF files, classes the cells by the kit's LEF and leaves fill cells out,
+because the stage fills the rows again around the new cells. A cell is
+resized when its name stays and its master changes, and moved when its name
+stays and its place or orientation changes. The report fails when any of
+these rules is broken:
+
+====================  =========================================================
+Check                 Rule
+====================  =========================================================
+size                  at most 250 cells added and moved together
+new flops             exactly three new flops named
+                      ``ring_controller.stripe_disable*``
+clock tree            no clock net is new or has another driver, and each new
+                      flop hangs on a clock net of the base whose driver is
+                      unchanged and which clocks flops of the ring
+                      configuration register (``post_depth``,
+                      ``close_trigger_line``) in the base
+scan                  each new flop lies on one of the capture-domain chains
+                      0 to 6 of ``eco.v``, and the chain tracer of
+                      ``tests/scan`` finds no fault
+====================  =========================================================
+
+``make eco-changes-bad`` runs the report twice and requires both runs to
+fail. The first takes the real layout with a limit of 10 cells. The second
+takes a copy of ``eco.def`` in which the clock buffer
+``clkbuf_leaf_0_ring_controller__0001_`` has moved by one site, which the
+report must count as one moved cell and as a changed driver of the new flops'
+clock net.
+
+Results
+~~~~~~~
+
+The figures below compare two runs of the stage on the routed base of run
+REL2, built from the flow of commit 21f284c. ECO1 is the stage of commit
+9dbecbc, and ECO2 is the stage with the two rules above. Both read the same
+synthesized patched copy. Slack is from the sign-off timing at the slow
+corner in functional mode, hold is the worst over all corners, and the path
+figures were taken with OpenSTA on the database and parasitics that sign-off
+wrote.
+
+=======================================  ============  ========  ========
+Figure                                   Base (REL2)   ECO1      ECO2
+=======================================  ============  ========  ========
+Setup slack, worst path (ns)             +1.204        +0.064    +1.203
+Setup slack, worst path of the change    \-            +0.064    +1.240
+Setup slack through memory_test_busy     \-            +1.154    +1.705
+Hold slack, worst (ns)                   +0.159        +0.160    +0.160
+Removal slack, fast corner (ns)          +0.642        +0.367    +0.411
+Cells added                              \-            137       173
+Cells removed                            \-            38        38
+Cells resized or moved                   \-            0         0
+=======================================  ============  ========  ========
+
+In ECO1 the worst path ran from ``ring_controller.write_pointer[2]`` through
+the new line compare to ``ring_controller.state[1]``. The new gates of the
+compare had been placed up to 450 um east of the base cells they join,
+between the line compare and the far loads of ``stripe_disable`` and the write
+data, so the path went east and back::
+
+         5  112.1117    1.0469    0.9579    7.2921 v ring_controller._1180_/Y (sg13g2_nand2_1)
+         1   38.7431    0.6194    0.8739    8.1660 ^ ring_controller.eco_187/Y (sg13g2_a21oi_1)
+         2   43.9927    0.6053    0.5903    9.0708 ^ ring_controller.eco_197/Y (sg13g2_a22oi_1)
+                                            0.0637   slack (MET)
+
+The stage itself had reported +0.353 ns on the same layout, because it timed
+the wires with the nominal capacitance of the extraction rules.
+
+With the placement rule alone, the new cells of the ring controller moved
+within about 130 um of the line compare and setup rose to +0.744 ns. The worst
+path then ran through ``memory_test_busy``, from ``command_decoder.state[1]``
+over about 1.1 mm to the select of stripe 2 and on to
+``stripes[1].bank1.macro/A_WEN``, with a ``sg13g2_buf_2`` driving 180 fF. Timing the repairs with the corner factors had them buffer
+that net with a ``sg13g2_buf_16`` at the decoder and a ``sg13g2_buf_8`` at
+stripe 2. In ECO2 the worst path is the base's own, from
+``command_decoder.command[24]`` to a pattern comparator, and the worst path
+of the change ends at ``ring_controller.state[1]`` with +1.240 ns. With the
+corner factors, the stage reports +1.074 ns for the changed layout, the same
+as for the base.
+
+The ECO2 layout passes ``eco-changes`` (173 added, 38 removed, none resized or
+moved), ``eco-changes-bad``, ``eco-equiv``, ``eco-gatesim`` (12 of 12 runs),
+``eco-scan-sim`` (chain 4 holds 853 flops with the three new ones at positions
+728 to 730) and ``eco-xcheck`` (926 samples and no fault on both netlists).
+Run on the base netlist instead, ``eco-gatesim`` fails four runs
+(``registers`` and the three runs of the field). Of the sign-off checks,
+slack, frozen, placement, routing, antenna, clocks, equivalence and
+parasitics pass on ECO2. Electrical stays open on the 18 ``A_DIN`` pins of
+the stripe 0 macros that miss their slew limit in the base, where the worst
+rises from 2.354 ns in ECO1 to 2.412 ns. DRC, LVS, power, IR drop and the
+gate-level runs of sign-off were not repeated for ECO2.

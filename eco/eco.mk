@@ -3,7 +3,8 @@
 ECO_BUILD = build/eco
 ECO_RTL = $(ECO_BUILD)/rtl
 
-.PHONY: eco-rtl eco-lint eco-synth eco-bench eco-tb eco-design eco-layout eco-equiv eco-signoff
+.PHONY: eco-rtl eco-lint eco-synth eco-bench eco-tb eco-design eco-layout eco-equiv eco-changes eco-changes-bad \
+        eco-gatesim eco-scan-sim eco-xcheck eco-signoff
 
 include tools/eco_equiv.mk
 
@@ -123,8 +124,82 @@ $(BUILD)/eco_equiv.pass: $(STAMPS)/eco_equiv.md5
 
 eco-equiv: $(BUILD)/eco_equiv.pass
 
+# Compare the changed layout with the routed base
+# Fill cells are left out of the counts, because the stage fills the rows again around the new cells.
+ECO_CHANGE_LIMIT = 250
+ECO_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+eco_changes = python3 eco/change_report.py --base $(BUILD)/final.def --changed $(1) --netlist $(BUILD)/eco.v \
+    $(addprefix --lef ,$(ECO_LEFS)) --limit $(2) --report $(3)
+
+eco-changes: $(BUILD)/final.def $(BUILD)/eco.def $(BUILD)/eco.v eco/change_report.py
+	$(call eco_changes,$(BUILD)/eco.def,$(ECO_CHANGE_LIMIT),$(BUILD)/eco_changes.txt)
+
+# Show that the comparison refuses a change over a limit of 10 cells, and a layout whose clock leaf
+# buffer of the new flops has moved by one site
+ECO_BAD = $(BUILD)/eco_changes_bad
+ECO_MOVED_CELL = $$(sed -n 's/.* from \([^ ]*\) (sg13g2_.*/\1/p' $(BUILD)/eco_changes.txt | head -n 1)
+
+eco-changes-bad: eco-changes
+	@mkdir -p $(ECO_BAD)
+	@echo "eco-changes-bad: the comparison must refuse a limit of 10"
+	@if $(call eco_changes,$(BUILD)/eco.def,10,$(ECO_BAD)/limit.txt) > $(ECO_BAD)/limit.log 2>&1; then \
+	    echo "eco-changes-bad: FAIL, the change passed a limit of 10"; exit 1; \
+	fi
+	@grep "FAULT" $(ECO_BAD)/limit.log
+	@grep -q "over the limit of 10" $(ECO_BAD)/limit.txt
+	@echo "eco-changes-bad: the comparison must refuse a moved clock buffer, $(ECO_MOVED_CELL)"
+	@test -n "$(ECO_MOVED_CELL)" || { echo "eco-changes-bad: FAIL, no clock leaf of the new flops in the report"; exit 1; }
+	@awk -v cell="$(ECO_MOVED_CELL)" '!moved && $$1 == "-" && $$2 == cell { \
+	        for (i = 3; i < NF; i++) if ($$i == "PLACED") { $$(i + 2) += 480; moved = 1 } } { print }' \
+	    $(BUILD)/eco.def > $(ECO_BAD)/moved.def
+	@if $(call eco_changes,$(ECO_BAD)/moved.def,$(ECO_CHANGE_LIMIT),$(ECO_BAD)/moved.txt) > $(ECO_BAD)/moved.log 2>&1; then \
+	    echo "eco-changes-bad: FAIL, the layout with a moved clock buffer passed"; exit 1; \
+	fi
+	@grep "FAULT" $(ECO_BAD)/moved.log
+	@grep -q "^Cells moved: 1$$" $(ECO_BAD)/moved.txt
+	@grep -q "whose driver $(ECO_MOVED_CELL) changed" $(ECO_BAD)/moved.txt
+	@echo "eco-changes-bad: PASS, both cases are refused"
+
+# Run the bench of the derated revision on the changed netlist with the kit's cell models
+# The netlist starts at X. The bench ends with exit code 0 even when it fails, so a run passes only
+# when its log holds BENCH PASS and no BENCH FAIL.
+ECO_GATES = $(BUILD)/eco_gates
+ECO_GATE_BENCH = $(ECO_TB_COPY)/capture_model.sv $(ECO_TB_COPY)/capture_engine_tb.sv
+
+eco-gatesim: $(BUILD)/eco.v eco-tb
+	$(need_simulator)
+	@mkdir -p $(ECO_GATES)
+	python3 eco/design.py design.json --rtl $(ECO_RTL) --bench $(ECO_TB_COPY) -o $(ECO_GATES)/design.json
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); period = design["clocks"][0]["period_ns"]; \
+	    print("\n".join(f"{run} +period_ns={period}" for run in design["bench"]["plusargs"]))' \
+	    $(ECO_GATES)/design.json > $(ECO_GATES)/runs.txt
+	@failed=0; \
+	while read -r run; do \
+	    name=$$(echo "$$run" | sed -e 's/ +period_ns=.*//' -e 's/^+//' -e 's/ +/,/g'); \
+	    log=$(ECO_GATES)/$$name.log; \
+	    if $(call simulate_gates,$(BUILD)/eco.v $(ECO_GATE_BENCH),capture_engine_tb,$$run) > $$log 2>&1 \
+	            && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	        echo "eco-gatesim: $$name passed"; \
+	    else \
+	        grep -m 3 "BENCH FAIL" $$log || tail -n 3 $$log; \
+	        echo "eco-gatesim: $$name FAILED, see $$log"; failed=$$((failed + 1)); \
+	    fi; \
+	done < $(ECO_GATES)/runs.txt; \
+	echo "eco-gatesim: $$(grep -c '' < $(ECO_GATES)/runs.txt) runs, $$failed failed"; \
+	test $$failed -eq 0
+
+# Trace the scan chains of the changed netlist and shift through all eight
+eco-scan-sim: $(BUILD)/eco.v
+	$(need_simulator)
+	$(call scan_shift,$(BUILD)/eco.v,$(BUILD)/eco_scan)
+
+# Reset the synthesized patched copy and the changed netlist from X
+eco-xcheck: $(ECO_NETLIST) $(BUILD)/eco.v
+	$(need_simulator)
+	$(call reset_check,synth:$(ECO_NETLIST) eco:$(BUILD)/eco.v,$(BUILD)/eco_xcheck)
+
 # Sign off the derated revision
 ECO_SIGNOFF_OUT = build/signoff-eco
 
-eco-signoff: eco-layout eco-equiv eco-design
+eco-signoff: eco-layout eco-equiv eco-design eco-changes eco-gatesim eco-scan-sim eco-xcheck
 	signoff run $(SIGNOFF_CONFIG) -D revision=eco -j $(THREADS) --out $(ECO_SIGNOFF_OUT)

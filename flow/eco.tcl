@@ -90,10 +90,33 @@ proc reroute {stage names} {
 }
 
 # Extract the routed wires and time them
+# Sign-off times the slow corner with 12% more capacitance than the extraction rules give and the fast
+# corner with 12% less. Each corner therefore reads its own copy with the capacitance unit scaled, so
+# that the repairs of the change see the long new wires as sign-off does.
+set capacitance_factors [dict create slow 1.12 fast 0.88]
 proc extract_wires {} {
   extract_parasitics -ext_model_file $::extraction_rules
   write_spef $::build/eco.spef
-  read_spef $::build/eco.spef
+  dict for {corner factor} $::capacitance_factors {
+    set source [open $::build/eco.spef]
+    set target [open $::build/eco_$corner.spef w]
+    while {[gets $source line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+([\d.]+)\s+(\S+)} $line - value unit]} {
+        set line [format "*C_UNIT %g %s" [expr {$value * $factor}] $unit]
+        puts $target $line
+        break
+      }
+      puts $target $line
+    }
+    fcopy $source $target
+    close $source
+    close $target
+    if {![string match {\*C_UNIT*} $line]} {
+      error "eco: no capacitance unit in $::build/eco.spef"
+    }
+    read_spef -corner $corner $::build/eco_$corner.spef
+    file delete $::build/eco_$corner.spef
+  }
 }
 
 # Give a cell's signal nets to the list of nets to route
@@ -110,6 +133,12 @@ proc add_nets {names inst} {
   }
   return $names
 }
+
+# Note the setup slack of the routed base
+# The repairs of the change aim for it, so that the new logic keeps the margin of the base.
+extract_wires
+set setup_target [expr {max([sta::worst_slack -max], 0.0)}]
+puts [format "eco: the base has %.3f ns of setup slack" $setup_target]
 
 # Write the routed connectivity
 set handle [open $build/eco_routed.txt w]
@@ -231,27 +260,39 @@ foreach inst $new_cells {
 
 # Move each new cell to the middle of its driving cells and its loads
 # Other loads of the nets it reads are left out, because a reused net can span the die. New cells that
-# feed each other are moved a few times, so that a chain settles between its ends.
+# feed each other are moved a few times, so that a chain settles between its ends. A cell that has
+# neighbours in its own unit goes among them alone, because the nets that leave the unit, such as
+# stripe_disable and the write data, would pull it away from the logic it joins. The repairs below
+# buffer those long nets instead.
 set is_new [dict create]
 foreach inst $new_cells {
   dict set is_new [$inst getName] 1
 }
 for {set round 0} {$round < 4} {incr round} {
   foreach inst $new_cells {
-    if {[string match *eco_repeat* [$inst getName]]} continue
-    set xs {}
-    set ys {}
+    set name [$inst getName]
+    if {[string match *eco_repeat* $name]} continue
+    set unit [string range $name 0 [string last . $name]]
+    set places {}
+    set own_places {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
       foreach other [$net getITerms] {
         if {[$other getInst] eq $inst || [$iterm isOutputSignal] == [$other isOutputSignal]} continue
-        lassign [[$other getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
+        set place [[$other getInst] getLocation]
+        lappend places $place
+        if {$unit ne "" && [string first $unit [[$other getInst] getName]] == 0} {
+          lappend own_places $place
+        }
       }
     }
-    if {[llength $xs] > 0} {
+    if {[llength $own_places] > 0} {
+      set places $own_places
+    }
+    if {[llength $places] > 0} {
+      set xs [lmap place $places {lindex $place 0}]
+      set ys [lmap place $places {lindex $place 1}]
       $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     }
   }
@@ -281,7 +322,7 @@ foreach net [$block getNets] {
   }
 }
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0 -skip_cell_moves {*}$repair_options
+repair_timing -setup -setup_margin $setup_target -skip_cell_moves {*}$repair_options
 fence_new_cells $original
 set changed $is_new
 foreach inst [$block getInsts] {
@@ -303,16 +344,18 @@ report_stage_timing eco "Timing after the change, before repair, slow and fast c
 # Repair the paths that the new logic made too slow
 # As in detailed routing, the failing ends are repaired on extracted wires and only the nets of new,
 # resized or moved cells are routed again, for up to three rounds. The base stays held and no cell
-# is moved, so the repairs add to the change alone.
+# is moved, so the repairs add to the change alone. Hold takes one plain margin here, because the
+# wires are already extracted.
+set eco_hold_margin 0.1
 for {set round 1} {$round <= 3} {incr round} {
-  if {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0} break
+  if {[sta::worst_slack -max] >= $setup_target && [sta::worst_slack -min] >= 0.0} break
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0.0 -skip_cell_moves {*}$repair_options
-  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves {*}$repair_options
+  repair_timing -setup -setup_margin $setup_target -skip_cell_moves {*}$repair_options
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves {*}$repair_options
   fence_new_cells $original
   set changed [dict create]
   foreach inst [$block getInsts] {

@@ -13,14 +13,19 @@ XCHECK_FAULT = command_fifo.write_*
 
 need_simulator = $(if $(value simulate_gates),,$(error $@: no simulate_gates recipe is defined in tools/))
 
+# Trace the chains of a netlist and shift through them: $(call scan_shift,netlist,folder)
+define scan_shift
+@mkdir -p $(2)
+python3 tests/scan/trace_chains.py $(1) --report $(2)/chains.txt \
+    --lengths $(2)/lengths.f 2>&1 | tee $(2)/trace.log
+$(call simulate_gates,$(1) tests/scan/scan_tb.sv,scan_tb,-f $(2)/lengths.f) \
+    2>&1 | tee $(2)/shift.log
+endef
+
 # Trace the chains and shift through them
 scan-sim: $(BUILD)/place.v
 	$(need_simulator)
-	@mkdir -p $(SCAN_WORK)
-	python3 tests/scan/trace_chains.py $(BUILD)/place.v --report $(SCAN_WORK)/chains.txt \
-	    --lengths $(SCAN_WORK)/lengths.f 2>&1 | tee $(SCAN_WORK)/trace.log
-	$(call simulate_gates,$(BUILD)/place.v tests/scan/scan_tb.sv,scan_tb,-f $(SCAN_WORK)/lengths.f) \
-	    2>&1 | tee $(SCAN_WORK)/shift.log
+	$(call scan_shift,$(BUILD)/place.v,$(SCAN_WORK))
 
 # Break one chain at a time and see both checks fail
 # Each broken netlist is shifted with the lengths of the good one, so the simulation judges it alone.
@@ -43,17 +48,23 @@ scan-faults: scan-sim
 	done
 	@echo "scan-faults: PASS"
 
+# Reset each netlist from X, logging each as name.log: $(call reset_check,name:netlist ...,folder)
+define reset_check
+@mkdir -p $(2)
+@status=0; \
+for entry in $(1); do \
+    stage=$${entry%%:*}; \
+    echo "xcheck: $$stage netlist"; \
+    $(call simulate_gates,$${entry#*:} tests/xcheck/xcheck_tb.sv,xcheck_tb) \
+        2>&1 | tee $(2)/$$stage.log || status=1; \
+done; \
+exit $$status
+endef
+
 # Reset the synthesized and the placed netlist from X
 xcheck: $(BUILD)/synth.v $(BUILD)/place.v
 	$(need_simulator)
-	@mkdir -p $(XCHECK_WORK)
-	@status=0; \
-	for stage in synth place; do \
-	    echo "xcheck: $$stage netlist"; \
-	    $(call simulate_gates,$(BUILD)/$$stage.v tests/xcheck/xcheck_tb.sv,xcheck_tb) \
-	        2>&1 | tee $(XCHECK_WORK)/$$stage.log || status=1; \
-	done; \
-	exit $$status
+	$(call reset_check,synth:$(BUILD)/synth.v place:$(BUILD)/place.v,$(XCHECK_WORK))
 
 # Leave some flops without reset and see the reset check fail
 xcheck-faults: $(BUILD)/synth.v
