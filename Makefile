@@ -25,7 +25,7 @@ FUNC_SDC = constraints/func.sdc
 # A stage's inputs are its script and the project files that the script sources.
 sources = $(shell python3 scripts/tcl_sources.py $(1))
 
-.PHONY: all synth floorplan pdn place cts grt route finish picture equiv early check-floorplan check-floorplan-bad bench ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route finish picture equiv early check-floorplan check-floorplan-bad bench ci signoff signoff-base release clean FORCE
 
 all: place
 
@@ -154,10 +154,17 @@ bench:
 
 ci: bench synth place equiv early check-floorplan check-floorplan-bad scan-sim xcheck
 
-# The project's own checks, then the whole sign-off
-signoff: $(BUILD)/final.def views scan-sim xcheck overflow
+# The project's own checks, then the whole sign-off of both revisions
+signoff: signoff-base eco-signoff
+
+signoff-base: $(BUILD)/final.def views-base scan-sim xcheck overflow
 	@cat $(BUILD)/route_report.txt $(BUILD)/route_clocks.txt
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# The release bars of both revisions, after a recorded run
+release:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release
+	signoff run $(SIGNOFF_CONFIG) -D revision=eco -j $(THREADS) --release
 
 clean:
 	rm -rf $(BUILD)

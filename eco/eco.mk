@@ -4,7 +4,7 @@ ECO_BUILD = build/eco
 ECO_RTL = $(ECO_BUILD)/rtl
 
 .PHONY: eco-rtl eco-lint eco-synth eco-bench eco-tb eco-design eco-layout eco-equiv eco-changes eco-changes-bad \
-        eco-gatesim eco-scan-sim eco-xcheck eco-signoff
+        eco-gatesim eco-scan-sim eco-xcheck eco-checks eco-signoff
 
 include tools/eco_equiv.mk
 
@@ -199,7 +199,7 @@ eco-xcheck: $(ECO_NETLIST) $(BUILD)/eco.v
 	$(call reset_check,synth:$(ECO_NETLIST) eco:$(BUILD)/eco.v,$(BUILD)/eco_xcheck)
 
 # Sign off the derated revision
-ECO_SIGNOFF_OUT = build/signoff-eco
+eco-checks: eco-layout eco-equiv eco-design eco-changes eco-changes-bad eco-gatesim eco-scan-sim eco-xcheck
 
-eco-signoff: eco-layout eco-equiv eco-design eco-changes eco-gatesim eco-scan-sim eco-xcheck
-	signoff run $(SIGNOFF_CONFIG) -D revision=eco -j $(THREADS) --out $(ECO_SIGNOFF_OUT)
+eco-signoff: eco-checks views-eco
+	signoff run $(SIGNOFF_CONFIG) -D revision=eco -j $(THREADS) $(SIGNOFF_FLAGS)
