@@ -120,8 +120,10 @@ clock either. Hold each reset low for at least four cycles of its own clock.
   to idle and discards any reply under way. The configuration, the capture in
   progress and the ring are kept.
 - Either reset empties both stream FIFOs. ``command_ready`` and
-  ``readout_valid`` stay low while either side is in reset and for a few
-  cycles of each clock after both resets have ended.
+  ``readout_valid`` stay low while either side is in reset. Counted from the
+  later of the two releases, ``command_ready`` rises at the fifth or sixth
+  rising edge of ``host_clk``, as the capture engine interface gives in its
+  section on resets.
 
 The path from each reset port to its synchronizer is bounded to 4.35 ns inside
 the block. In scan shift, hold both reset ports high, because ``test_mode``
@@ -147,18 +149,18 @@ the registers.
 ========  ======  ===============  =============  ===========
 Revision  Corner  Clock            Earliest (ns)  Latest (ns)
 ========  ======  ===============  =============  ===========
-base      slow    ``capture_clk``  1.573          2.813
-base      slow    ``host_clk``     1.114          1.160
-base      typ     ``capture_clk``  0.966          1.735
-base      typ     ``host_clk``     0.702          0.731
-base      fast    ``capture_clk``  0.618          1.123
-base      fast    ``host_clk``     0.479          0.498
-eco       slow    ``capture_clk``  1.577          2.883
-eco       slow    ``host_clk``     1.115          1.161
-eco       typ     ``capture_clk``  0.968          1.770
-eco       typ     ``host_clk``     0.703          0.731
-eco       fast    ``capture_clk``  0.619          1.144
-eco       fast    ``host_clk``     0.479          0.498
+base      slow    ``capture_clk``  1.262          2.466
+base      slow    ``host_clk``     1.130          1.201
+base      typ     ``capture_clk``  0.786          1.526
+base      typ     ``host_clk``     0.712          0.756
+base      fast    ``capture_clk``  0.522          1.020
+base      fast    ``host_clk``     0.483          0.515
+eco       slow    ``capture_clk``  1.263          2.468
+eco       slow    ``host_clk``     1.130          1.201
+eco       typ     ``capture_clk``  0.787          1.532
+eco       typ     ``host_clk``     0.712          0.756
+eco       fast    ``capture_clk``  0.523          1.023
+eco       fast    ``host_clk``     0.483          0.515
 ========  ======  ===============  =============  ===========
 
 ``python3 scripts/views.py clocks`` prints this table from the Liberty files.
@@ -184,10 +186,10 @@ release it is as follows.
 ========  ===============  ========  ========  ========
 Revision  Clock            Slow      Typical   Fast
 ========  ===============  ========  ========  ========
-base      ``capture_clk``  2.788 ns  1.708 ns  1.102 ns
-base      ``host_clk``     1.265 ns  0.789 ns  0.529 ns
-eco       ``capture_clk``  2.792 ns  1.711 ns  1.103 ns
-eco       ``host_clk``     1.266 ns  0.790 ns  0.529 ns
+base      ``capture_clk``  2.442 ns  1.511 ns  1.000 ns
+base      ``host_clk``     1.299 ns  0.809 ns  0.541 ns
+eco       ``capture_clk``  2.445 ns  1.512 ns  1.001 ns
+eco       ``host_clk``     1.299 ns  0.809 ns  0.541 ns
 ========  ===============  ========  ========  ========
 
 These arrivals include the ``sg13g2_buf_4`` that the constraints assume at
