@@ -92,8 +92,8 @@ or flow run that covers it.
    * - 11
      - The limits allow 62,000 cells, twice the planned size.
      - serious
-     - No change. The bound is a ceiling, and the planned 31,000 is reported
-       against the placed count.
+     - No change. The bound is a ceiling, and the planned size, since
+       corrected to 32,000 in the plan, is reported against the placed count.
      - size check; the targets table
    * - 12
      - A 3% drop in the block leaves nothing for the chip's grid above it.
@@ -106,8 +106,9 @@ or flow run that covers it.
      - serious
      - The macros' clock pins are clocked early, by an amount set from the
        first clock tree.
-     - hold at both corners after the clock tree and in sign-off's slack
-       check (run records first-route and read-chain-hierarchy)
+     - hold of the SRAM input class after global routing, and at both corners
+       in sign-off's slack check (run records first-route,
+       read-chain-hierarchy and hold-classes)
    * - 14
      - A twelve-way read OR in the east strip puts 384 read bits beside 128
        write bits in each channel.

@@ -225,10 +225,10 @@ Derated revision
 The derated revision is the base layout with the stripe-disable change made on
 its routed metal. Its outline, pins and supply straps are those of the base
 revision, and its SDC is written from the same constraints, so the same
-floorplan, power grid and budgets serve both. Use the
-derated revision's own netlist, GDS, Liberty and SPEF with it, because the
-change added 137 cells and removed 38. The two revisions' views share their
-cell and library names, so a chip loads one revision at a time.
+floorplan, power grid and budgets serve both. Use the derated revision's own
+netlist, GDS, Liberty and SPEF with it, because the change adds and removes
+cells and routes the nets that they touch again. The two revisions' views
+share their cell and library names, so a chip loads one revision at a time.
 
 What differs at the ports is this.
 
@@ -240,14 +240,11 @@ What differs at the ports is this.
 The interface description, section "Derated revision", gives the whole
 behaviour.
 
-In the timing views, the three new field registers hang on late leaves of the
-capture tree, so the latest ``capture_clk`` insertion is 0.070 ns longer at the
-slow corner than on the base revision. The setup, hold and output arcs of the
-ports move by 10 ps or less. The minimum period of ``capture_clk`` at the slow
-corner rises from 7.621 ns to 8.838 ns, because a path through the new logic of
-the ring controller is longer than any path of the base revision. At 8.838 ns
-it exceeds the 8.695 ns period, so the derated revision's slow view does not
-yet meet the functional clock.
+In the released timing views, the insertion delays of the two revisions
+differ by 6 ps or less, and the setup, hold and output arcs of the ports by
+10 ps or less. The minimum period of ``capture_clk`` at the slow corner is
+7.625 ns on the base revision and 7.870 ns on the derated revision, so both
+meet the 8.695 ns period.
 
 Producing the views
 -------------------
@@ -257,5 +254,6 @@ writing each Liberty file and each SPEF in a session of its own. Both took
 1 minute 47 seconds with two jobs of four threads. ``make views-base`` and
 ``make views-eco`` build one revision. ``make release-views`` copies the LEF
 and the Liberty files of both into ``views/``, unchanged. Run it after the
-layout that you sign off has been built, and commit the result together with
-the layout's sign-off record.
+layout that you sign off has been built and before ``make signoff``, whose
+sign-off of each revision compares the released copies with the views built
+from its layout. Commit the result together with the layout's sign-off record.

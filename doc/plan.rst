@@ -72,8 +72,8 @@ Unit                        Domain   Function
 ==========================  =======  ===================================================
 
 The number of pattern comparators ``P`` is the sizing parameter (``PATTERNS``).
-It is set to six, the value whose placed design comes nearest the planned
-31,000 cells:
+It is set to six, the value whose placed design came nearest the planned
+31,000 cells in the first synthesis runs (P8 and P6 in the run table):
 
 =====  =====================  =====================
 ``P``  cells after synthesis  cells after placement
@@ -87,7 +87,8 @@ clock gates, and six is the fewest that the requirements accept, so the
 design stays at six. Once the SRAMs' tied pins share their tie cells and hold
 is repaired by class (see Hold margins), the placed design has 32,010 cells
 (run T7). The planned placed size is corrected to 32,000 cells, 3% above the
-first estimate of 31,000. Cells by unit in the placed design of run T7:
+first estimate of 31,000. Cells by unit in the placed design of run T7, as
+``make cell-table`` counts them:
 
 =================  ======  ===========
 Unit               Cells   Area (um2)
@@ -115,13 +116,19 @@ repair buffers      6,095       56,488
 total              32,010      641,008
 =================  ======  ===========
 
-Repair buffers are the port, slew, load and setup buffers of placement. The
-clock trees (about 1,390 cells) and the hold buffers of global routing (about
-200) come on top in the routed design. Each of the twelve macros has about
-200 tied BIST and mask pins. Neighbouring pins of one macro at one level share
-a tie cell, up to the fanout limit of 8 and within 40 um of the pin band, so
-the 2,484 tied pins take 420 ties, where one tie for each pin gave 2,800 tie
-cells in run REL2.
+Repair buffers are the port, slew, load and setup buffers of placement. Slew
+and load are repaired with 20% of each limit in hand, for what routing adds to
+the estimates. The clock trees (about 1,390 cells) and the hold buffers of
+global routing (about 200) come on top in the routed design.
+
+Each of the twelve macros has about 200 tied BIST and mask pins. After global
+placement, neighbouring pins of one macro at one level share a tie cell, up to
+the fanout limit of 8 pins within 40 um along the pin band, and the tie is
+placed in the channel beside them. The 2,484 tied pins take 420 ties, where one
+tie for each pin gave 2,800 tie cells in run REL2. Until then the pins hang on
+the buffer trees of synthesis, because with shared ties in place the placer
+left a third of each channel empty. The floorplan gives a tie of its own only
+to each tied pin of the standard cells.
 
 The readout FIFO is 16 words deep. With 8 words, the round trip of its
 pointers through the two synchronizers left the host without a word for
@@ -223,16 +230,16 @@ Floorplan
 ---------
 
 The outline is a rectangle twice as wide as it is tall, sized for 52% starting
-utilization over standard cells and macros. The synthesized netlist with six
-pattern comparators has 483,481 um2 of cells, and the scan flops add
-92,041 um2. With the twelve macros (1,801,229 um2) the core needs
+utilization over standard cells and macros. At RTL freeze the synthesized
+netlist with six pattern comparators had 483,481 um2 of cells, and the scan
+flops added 92,041 um2. With the twelve macros (1,801,229 um2) the core needs
 
     (1,801,229 + 575,522) / 0.52 = 4,570,675 um2,
 
 which gives a core of 3,024.00 by 1,512.00 um. The die adds margins of
 10.08 um (x) and 11.34 um (y) on each side, for 3,044.16 by 1,534.68 um. The
-outline is printed by the floorplan stage from the synthesized area, and it is
-fixed at RTL freeze.
+outline is fixed at RTL freeze. The floorplan stage prints the core that the
+area of a later netlist would give, and keeps the fixed outline.
 
 Each macro is 784.48 by 191.34 um, with all its signal pins on Metal2 along one
 long edge. The macros form a field of three columns (stripes 0 to 2, west to
@@ -244,7 +251,7 @@ face up.
 ============  =========  ===============================================
 Dimension     Size (um)  Derivation
 ============  =========  ===============================================
-field width   2,434.08   3 x 784.48, two column gaps of 40.32, halos
+field width   2,434.08   3 x 784.48, two column gaps of 40.32
 field height  1,005.31   4 x 191.34, two channels of 110, pair gap 19.95
 west strip    389.76     core width less field and east strip
 east strip    200.16     stream FIFOs, decoder, readout, memory test
@@ -278,9 +285,10 @@ spread out of the west strip into the west end of the south band. Free sites
 are left around ``ring_controller`` (which holds both ``line_sequence``
 instances) and each ``stripe_select`` for the stripe-disable change.
 
-Pins are on Metal3 (horizontal edges) and Metal4 (vertical edges): the sample
-bus on the west edge, the streams and ``trigger_out`` on the east edge, clocks,
-resets and scan on the south edge. Signals route on Metal1 to Metal5.
+Pins are on Metal3 on the west and east edges and on Metal4 on the south edge:
+the sample bus on the west edge, the streams and ``trigger_out`` on the east
+edge, clocks, resets and scan on the south edge. Signals route on Metal2 to
+Metal5.
 
 Power grid
 ----------
@@ -308,24 +316,31 @@ together. The macros' hold requirement on ``A_DIN`` and ``A_ADDR`` is up to
 1.4 ns at the slow corner, and their setup requirement is negative (-0.74 to
 -0.07 ns). Clocking the macros early by ``t`` adds ``t`` to the read window and
 to the hold margin of every macro input, and takes ``t`` from the setup window
-of the inputs, which have over 5 ns to spare. The advance is set from the
-first clock tree, up to the 1.4 ns of the hold requirement.
+of the inputs, which have over 5 ns to spare. The advance, set from the first
+clock tree, is 1.0 ns.
 
 Clock trees
 -----------
 
 Each clock has its own tree, built with leaf clusters of eight sinks at most
 because the kit's fanout limit of 8 binds the tree too. The twelve SRAM clock
-pins are taken off the capture tree before it is built and hung afterwards on
-a tap of each channel's branch that arrives about 0.5 ns before the mean
-register leaf, so the macros are clocked early. Once the tree is built, the
-constraints are read again, because the port delays follow the mean clock
-arrival, and setup and hold are repaired.
+pins are taken off the capture tree before it is built. Afterwards each facing
+pair of macros gets a branch of its own. A buffer in the middle of the channel
+drives both clock pins, and a head buffer beside a tap of the tree drives the
+long wire to it. The head buffer is hung on the tap that brings the pair's
+clock pins nearest to 1.0 ns before the mean register latency, so the macros
+are clocked early.
 
 Each leaf buffer of port registers whose latency lies more than 30 ps from
 the mean register latency is then hung on the tap of the tree that brings it
-nearest the mean, because the port budgets count from the mean and a late
-port register loses its lateness from its hold.
+nearest the mean, and is kept there only if it gains. The port budgets count
+from the mean, so a late port register loses its lateness from its hold.
+
+Once the trees stand, the constraints are read again, because the port delays
+follow the mean clock arrival. Slew and load are repaired again, with 20% of
+each limit in hand, because the tree builder moves clock gates towards their
+registers and can leave an enable net across the west region. Setup is
+repaired next. Hold is left to global routing.
 
 In the routed layout of ``make signoff`` at commit e1c5740:
 
@@ -345,9 +360,10 @@ covers most of the macros' hold requirement on their inputs.
 Hold margins
 ------------
 
-Hold is repaired once, at global routing, because the global routes estimate
-the wires of the routed tree and the data paths far better than placement
-does. Each class of endpoint is repaired with its own margin:
+Hold is repaired at global routing, because the global routes estimate the
+wires of the routed tree and the data paths far better than placement does.
+Each class of endpoint is repaired with its own margin, while the other
+classes are kept out of the hold checks:
 
 =======  ==============================================================
 Class    Endpoints
@@ -380,10 +396,13 @@ removal  4,287      +0.093    +0.176    +0.253    none           0.28
 
 A large loss comes on long nets, whose hold slack is large anyway. The loss
 that counts is that of the endpoints near a miss, within 0.35 ns of it at the
-estimate, so each margin is the largest loss among those, rounded up to 10 ps,
-with 20 ps more. No removal check comes near a miss, so its margin covers its
-largest loss. With placement estimates the loss of the cross class had a
-median of 0.32 ns and reached 0.64 ns, so hold is not repaired after the tree.
+estimate, so each margin is the largest loss among those, rounded to the
+nearest 10 ps, with 20 ps more. No removal check comes near a miss, so its
+margin is its largest loss, rounded up to 10 ps, with 20 ps more. With
+placement estimates the loss of the cross class had a median of 0.32 ns and
+reached 0.64 ns, so hold is not repaired after the tree. Detailed routing
+repairs hold again with the same margins only in the repair rounds that it runs
+when setup or hold fails on the extracted wires.
 
 Repair puts a hold buffer beside the driver. On an SRAM input its small output
 would then drive the channel-long wire past the macro's slew limit of 0.595 ns

@@ -55,9 +55,9 @@ A few details are not obvious from the specification:
 For the layout change, note that ``memory_test_busy`` runs from the decoder
 in the east strip to the three stripe selects in the channels, and
 ``stripe_disable`` from the ring controller in the west region to the
-channels and to the decoder. Both are long nets and will need buffers. The
-three new flops need the same scan swap as every other flop and a place in
-one of the capture-domain chains.
+channels and to the decoder. Both are long nets and need buffers. The three
+new flops need the same scan swap as every other flop and a place in one of
+the capture-domain chains.
 
 Building
 --------
@@ -104,18 +104,18 @@ Synthesis of both copies at the slow corner, with six pattern comparators
 ==============  ===========  ===========  ==========
 Figure          Base         Derated      Difference
 ==============  ===========  ===========  ==========
-Cells           24,540       24,595       +55
+Cells           25,541       25,632       +91
 Registers       6,341        6,344        +3
-Area (um2)      2,284,527.8  2,285,242.7  +714.9
+Area (um2)      2,293,167.0  2,293,868.3  +701.3
 ==============  ===========  ===========  ==========
 
 The three new registers are ``ring_controller.stripe_disable[2:0]``, and
 every register name of the base is found in the derated netlist. By unit,
-``ring_controller`` grows by 59 cells and ``command_decoder`` by 3, while the
-other units move by up to 47 cells either way because synthesis places logic
-near their borders differently. The line sequences and stripe selects are
-counted within their parents. The worst path is in the trigger counters in
-both netlists and does not touch the change.
+``ring_controller`` grows by 55 cells. The other units, the changed
+``command_decoder`` and ``stripe_select`` among them, move by up to 18 cells
+either way, because synthesis places logic near their borders differently.
+The line sequences are counted within the ring controller. The worst path is
+in the trigger counters in both netlists and does not touch the change.
 
 Lint adds no warning. Both copies give the same seven warnings of the base
 RTL (five unconnected output pins, the unused ``scan_in`` and unused bits of
@@ -183,9 +183,14 @@ Target                     Action
                            through them
 ``make eco-xcheck``        resets the synthesized patched copy and ``eco.v``
                            from X
-``make eco-signoff``       runs the targets above but ``eco-changes-bad``, then
-                           the whole sign-off with ``-D revision=eco``
+``make eco-signoff``       runs the targets above, writes the design
+                           description of the revision, builds its views
+                           (``make views-eco``), then runs the whole sign-off
+                           with ``-D revision=eco``
 =========================  =====================================================
+
+``make signoff`` runs ``eco-signoff`` together with the sign-off of the base
+revision, and ``make release`` checks the release bars of both revisions.
 
 To work in a folder of your own, give both folders on the command line and
 keep make from building the base again, for example::

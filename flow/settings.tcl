@@ -146,8 +146,9 @@ set port_latency_tolerance 0.03
 set layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set congestion_iterations 100
 # Hold is repaired at global route, whose estimates follow the extracted wires far better than the
-# placement's, with a margin for each class of endpoint. Each margin covers the largest loss from the
-# estimate to the extracted wires among endpoints near a miss, with 20 ps more (plan, Hold margins).
+# placement's, with a margin for each class of endpoint. Each margin is the largest loss from the
+# estimate to the extracted wires among endpoints near a miss, plus 20 ps, to the nearest 10 ps
+# (plan, Hold margins).
 set hold_margins [dict create removal 0.28 sram 0.15 scan 0.12 input 0.12 output 0.11 cross 0.07 leaf 0.05]
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30

@@ -40,7 +40,7 @@ Fix
   SRAM inputs), while the other classes are kept out of the checks.
 - Hold buffers on SRAM inputs are moved beside the pins.
 - Leaf buffers of port registers more than 30 ps from the mean latency are
-  hung on a tap nearer the mean (9 leaves in run T7).
+  hung on a tap nearer the mean (6 of 9 such leaves in run T7).
 - Slew and load are repaired with 20% of each limit in hand, after
   placement and again after the tree, which moves clock gates towards their
   registers and once left an enable net at a slew of 3.3 ns.
