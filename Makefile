@@ -25,7 +25,7 @@ FUNC_SDC = constraints/func.sdc
 # A stage's inputs are its script and the project files that the script sources.
 sources = $(shell python3 scripts/tcl_sources.py $(1))
 
-.PHONY: all synth floorplan pdn place cts grt route finish picture equiv early check-floorplan check-floorplan-bad bench ci signoff signoff-base release clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route finish picture equiv early check-floorplan check-floorplan-bad bench ci signoff signoff-base release release-base release-eco clean FORCE
 
 all: place
 
@@ -157,13 +157,20 @@ ci: bench synth place equiv early check-floorplan check-floorplan-bad scan-sim x
 # The project's own checks, then the whole sign-off of both revisions
 signoff: signoff-base eco-signoff
 
-signoff-base: $(BUILD)/final.def views-base scan-sim xcheck overflow
+BASE_CHECKS = $(BUILD)/final.def views-base scan-sim xcheck overflow
+
+signoff-base: $(BASE_CHECKS)
 	@cat $(BUILD)/route_report.txt $(BUILD)/route_clocks.txt
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# The release bars of both revisions, after a recorded run
-release:
+# The release bars of both revisions, against the figures of the last recorded run
+# The two runs are independent, so make -j2 release runs them side by side.
+release: release-base release-eco
+
+release-base: $(BASE_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release
+
+release-eco: eco-checks views-eco
 	signoff run $(SIGNOFF_CONFIG) -D revision=eco -j $(THREADS) --release
 
 clean:
