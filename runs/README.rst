@@ -7,36 +7,55 @@ hold is not judged. Cells are placed standard cells, macros excluded. A run
 named after a tree was made from that commit with the files named in its
 record changed in the working tree.
 
-======  ===============  =====  ===========  ===========  ========  ========  =========  ===  ======
-Run     Source           Stage  WNS capture  TNS capture  WNS host  Hold WNS  Overflow   DRC  Cells
-======  ===============  =====  ===========  ===========  ========  ========  =========  ===  ======
-P8      tree of 3aa539a  place  +0.274       0.0          +1.703    ideal     5 tracks   -    35,697
-P6      tree of 3aa539a  place  +0.271       0.0          +1.960    ideal     27 tracks  -    33,118
-P6-CI   31e41d3, clean   place  -0.545       -2.165       +1.648    ideal     -          -    33,141
-ROUTE1  tree of bcd5580  route  -2.438       -15.578      +1.671    +0.071    0          0    -
-ROUTE2  tree of 1577f27  route  +0.141       0.0          +1.369    +0.126    0          0    -
-REL     e1c5740, clean   place  +0.894       0.0          +1.676    ideal     -          -    33,028
-REL     e1c5740, clean   cts    +1.447       0.0          +1.385    +0.100    -          -    -
-REL     e1c5740, clean   grt    -0.627       -0.627       +1.105    +0.157    0          -    -
-REL     e1c5740, clean   route  +1.170       0.0          +1.188    +0.089    0          0    40,088
-REL2    21f284c, clean   place  +1.086       0.0          +1.731    ideal     -          -    34,344
-REL2    21f284c, clean   cts    +1.608       0.0          +1.533    +0.100    -          -    -
-REL2    21f284c, clean   grt    +1.022       0.0          +1.339    +0.243    0          -    -
-REL2    21f284c, clean   route  +1.160       0.0          +1.403    +0.132    0          0    41,455
-REL2    21f284c, whole   final  +1.204       0.0          both      +0.159    0          0    41,455
-======  ===============  =====  ===========  ===========  ========  ========  =========  ===  ======
+======  ================  =====  ===========  ===========  ========  ========  =========  ===  ======  =========  ==========
+Run     Source            Stage  WNS capture  TNS capture  WNS host  Hold WNS  Overflow   DRC  Cells   Hold bufs  Area (um2)
+======  ================  =====  ===========  ===========  ========  ========  =========  ===  ======  =========  ==========
+P8      tree of 3aa539a   place  +0.274       0.0          +1.703    ideal     5 tracks   -    35,697  -          -
+P6      tree of 3aa539a   place  +0.271       0.0          +1.960    ideal     27 tracks  -    33,118  -          -
+P6-CI   31e41d3, clean    place  -0.545       -2.165       +1.648    ideal     -          -    33,141  -          -
+ROUTE1  tree of bcd5580   route  -2.438       -15.578      +1.671    +0.071    0          0    -       -          -
+ROUTE2  tree of 1577f27   route  +0.141       0.0          +1.369    +0.126    0          0    -       -          -
+REL     e1c5740, clean    place  +0.894       0.0          +1.676    ideal     -          -    33,028  -          -
+REL     e1c5740, clean    cts    +1.447       0.0          +1.385    +0.100    -          -    -       -          -
+REL     e1c5740, clean    grt    -0.627       -0.627       +1.105    +0.157    0          -    -       -          -
+REL     e1c5740, clean    route  +1.170       0.0          +1.188    +0.089    0          0    40,088  -          -
+REL2    21f284c, clean    place  +1.086       0.0          +1.731    ideal     -          -    34,344  -          -
+REL2    21f284c, clean    cts    +1.608       0.0          +1.533    +0.100    -          -    -       -          -
+REL2    21f284c, clean    grt    +1.022       0.0          +1.339    +0.243    0          -    -       -          -
+REL2    21f284c, clean    route  +1.160       0.0          +1.403    +0.132    0          0    41,455  5,754      764,898
+REL2    21f284c, whole    final  +1.204       0.0          both      +0.159    0          0    41,455  5,754      764,898
+T7      tree of 6287da8   place  +1.088       0.0          +1.751    ideal     -          -    32,010  20         641,008
+T7      tree of 6287da8   cts    +1.342       0.0          +1.639    -0.113    -          -    -       20         -
+T7      tree of 6287da8   grt    +1.329       0.0          +1.759    +0.070    0          -    -       219        -
+T7      tree of 6287da8   route  +1.302       0.0          +1.756    +0.070    0          0    33,777  219        673,950
+T7      tree of 6287da8   final  +1.153       0.0          both      +0.070    0          0    33,777  219        673,950
+REL3    91690d7, clean    place  +1.088       0.0          +1.751    ideal     -          -    32,010  20         641,008
+REL3    91690d7, clean    cts    +1.342       0.0          +1.639    -0.113    -          -    -       20         -
+REL3    91690d7, clean    grt    +1.329       0.0          +1.759    +0.070    0          -    -       219        -
+REL3    91690d7, clean    route  +1.302       0.0          +1.756    +0.070    0          0    33,777  219        673,950
+REL3    91690d7, whole    final  +1.153       0.0          both      +0.070    0          0    33,777  219        673,950
+REL3    91690d7, derated  eco    +0.825       0.0          +1.661    +0.069    0          0    33,886  219        675,323
+REL3    91690d7, derated  final  +1.017       0.0          both      +0.070    0          0    33,886  219        675,323
+======  ================  =====  ===========  ===========  ========  ========  =========  ===  ======  =========  ==========
 
 Overflow at placement is the placer's congestion estimate, not global
 routing. P8 and P6 had timing repair in the placement stage, which commit
-31e41d3 did not yet hold. Global routing reads setup about 0.6 ns worse than
-the tree stage and the extracted route, as the estimated wires of the global
-routes are pessimistic. Hold is the worse of the slow and fast corners. The
-routed cell count includes the clock tree, repair and hold buffers and 31
-antenna diodes, and leaves out fill cells. REL is ``make signoff`` on a clean
-checkout at commit e1c5740, and its sign-off is recorded in
-read-chain-hierarchy.rst. REL2 is the same at commit 21f284c, recorded in
-signoff-run.rst; its whole row gives the worst slack over both clocks and
-all corners.
+31e41d3 did not yet hold. Hold is the worse of the slow and fast corners.
+From T7 on, hold is repaired only at global routing, so the cts row gives
+hold before any repair. The routed cell count includes the clock tree, repair
+and hold buffers and antenna diodes, and leaves out fill cells. Hold bufs
+counts the cells that repair named as hold buffers, and Area is the area of
+the standard cells in um2 (``make cell-table``).
+
+REL is ``make signoff`` on a clean checkout at commit e1c5740, and its
+sign-off is recorded in read-chain-hierarchy.rst. REL2 is the same at commit
+21f284c, recorded in signoff-run.rst. T7 is the flow of commit 6287da8 run
+from the synthesized frozen RTL, with only the timing checks of sign-off in
+its final row. REL3 is ``make signoff`` on a clean checkout at commit
+91690d7, which built the same layout as T7 and signed off both revisions.
+Its derated rows give the scripted change on the routed base, whose eco row
+comes from the stage's own extraction. A whole or final row gives the worst
+slack over both clocks and all corners.
 
 Records
 -------
@@ -53,3 +72,10 @@ Records
 - read-chain-hierarchy.rst: the read chain kept inside the banks after the
   first whole sign-off
 - signoff-run.rst: the whole sign-off of run REL2, by mode and corner
+- hold-classes.rst: the hold loss by endpoint class and the repair by class
+  (REL2, T7)
+- signoff-rel3.rst: the whole sign-off of both revisions in run REL3
+- worst-paths.rst: the three worst setup and hold paths of each clock in
+  run REL3, with what limits each
+- eco-timing.rst: the derated revision's worst path and its repair (ECO1,
+  ECO2, REL3)
