@@ -50,6 +50,20 @@ the requirements allow (six). The plan gives the count by unit and corrects
 the planned size to 32,000. The IR figures rest on the kit's typical SRAM
 view, and the power that drives them on a workload run without cell delays.
 
+## Release 1.0
+
+Release 1.0 is commit fbfb579. On a clean checkout of it, run REL4 rebuilt
+both revisions with `make -j2 signoff` (SIGNOFF PASS for both, with the same
+figures as REL3 in runs/signoff.csv) and then passed the release bars of
+sign-off for both with `make -j2 release`:
+
+    SIGNOFF PASS capture_engine-base: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS capture_engine-eco: 32 passed; not applicable: levels, faults
+
+The whole run took 61 minutes on 8 threads for each of two jobs. At a release
+of this size sign-off leaves out the kit's extra DRC rules and notes that the
+DRC deck did not check metal density and treats the SRAMs as black boxes.
+
 ## Status
 
 Closed:
@@ -89,6 +103,9 @@ Open:
 - The kit's extra DRC rules are left out of sign-off, as a release of over
   10,000 cells leaves them out. On this die they ran for over 50 minutes
   beside the main deck and were stopped.
+- Sign-off's DRC did not check metal density, and it checks the SRAMs as
+  black boxes, as its notes in every run say. No fill of our own is drawn
+  for density.
 - One mutant survives in all modules and one in control logic. Both are
   argued equivalent in runs/mutants.rst.
 - The delta-overflow test takes 16.8 million cycles (about four minutes), so
