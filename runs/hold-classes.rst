@@ -26,6 +26,12 @@ loss from the estimate to the extraction is small where it matters:
     sram     912        +0.140       +0.034    +0.312    +0.557    +0.131    93
     removal  4287       +0.614       +0.093    +0.176    +0.253    -         0
 
+The loss is that of the routed tree and the extracted wires together. The
+skew columns of ``scripts/hold_classes.tcl`` were meant to split off the
+tree's share, but they set the capture clock's network delay against the
+launch clock's source latency alone, so they do not separate the two and no
+split is given here.
+
 Scan paths run flop to flop with almost no logic, so nearly every one of
 them fell inside the blanket margin, and they took 5,327 of the buffers.
 Their loss near a miss is under 0.1 ns. The largest SRAM losses sat on the
