@@ -306,3 +306,11 @@ parasitics pass on ECO2. Electrical stays open on the 18 ``A_DIN`` pins of
 the stripe 0 macros that miss their slew limit in the base, where the worst
 rises from 2.354 ns in ECO1 to 2.412 ns. DRC, LVS, power, IR drop and the
 gate-level runs of sign-off were not repeated for ECO2.
+
+On the routed base of run REL3 (commit 91690d7), where the base has no
+electrical miss left, the stage added 147 cells, removed 38 and moved or
+resized none, and the whole sign-off of the derated revision passed with
+setup at +1.017 ns and hold at +0.070 ns, against +1.153 ns and +0.070 ns on
+the base. Its worst path runs through the new compare of the write pointer
+with the last enabled line and a repeater of the base that the stage may not
+resize (runs/eco-timing.rst).
