@@ -394,6 +394,9 @@ sram     912        +0.034    +0.312    +0.557    +0.131         0.15
 removal  4,287      +0.093    +0.176    +0.253    none           0.28
 =======  =========  ========  ========  ========  =============  ======
 
+The loss covers the routed tree and the extracted wires together. The tree's
+share, the later arrival of the capturing clock against the launching one,
+was up to 0.12 ns on cross-leaf and output paths and nothing within a leaf.
 A large loss comes on long nets, whose hold slack is large anyway. The loss
 that counts is that of the endpoints near a miss, within 0.35 ns of it at the
 estimate, so each margin is the largest loss among those, rounded to the
@@ -409,8 +412,9 @@ would then drive the channel-long wire past the macro's slew limit of 0.595 ns
 (2.333 ns in run REL2), so such buffers are moved beside the pin, and the
 stronger repeater ahead of them keeps the long wire.
 
-The blanket margin of 0.25 ns in run REL2 took 5,557 hold buffers, 5,327 of
-them on scan paths. The class margins of run T7 took 199 at global routing.
+The blanket margin of 0.25 ns in run REL2 left 5,754 hold buffers in the
+routed design, 5,326 of them on scan paths. The class margins of runs T7 and
+REL3 left 219, 199 of them from global routing.
 
 RTL freeze
 ----------

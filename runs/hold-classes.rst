@@ -17,23 +17,23 @@ loss from the estimate to the extraction is small where it matters:
 
 ::
 
-    Class    Endpoints  Worst slack  Loss p50  Loss p99  Loss max  Near max  Hold buffers
-    leaf     2414       +0.245       +0.005    +0.028    +0.092    +0.030    121
-    cross    3973       +0.231       -0.001    +0.112    +0.186    +0.050    131
-    scan     6295       +0.185       +0.006    +0.045    +0.200    +0.097    5327
-    input    88         +0.184       +0.013    +0.131    +0.131    +0.095    44
-    output   67         +0.223       +0.012    +0.089    +0.089    +0.089    38
-    sram     912        +0.140       +0.034    +0.312    +0.557    +0.131    93
-    removal  4287       +0.614       +0.093    +0.176    +0.253    -         0
+    Class    Endpoints  Worst slack  Loss p50  Loss p99  Loss max  Near max  Tree p99  Tree max  Hold buffers
+    leaf     2414       +0.245       +0.005    +0.028    +0.092    +0.030    -0.001    -0.001    109
+    cross    3973       +0.231       -0.001    +0.112    +0.186    +0.050    +0.121    +0.121    157
+    scan     6295       +0.185       +0.006    +0.045    +0.200    +0.097    +0.010    +0.033    5326
+    input    88         +0.184       +0.013    +0.131    +0.131    +0.095    -0.019    -0.019    51
+    output   67         +0.223       +0.012    +0.089    +0.089    +0.089    +0.115    +0.115    37
+    sram     912        +0.140       +0.034    +0.312    +0.557    +0.131    +0.019    +0.020    74
+    removal  4287       +0.614       +0.093    +0.176    +0.253    -         +0.035    +0.040    0
 
-The loss is that of the routed tree and the extracted wires together. The
-skew columns of ``scripts/hold_classes.tcl`` were meant to split off the
-tree's share, but they set the capture clock's network delay against the
-launch clock's source latency alone, so they do not separate the two and no
-split is given here.
+The tree columns give the routed tree's share of the loss: how much later,
+on the extracted wires, the capturing clock arrives against the launching
+one than the estimate had it. The tree took up to 0.12 ns from cross-leaf and
+output paths and nothing from paths within a leaf. The rest of the loss is in
+the data wires, which can also give slack back.
 
 Scan paths run flop to flop with almost no logic, so nearly every one of
-them fell inside the blanket margin, and they took 5,327 of the buffers.
+them fell inside the blanket margin, and they took 5,326 of the buffers.
 Their loss near a miss is under 0.1 ns. The largest SRAM losses sat on the
 nets with the slow hold buffers, and placement estimates lost up to 0.64 ns on
 cross-leaf paths, so hold repair after the tree was no help either.
@@ -63,14 +63,14 @@ sign-off extraction:
 
 ::
 
-    Class    Endpoints  Worst slack  Loss p50  Loss p99  Loss max  Near max  Hold buffers
-    leaf     2084       +0.072       +0.005    +0.029    +0.073    +0.034    0
-    cross    4079       +0.067       -0.029    +0.100    +0.183    +0.061    5
-    scan     6295       +0.093       +0.004    +0.047    +0.265    +0.080    180
-    input    312        +0.071       +0.007    +0.072    +0.090    +0.090    9
-    output   67         +0.127       +0.014    +0.108    +0.108    +0.095    0
-    sram     912        +0.125       +0.037    +0.305    +0.448    +0.118    25
-    removal  4287       +0.569       +0.090    +0.181    +0.260    -         0
+    Class    Endpoints  Worst slack  Loss p50  Loss p99  Loss max  Near max  Tree p99  Tree max  Hold buffers
+    leaf     2084       +0.072       +0.005    +0.029    +0.073    +0.034    -0.001    -0.000    0
+    cross    4079       +0.067       -0.029    +0.100    +0.183    +0.061    +0.041    +0.061    5
+    scan     6295       +0.093       +0.004    +0.047    +0.265    +0.080    +0.017    +0.053    180
+    input    312        +0.071       +0.007    +0.072    +0.090    +0.090    -0.011    -0.011    9
+    output   67         +0.127       +0.014    +0.108    +0.108    +0.095    +0.037    +0.037    0
+    sram     912        +0.125       +0.037    +0.305    +0.448    +0.118    +0.053    +0.053    25
+    removal  4287       +0.569       +0.090    +0.181    +0.260    -         -0.008    +0.009    0
 
 ======================  ==========  ==========
 Figure                  REL2        T7

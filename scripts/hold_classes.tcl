@@ -21,10 +21,28 @@ set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $c
 set_routed_wire_values
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 
+# Read the early and late clock arrival of every register and SRAM at the fast corner
+# The routed tree's share of a loss is the later capture less the later launch.
+source $project/scripts/clock_report.tcl
+proc clock_arrivals {} {
+  set found [dict create]
+  foreach clock_object [all_clocks] {
+    set clock [get_name $clock_object]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set times [edge_arrival $pin $clock fast]
+      if {[llength $times] == 2} {
+        dict set found [get_full_name [$pin instance]] $times
+      }
+    }
+  }
+  return $found
+}
+
 # Time the extracted wires, which also set the classes
 set start [clock seconds]
 read_spef $parasitics
 set extracted [hold_endpoints]
+set extracted_clocks [clock_arrivals]
 puts "hold_classes: [dict size $extracted] hold endpoints on extracted wires in [expr {[clock seconds] - $start}] s"
 set classes [dict create]
 dict for {end_name values} $extracted {
@@ -35,6 +53,7 @@ dict for {end_name values} $extracted {
 set start [clock seconds]
 estimate_parasitics -placement
 set placed [hold_endpoints]
+set placed_clocks [clock_arrivals]
 puts "hold_classes: placement estimate in [expr {[clock seconds] - $start}] s"
 
 # Time it with global routing estimates
@@ -45,6 +64,7 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -allow_congestion -congestion_iterations $congestion_iterations
 estimate_parasitics -global_routing
 set routed [hold_endpoints]
+set routed_clocks [clock_arrivals]
 puts "hold_classes: global routing estimate in [expr {[clock seconds] - $start}] s"
 
 # Attribute each hold buffer to the class of the worst endpoint it feeds
@@ -66,17 +86,27 @@ foreach inst [$block getInsts] {
 
 # Write one line per endpoint
 set handle [open $output w]
-puts $handle "endpoint,class,start,extracted_slack,extracted_skew,placed_slack,placed_skew,routed_slack,routed_skew"
-dict for {end_name values} $extracted {
-  lassign $values slack skew start_name class
-  set line [list $end_name $class $start_name $slack $skew]
-  foreach table [list $placed $routed] {
-    if {[dict exists $table $end_name]} {
-      lappend line {*}[lrange [dict get $table $end_name] 0 1]
-    } else {
-      lappend line "" ""
-    }
+puts $handle "endpoint,class,start,extracted_slack,placed_slack,routed_slack,placed_tree,routed_tree"
+proc tree_share {end_name start_name before after} {
+  set share 0.0
+  set end_inst [string range $end_name 0 [expr {[string last / $end_name] - 1}]]
+  set start_inst [string range $start_name 0 [expr {[string last / $start_name] - 1}]]
+  if {[string first / $end_name] >= 0 && [dict exists $before $end_inst] && [dict exists $after $end_inst]} {
+    set share [expr {$share + [lindex [dict get $after $end_inst] 1] - [lindex [dict get $before $end_inst] 1]}]
   }
+  if {[string first / $start_name] >= 0 && [dict exists $before $start_inst] && [dict exists $after $start_inst]} {
+    set share [expr {$share - [lindex [dict get $after $start_inst] 0] + [lindex [dict get $before $start_inst] 0]}]
+  }
+  return [format %.4f $share]
+}
+dict for {end_name values} $extracted {
+  lassign $values slack - start_name class
+  set line [list $end_name $class $start_name $slack]
+  foreach table [list $placed $routed] {
+    lappend line [expr {[dict exists $table $end_name] ? [lindex [dict get $table $end_name] 0] : ""}]
+  }
+  lappend line [tree_share $end_name $start_name $placed_clocks $extracted_clocks]
+  lappend line [tree_share $end_name $start_name $routed_clocks $extracted_clocks]
   puts $handle [join $line ,]
 }
 close $handle

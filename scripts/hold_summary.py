@@ -31,16 +31,19 @@ def main():
 
     # Gather slack and loss by class
     # Loss is the estimated slack less the extracted slack, so a positive loss is slack taken away.
-    classes = defaultdict(lambda: {"slack": [], "loss": [], "near": []})
+    # The tree's share is how much later the capturing clock arrives than the launching one.
+    classes = defaultdict(lambda: {"slack": [], "loss": [], "near": [], "tree": []})
     for row in rows:
         try:
             extracted = float(row["extracted_slack"])
             routed = float(row["routed_slack"])
+            tree = float(row["routed_tree"])
         except (KeyError, ValueError):
             sys.exit(f"hold_summary: FAIL, unparsed row {row}")
         entry = classes[row["class"]]
         entry["slack"].append(extracted)
         entry["loss"].append(routed - extracted)
+        entry["tree"].append(tree)
         if routed < NEAR:
             entry["near"].append(routed - extracted)
     unknown = set(classes) - set(CLASSES)
@@ -48,7 +51,8 @@ def main():
         sys.exit(f"hold_summary: FAIL, unknown classes {sorted(unknown)}")
 
     # Print the table
-    header = ["Class", "Endpoints", "Worst slack", "Loss p50", "Loss p99", "Loss max", "Near max", "Hold buffers"]
+    header = ["Class", "Endpoints", "Worst slack", "Loss p50", "Loss p99", "Loss max", "Near max", "Tree p99",
+              "Tree max", "Hold buffers"]
     lines = []
     for name in CLASSES:
         if name not in classes:
@@ -57,10 +61,12 @@ def main():
         slack = sorted(entry["slack"])
         loss = sorted(entry["loss"])
         near = sorted(entry["near"])
+        tree = sorted(entry["tree"])
         lines.append([name, str(len(slack)), f"{slack[0]:+.3f}", f"{quantile(loss, 0.5):+.3f}",
                       f"{quantile(loss, 0.99):+.3f}", f"{loss[-1]:+.3f}",
-                      f"{near[-1]:+.3f}" if near else "-", str(buffers.get(name, 0))])
-    lines.append(["total", str(len(rows)), "", "", "", "", "", str(sum(buffers.values()))])
+                      f"{near[-1]:+.3f}" if near else "-", f"{quantile(tree, 0.99):+.3f}", f"{tree[-1]:+.3f}",
+                      str(buffers.get(name, 0))])
+    lines.append(["total", str(len(rows)), "", "", "", "", "", "", "", str(sum(buffers.values()))])
     widths = [max(len(header[i]), *(len(line[i]) for line in lines)) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     print(rule)
