@@ -120,8 +120,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the bench with coverage and mutants, synthesis, the flow through
 placement, the equivalence proof of the placed netlist, the early sign-off,
 the floorplan and scan check with its bad case, and the scan shift and reset
-simulations. It took 4 minutes 47 seconds on 4 threads on a clean checkout of
-commit 5ab0b46.
+simulations. It took 4 minutes 12 seconds on 4 threads on a clean checkout of
+commit fbfb579.
 
 | Target | What it does |
 |---|---|
