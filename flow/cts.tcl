@@ -261,10 +261,26 @@ proc leaf_arrival {pins} {
   }
   return [expr {$sum / [llength $pins]}]
 }
+# Find the top of the buffered tree above a net, at the port or at a clock gate
+# A leaf may only move within its own gated branch, or its registers would lose their clock gate.
+proc branch_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ni $::cts_buffers} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "cts: no end to the buffers above [$net getName]"
+}
 set moved_leaves 0
 foreach clock_object [all_clocks] {
   set clock [get_name $clock_object]
-  set root [$block findNet [get_full_name [get_nets -of_objects [get_ports $clock]]]]
   set mean [mean_latency $clock]
   set leaves [dict create]
   foreach pin [port_registers $clock] {
@@ -284,13 +300,14 @@ foreach clock_object [all_clocks] {
     set before [leaf_arrival $pins]
     if {abs($before - $mean) <= $port_latency_tolerance} continue
     set best [list [$input getNet] $before]
+    set branch [branch_root [$input getNet]]
     set leaf_delay [expr {$before - [get_property [get_pins $name/A] arrival_max_rise]}]
     lassign [$leaf getLocation] leaf_x leaf_y
     set correction 0.0
     for {set pass 1} {$pass <= 3} {incr pass} {
       set choice ""
       set lowest 1e9
-      foreach tap [tree_taps $root] {
+      foreach tap [tree_taps $branch] {
         lassign $tap net arrival loads tap_x tap_y
         if {$loads >= $cts_cluster_size || $net eq [[$leaf getFirstOutput] getNet]} continue
         set distance [expr {(abs($tap_x - $leaf_x) + abs($tap_y - $leaf_y)) / (1000.0 * $dbu)}]
