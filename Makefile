@@ -140,14 +140,20 @@ early: $(BUILD)/place.def
 check-floorplan: $(BUILD)/place.odb $(call sources,flow/check_floorplan.tcl)
 	$(call run_pnr,flow/check_floorplan.tcl,check_floorplan)
 
-# Show that the check fails on a placed design with a pin on the wrong edge
-check-floorplan-bad: $(BUILD)/place.odb $(call sources,flow/check_floorplan.tcl) tests/cases/pin_on_wrong_edge.tcl
-	@echo "check-floorplan-bad: the check must refuse tests/cases/pin_on_wrong_edge.tcl"
-	@if CHECK_CASE=tests/cases/pin_on_wrong_edge.tcl $(call run_pnr,flow/check_floorplan.tcl,check_floorplan_bad); then \
-	    echo "check-floorplan-bad: FAIL, the bad case passed"; exit 1; \
-	fi
-	@grep -q "FAIL pin_sides" $(BUILD)/logs/check_floorplan_bad.log
-	@echo "check-floorplan-bad: PASS, the bad case is refused"
+# Show that the check fails on a placed design with a pin on the wrong edge, and on one with a spare
+# flop out of its island
+FLOORPLAN_CASES = pin_on_wrong_edge:pin_sides spare_flop_moved:spares_west
+
+check-floorplan-bad: $(BUILD)/place.odb $(call sources,flow/check_floorplan.tcl) $(foreach case,$(FLOORPLAN_CASES),tests/cases/$(firstword $(subst :, ,$(case))).tcl)
+	@for entry in $(FLOORPLAN_CASES); do \
+	    case=$${entry%%:*}; check=$${entry##*:}; \
+	    echo "check-floorplan-bad: the check must refuse tests/cases/$$case.tcl"; \
+	    if CHECK_CASE=tests/cases/$$case.tcl $(call run_pnr,flow/check_floorplan.tcl,check_floorplan_$$case) > /dev/null; then \
+	        echo "check-floorplan-bad: FAIL, the case $$case passed"; exit 1; \
+	    fi; \
+	    grep "FAIL $$check" $(BUILD)/logs/check_floorplan_$$case.log || { echo "check-floorplan-bad: FAIL, $$case did not fail $$check"; exit 1; }; \
+	done
+	@echo "check-floorplan-bad: PASS, every bad case is refused"
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench

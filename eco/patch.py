@@ -1036,9 +1036,10 @@ def main():
     log('%d routed cells, %d revised cells' % (len(routed.insts), len(revised.insts)))
 
     # Compare the two netlists register by register
+    # Spare flops of the base have no register in any RTL, and nothing in functional mode reads them.
     patch = Patch(routed, revised, Vectors(1), arguments.ignore_port)
     dropped = [inst for inst in routed.insts if routed.is_cut(inst) and inst not in revised.insts
-               and routed.insts[inst][0] in SCAN_TWINS.values()]
+               and routed.insts[inst][0] in SCAN_TWINS.values() and not inst.startswith('spare_')]
     if dropped:
         raise SystemExit('eco patch: %d registers of the layout are not in the revised netlist, such as %s'
                          % (len(dropped), dropped[0]))

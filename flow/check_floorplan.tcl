@@ -161,7 +161,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {[string first . $name] < 0 && [regexp {^sg13g2_(buf|inv|tie|dlygate)} $master]} continue
-  if {[string match stripes* $name]} continue
+  if {[string match stripes* $name] || [string match spare_* $name]} continue
   incr strangers
   set example "$name ($master)"
 }
@@ -287,6 +287,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[$item findITerm Q] getNet]
   }
   set clocks [lsort -unique $clocks]
+  set chain_length($chain) [llength $flops]
   set expected [expr {$chain == $host_chain ? "host_clk" : "capture_clk"}]
   set passed [expr {$problem eq "" && $ending eq "scan_out\[$chain\]" && $clocks eq $expected}]
   verdict scan_chain_$chain $passed \
@@ -308,6 +309,118 @@ foreach inst $candidates {
 }
 verdict scan_coverage [expr {$plain == 0 && [llength $candidates] == [llength $stitched]}] \
     "[llength $stitched] of [llength $candidates] flops stitched, $plain left unswapped"
+
+# Check the spare islands by region
+# Each island must hold its whole mix within a small span, in the fence or band it serves, and every
+# spare flop must sit in a chain of its own clock.
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([A-Za-z0-9]+)_} [$inst getName] -> island] && $island ne "tie"} {
+    dict lappend spares $island $inst
+  }
+}
+proc in_fence {inst name} {
+  lassign [$inst getLocation] x y
+  foreach box [[$::block findRegion $name] getBoundaries] {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+set expected_islands [dict create]
+dict for {name -} $spare_west_islands {
+  dict set expected_islands $name [list west $spare_mix_logic]
+}
+for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+  dict set expected_islands select$stripe [list "channels_${stripe}_A channels_${stripe}_B" $spare_mix_logic]
+  foreach channel {A B} {
+    dict set expected_islands read$stripe$channel [list channels_${stripe}_$channel $spare_mix_logic]
+  }
+}
+set south_count [expr {int($core_width / $spare_south_pitch)}]
+for {set index 0} {$index < $south_count} {incr index} {
+  dict set expected_islands south$index [list south $spare_mix_repeat]
+}
+dict for {name -} $spare_east_islands {
+  dict set expected_islands $name [list east $spare_mix_logic]
+}
+set span_limit [expr {round(60 * $dbu)}]
+set band_top [expr {[$core yMin] + round($south_band_height * $dbu)}]
+foreach kind {west channels south east} {
+  set islands 0
+  set cells 0
+  set faults {}
+  dict for {name entry} $expected_islands {
+    lassign $entry place mix
+    if {($kind eq "channels") != [string match channels_* [lindex $place 0]] || ($kind ne "channels" && $place ne $kind)} continue
+    incr islands
+    set members [expr {[dict exists $spares $name] ? [dict get $spares $name] : {}}]
+    incr cells [llength $members]
+    set counts [dict create]
+    set xs {}
+    set ys {}
+    foreach inst $members {
+      dict incr counts [[$inst getMaster] getName]
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      if {$place eq "south"} {
+        set nominal [expr {[$core xMin] + round(([string range $name 5 end] + 0.5) * $spare_south_pitch * $dbu)}]
+        set inside [expr {$y < $band_top && abs($x - $nominal) < $span_limit}]
+      } else {
+        set inside 0
+        foreach fence $place {
+          set inside [expr {$inside || [in_fence $inst $fence]}]
+        }
+      }
+      if {!$inside} {
+        lappend faults "[$inst getName] outside $place"
+      }
+    }
+    dict for {master count} $mix {
+      if {![dict exists $counts $master] || [dict get $counts $master] != $count} {
+        lappend faults "$name has [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}] of $count $master"
+      }
+    }
+    if {[llength $xs] && ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $span_limit ||
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $span_limit)} {
+      lappend faults "$name spreads over more than 60 um"
+    }
+  }
+  verdict spares_$kind [expr {$islands > 0 && [llength $faults] == 0}] \
+      "$islands islands, $cells cells [lrange $faults 0 2]"
+}
+set stray {}
+foreach island [dict keys $spares] {
+  if {![dict exists $expected_islands $island]} {
+    lappend stray $island
+  }
+}
+verdict spares_known [expr {[llength $stray] == 0}] "[llength $stray] spare islands outside the plan $stray"
+
+set spare_flops 0
+set unchained {}
+foreach {island members} $spares {
+  foreach inst $members {
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    incr spare_flops
+    set clock [clock_root [[$inst findITerm CLK] getNet]]
+    set wanted [expr {[dict exists $spare_east_islands $island] ? [lindex [dict get $spare_east_islands $island] 0] : "capture_clk"}]
+    if {[lsearch -exact $stitched $inst] < 0 || $clock ne $wanted} {
+      lappend unchained "[$inst getName] on $clock"
+    }
+  }
+}
+verdict spare_flops [expr {$spare_flops > 0 && [llength $unchained] == 0}] \
+    "$spare_flops spare flops, [llength $unchained] outside a chain of their clock [lrange $unchained 0 2]"
+
+set lengths_found {}
+foreach chain [lsort -integer [array names chain_length]] {
+  lappend lengths_found $chain_length($chain)
+}
+verdict scan_lengths [expr {$lengths_found eq $scan_chain_lengths}] \
+    "chains hold [join $lengths_found {, }] flops (plan [join $scan_chain_lengths {, }])"
 
 # Check the layer limits
 verdict routing_layers [expr {$max_signal_layer eq "Metal5" && [lsearch -exact $routing_layers TopMetal1] < 0}] \

@@ -305,9 +305,11 @@ fence_new_cells $original
 # Every cell of the base is held, and so is every net of the base that no new cell touches, so that
 # the repairs stay inside the change and on the nets that it reads.
 legalize_changed $is_new
+set held_cells {}
 foreach inst [$block getInsts] {
-  if {![dict exists $is_new [$inst getName]]} {
+  if {![dict exists $is_new [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
+    lappend held_cells $inst
   }
 }
 set free_nets [dict create]
@@ -316,7 +318,7 @@ foreach inst $new_cells {
 }
 set held_nets {}
 foreach net [$block getNets] {
-  if {![dict exists $free_nets [$net getName]] && ![$net isSpecial]} {
+  if {![dict exists $free_nets [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
     $net setDoNotTouch 1
     lappend held_nets $net
   }
@@ -459,7 +461,7 @@ puts $handle "Antenna violations: $antenna_nets"
 close $handle
 
 # Release the held cells and nets
-foreach inst [$block getInsts] {
+foreach inst $held_cells {
   $inst setDoNotTouch 0
 }
 foreach net $held_nets {

@@ -59,6 +59,9 @@ set start [clock seconds]
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
 
+# Add the spare cell islands, whose flops join the scan chains
+source $project/flow/spares.tcl
+
 # Stitch the chains by location
 source $project/flow/scan_stitch.tcl
 
@@ -157,6 +160,7 @@ while {$found} {
   set found 0
   foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_(buf|inv|tie)} [[$inst getMaster] getName]]} continue
+    if {[$inst isDoNotTouch]} continue
     set net [[$inst getFirstOutput] getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
     odb::dbInst_destroy $inst

@@ -88,6 +88,8 @@ set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set synchronizer_patterns {*synchronizer.*}
 set scan_chains 8
 set host_chain 7
+# Chain lengths of the frozen RTL with its spare flops, which the floorplan check holds
+set scan_chain_lengths {859 859 860 859 860 859 860 348}
 
 # Power grid
 # A chip grid on TopMetal2 is assumed to feed each top strap once every feed pitch. The SRAM grids
@@ -117,6 +119,25 @@ set place_setup_margin 0.15
 # estimates, such as a read net at 64.7 fF against an SRAM output's 64 fF.
 set electrical_margin 20
 set read_register_pattern {ring_controller.read_data*}
+
+# Spare cells
+# Logic islands hold the design's own gate mix and three scan flops, the south band's islands more
+# buffers for repeating long nets. The counts, the pitch and the area share are derived in the plan.
+set spare_mix_logic {sg13g2_nand2_1 3 sg13g2_nor2_1 3 sg13g2_inv_1 3 sg13g2_buf_2 2 sg13g2_buf_8 1
+    sg13g2_xor2_1 2 sg13g2_mux2_1 2 sg13g2_a21o_1 2 sg13g2_sdfrbpq_1 3}
+set spare_mix_repeat {sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_inv_1 2 sg13g2_buf_2 2 sg13g2_buf_8 4
+    sg13g2_xor2_1 1 sg13g2_mux2_1 1 sg13g2_a21o_1 1 sg13g2_sdfrbpq_1 3}
+set spare_west_islands [dict create \
+    comparators {patterns* ranges* counters*} \
+    sequencer {trigger_sequencer.*} \
+    packer {record_builder.* record_packer.*} \
+    ring {ring_controller.post_depth* ring_controller.cfg_read_data* ring_controller.close_trigger_line*}]
+set spare_east_islands [dict create \
+    decoder {capture_clk {command_decoder.*}} \
+    trigger {capture_clk {trigger_output.trigger_out*}} \
+    fifos {host_clk {command_fifo.* readout_fifo.*}}]
+set spare_south_pitch 400.0
+set spare_south_y 253.0
 # Repair sizes and buffers but swaps no pins and builds no new logic, which would join no unit
 # and could land in a channel.
 set repair_options {-skip_pin_swap -skip_gate_cloning}
@@ -153,6 +174,12 @@ set hold_margins [dict create removal 0.28 sram 0.15 scan 0.12 input 0.12 output
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
 set route_end_iteration 64
+
+# Metal-only change
+# The change on spare cells wires only Metal1 to Metal3, with Via1 and Via2, so the masks of Metal4
+# and above stay those of the base.
+set polarity_min_layer Metal2
+set polarity_max_layer Metal3
 
 # Extraction
 # Layer values follow the kit's extraction correlation, and the pattern rules serve the routed layout.

@@ -47,10 +47,11 @@ proc box_distance {x y box} {
 }
 
 # Tell whether a cell may join a channel
-# The channels hold the bank logic and the repeaters that serve it, and nothing of other units.
+# The channels hold the bank logic, the repeaters that serve it and their spare islands, and nothing
+# of other units.
 proc channel_member {inst} {
   set name [$inst getName]
-  if {[string match stripes* $name]} {
+  if {[string match stripes* $name] || [string match spare_* $name]} {
     return 1
   }
   return [expr {[string first . $name] < 0 &&

@@ -1,0 +1,5 @@
+# Spare flop out of its island
+
+# Move a flop of the ring controller's island to the middle of the south band, out of the west fence
+set inst [[ord::get_db_block] findInst spare_ring_sdfrbpq_1_0]
+$inst setLocation [expr {round(1500 * [[ord::get_db_block] getDbUnitsPerMicron])}] [lindex [$inst getLocation] 1]
