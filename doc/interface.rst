@@ -504,3 +504,81 @@ Code  Error (derated revision)
 ====  ==================================
 4     ``ARM`` with every stripe disabled
 ====  ==================================
+
+Polarity revision
+-----------------
+
+The polarity revision is made for chips whose trigger pad needs an active-low
+trigger. Bit 14 of the ring configuration register selects the level of
+``trigger_out``, and the revision register reads 0x0002. In every other
+respect the revision behaves as the base revision.
+
+Ring configuration (0x002) in the polarity revision:
+
+=====  =======================================================
+Bits   Field
+=====  =======================================================
+10:0   post-trigger depth ``D`` in lines, 0 to 2047
+13:11  reserved, read as zero
+14     trigger polarity, 0 for active high and 1 for active low
+=====  =======================================================
+
+A read returns bit 14 as written and bits 15 and 13:11 as zero, so a write
+of 0xffff reads back as 0x47ff.
+
+With bit 14 set, ``trigger_out`` is high while no trigger is signalled and low
+for one cycle for each trigger sample. The timing is that of the base
+revision: a trigger sample taken at rising edge ``n`` of ``capture_clk`` holds
+``trigger_out`` low from edge ``n + 4`` to edge ``n + 5``.
+
+Every write to 0x002 sets the polarity, so a write with bit 14 clear selects
+the active-high level. Give bit 14 with every write of the post-trigger
+depth. A write while armed is refused with error 3, as in the base revision,
+so the level never changes while a capture can pulse ``trigger_out``. A write
+that is carried out changes ``trigger_out`` at the rising edge of
+``capture_clk`` at which the register takes the new post-trigger depth. When
+no earlier command is waiting or being answered, that edge comes 4 to 12
+capture cycles after the command word is taken at the port, as for ``ARM``.
+It also comes at least four capture cycles before the write's ack enters the
+readout FIFO, so ``trigger_out`` has its new level by the time the ack
+appears on ``readout_data``.
+
+The bit has a reset of its own, which is asserted only while both resets are
+asserted:
+
+===========================  =========  ===============================
+Reset                        Bit 14     ``trigger_out`` during the reset
+===========================  =========  ===============================
+``capture_rst_n`` alone      kept       bit 14
+``host_rst_n`` alone         kept       as without the reset
+both low at the same time    cleared    low
+===========================  =========  ===============================
+
+A capture reset still clears the post-trigger depth, so 0x002 reads 0x4000
+after a capture reset with bit 14 set.
+
+The bit powers up at an unknown level, and ``trigger_out`` with it. A reset of
+one domain alone never clears the bit. At power-up you must therefore hold
+``capture_rst_n`` and ``host_rst_n`` low together, for at least four cycles of
+each clock as for any reset.
+
+Each reset port reaches the bit through a reset synchronizer of the capture
+domain. A capture reset counts as asserted until the second rising edge of
+``capture_clk`` after ``capture_rst_n`` rises. A host reset counts as asserted
+until the second rising edge of ``capture_clk`` after ``host_rst_n`` rises, or
+the third when the rise falls within a setup time of the first edge. When one
+port falls less than four capture cycles after the other has risen, the bit
+may be cleared or kept. To keep the bit through resets of both domains in
+turn, release one reset at least four capture cycles before you assert the
+other.
+
+The revision register (0x000) reads as follows in the three revisions. The
+derated revision keeps the value of the base revision.
+
+==========  ========
+Revision    Value
+==========  ========
+base        0x0001
+derated     0x0001
+polarity    0x0002
+==========  ========

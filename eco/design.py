@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the design description of the derated revision from that of the base."""
+"""Write the design description of a revision from that of the base."""
 
 import argparse
 import json
@@ -14,11 +14,30 @@ def moved(path, old, new):
     return new + path[len(old):]
 
 
+def read_runs(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        sys.exit(f"eco design: cannot read the runs, {error}")
+    runs = []
+    for number, line in enumerate(lines, 1):
+        run = line.split("#", 1)[0].strip()
+        if not run:
+            continue
+        if not all(word.startswith("+") for word in run.split()):
+            sys.exit(f"eco design: {path}:{number}: a run is a list of plusargs, not '{run}'")
+        runs.append(" ".join(run.split()))
+    if not runs:
+        sys.exit(f"eco design: {path} lists no runs")
+    return runs
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base", help="design description of the base revision")
     parser.add_argument("--rtl", required=True, help="folder of the patched RTL copy")
     parser.add_argument("--bench", required=True, help="folder of the patched testbench copy")
+    parser.add_argument("--runs", help="extra bench runs, one per line (the derated runs if not given)")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
@@ -31,8 +50,9 @@ def main():
     bench["files"] = [moved(path, "tb/", arguments.bench + "/") for path in bench["files"]]
     design["model"] = moved(design["model"], "tb/", arguments.bench + "/")
 
-    # Add the runs of the stripe-disable field
-    bench["plusargs"] = bench["plusargs"] + [run for run in DERATED_RUNS if run not in bench["plusargs"]]
+    # Add the runs of the revision
+    runs = read_runs(arguments.runs) if arguments.runs else DERATED_RUNS
+    bench["plusargs"] = bench["plusargs"] + [run for run in runs if run not in bench["plusargs"]]
 
     with open(arguments.output, "w") as handle:
         json.dump(design, handle, indent=2)

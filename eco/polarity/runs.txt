@@ -1,0 +1,3 @@
++test=polarity_resets
++test=polarity_write
++test=polarity_workload
