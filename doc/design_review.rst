@@ -168,3 +168,73 @@ or flow run that covers it.
      - The readout FIFO holds 16 words.
      - bench: readouts of 100 lines or more must deliver one word per host
        cycle
+
+Release 1.1
+-----------
+
+Release 1.1 adds spare cells to the base layout and the polarity revision, a
+metal change that uses them. The findings of its review on that revision
+follow, each shown with a failing case and numbered as in that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 15
+     - The polarity flop placed in the east strip, away from its decode. The
+       write decode of 0x002, which enables the clock gate of the ring
+       configuration register, and its read select exist only in
+       ``ring_controller`` in the west. Tapped from the east, they need 1.2
+       to 2.5 mm of spare repeaters after a bus that already arrives at about
+       7.1 ns, so the enable arrives 0.3 to 1.5 ns late. Building the decodes
+       again in the east takes about 20 spare gates.
+     - blocks sign-off
+     - The spare flop beside ``ring_controller`` holds the bit, with its
+       enable and read-back local. Only its static output crosses to the
+       east, through the south band's spare repeaters (about 3.5 ns).
+     - sign-off timing of the polarity revision; the change report's spare
+       cells by island
+   * - 16
+     - A capture reset asserts the active-low trigger. With the bit set the
+       port idles high. A capture reset clears E4 and the bit, so the port
+       falls and stays low after the release until the host writes 0x002
+       again, one long false trigger.
+     - blocks function
+     - The port is E4 XOR the bit, so it keeps its idle level while E4 is in
+       reset. The bit is kept through a capture reset alone or a host reset
+       alone, and cleared only while both are asserted, because its reset
+       pin is driven from the OR of the two synchronized resets.
+     - ``polarity_resets`` of the polarity revision's bench (a capture reset
+       alone, a host reset alone and both, with the bit set, in
+       mid-capture, with a command in the first cycle after each);
+       four-state reset simulation of the changed netlist
+   * - 17
+     - A polarity write during a capture cuts or invents a pulse. The write
+       lands while the trigger is in E3, and the port shows 0, 0, 1.
+     - serious
+     - No change. Every write while armed is already refused with error 3.
+       What is left is a write just after a capture ends with a pulse still
+       in E3 or E4 (post-trigger depth 0), which needs a test. Software that
+       rewrites the register with bit 14 clear selects the active-high level
+       by definition, as the integration notes state.
+     - ``polarity_write`` (post-trigger depth 0, a write of bit 14 in the
+       first cycle in which a write is accepted after the capture ends)
+   * - 18
+     - Equivalence of the polarity flop. A patch that adds bit 14 to the
+       gated ring configuration register gives a reference flop on a gated
+       clock with D = data, against a spare flop on a free-running leaf with
+       a multiplexer, under another name.
+     - serious
+     - The patch writes the bit as a register of its own, with an explicit
+       enable on the free-running clock, as the spare flop is built. The
+       project's own proof needs each spare matched to its register by
+       name, so that mapping is kept with the patch and the proof fails when
+       the mapping chooses other spares. Sign-off proves clock gates as
+       enables and needs no entry for unused spares.
+     - sign-off equivalence of the polarity revision; the project's own
+       equivalence proof of the changed netlist

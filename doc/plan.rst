@@ -416,6 +416,132 @@ The blanket margin of 0.25 ns in run REL2 left 5,754 hold buffers in the
 routed design, 5,326 of them on scan paths. The class margins of runs T7 and
 REL3 left 219, 199 of them from global routing.
 
+Spare cells
+-----------
+
+The base layout carries islands of spare cells, so that a later change can be
+made in the metal layers alone. The islands are added right after global
+placement, when the cells that each island serves have settled, and are then
+legalized and stitched into the scan chains with the rest of the design.
+There are 23 islands:
+
+==========  =======  ===============================================  ========
+Region      Islands  Site                                             Mix
+==========  =======  ===============================================  ========
+West        4        centre of the comparators, of the sequencer, of  logic
+                     the record builder and packer, and of the ring
+                     controller's configuration and depth logic
+Channels    9        one beside each stripe's ``stripe_select`` in    logic
+                     the nearer channel, one at each channel's read
+                     chain
+South band  7        every 400 um from x = 200 um, at y = 253 um      repeater
+East        3        centre of the command decoder, of the trigger    logic
+                     output register and of the stream FIFOs
+==========  =======  ===============================================  ========
+
+Sites are given in core coordinates. A change is most likely in logic that
+holds registers and decodes them, and a spare wired in from far away costs
+timing as well as repeaters, so each logic island sits among the cells of
+the unit that it serves. The channels are fenced for bank logic, and the
+macros on either side close Metal2 to Metal4, so a change in the select or
+read logic can only use spares inside its channel. The south band is the only
+way across the die below the field, and its islands form a row of repeaters
+for nets between the west and east regions, along the middle of the
+506.69 um band. The FIFO island is clocked by ``host_clk`` and every other
+island by ``capture_clk``.
+
+The mix follows the gate mix of the synthesized netlist (25,529 cells), by
+function:
+
+=================  =============  ================  ================
+Function           Synthesized    Logic island      South island
+=================  =============  ================  ================
+flops              6,341 (24.8%)  3 SDFRBPQ_1       3 SDFRBPQ_1
+AND-OR, OR-AND     7,229 (28.3%)  2 A21O            1 A21O
+inverters          3,773 (14.8%)  3 INV             2 INV
+buffers            2,769 (10.8%)  2 BUF_2, 1 BUF_8  2 BUF_2, 4 BUF_8
+NAND, AND          2,447 (9.6%)   3 NAND2           1 NAND2
+NOR, OR            1,885 (7.4%)   3 NOR2            1 NOR2
+XOR, XNOR          915 (3.6%)     2 XOR2            1 XOR2
+multiplexers       3 (0.0%)       2 MUX2            1 MUX2
+clock gates, ties  167 (0.7%)
+=================  =============  ================  ================
+
+Inverters and buffers are a third of the design's 19,021 gates, and six of
+the 18 gates of a logic island. The AND-OR and OR-AND gates (38% of the gates,
+``a22oi`` above all) are rebuilt in a change from NAND2 and NOR2 pairs, which
+also stand in for the AND and OR gates (23%), so the island has six of these
+and two A21O for an AND-OR in one cell. XOR gates are held above their share,
+because a compare or a switched inversion needs one and takes four NAND2
+otherwise. The design has almost no multiplexers, but the spare flops have no
+enable, so a register written from the configuration bus needs a MUX2 ahead
+of its flop to hold its value, and a logic island has two. Flops are held to
+three per island, well under their share of the design, because a flop is
+the largest spare (63.5 um2) and three already take 45% of a logic island's
+area. A south island has more and stronger buffers (six of its 13 gates,
+four of them BUF_8) for repeating
+long nets, and one of each logic gate for an inversion or a gate on the way.
+
+Every gate input is tied low, and the gate outputs stay open. The tied pins
+of an island share ties up to the fanout limit of 8, as the SRAM pins do, so
+a logic island has six ties (27 cells, 426 um2) and a south island four (20
+cells, 403 um2). The gates and the tie nets are ``dont_touch``, so
+repair and the tree builder leave them alone.
+
+The spare flops (``sg13g2_sdfrbpq_1``) carry no ``dont_touch``, because the
+tree builder stops at such a sink. Each flop's clock pin is joined to the
+clock port of its island's domain before the trees are built, so it becomes a
+leaf of the free-running tree and not of a gated branch. A change can then
+make it a register with an enable of its own. Each flop's reset is tied high
+(inactive) and its data input low, and its scan input is stitched with the
+other flops of its domain. Of the 69 spare flops, 66 lie in chains 0 to 6
+and three in chain 7, so they are shifted and tested like any other flop.
+
+You find the reach of a spare buffer with ``make spare-reach``. It takes the
+output transition of ``sg13g2_buf_2`` and ``sg13g2_buf_8`` from the slow
+Liberty at the capacitance of the wire and its load, and adds the wire's own
+degradation as
+
+    slew = sqrt(driver slew^2 + (k x Elmore delay)^2),
+
+with k = ln 4 = 1.386 for the Liberty's slew measure from 20 to 80%. The wire
+is on Metal2 or Metal3, with the layer values of extraction, and it drives a
+BUF_8 at its far end (8.16 fF, the larger input of the two). The limit is the
+load's ``max_transition`` of 2.507 ns less the flow's 20% electrical margin,
+2.006 ns, and the driver's input slew is taken at that limit, so the reach
+holds anywhere in a chain of spares. The load limit of the driver is its
+``max_capacitance`` less the same margin, and in every case the slew binds
+first:
+
+======  ======  ========  ===========================
+Driver  Layer   Reach     Far-end slew over 400 um
+======  ======  ========  ===========================
+BUF_2   Metal2  2,258 um  0.282 ns
+BUF_2   Metal3  2,560 um  0.293 ns
+BUF_8   Metal2  2,527 um  0.152 ns
+BUF_8   Metal3  3,111 um  0.148 ns
+======  ======  ========  ===========================
+
+The south pitch of 400 um lies 5.6 times within the shortest reach, 2,258 um
+of Metal2 from a BUF_2. The pitch is kept far below the reach because it sets
+the detour to the nearest spare, which stays within 200 um along the band, and
+a repeated net can pass over an island whose buffers are used. With a factor
+of 2.2 in place of ln 4 the shortest reach is still 1,863 um.
+``scripts/spare_reach.py --pitch`` judges another pitch and fails when it lies
+beyond the shortest reach.
+
+Slew alone would let a spare buffer drive more than 2 mm, but such a wire
+costs delay that grows with the square of its length. The mapping of a
+change therefore puts a repeater at least every 600 um, one to two south
+pitches, which keeps a crossing of the die near its least delay.
+
+The 23 islands hold 572 cells in 9,642 um2: 379 gates, 69 flops and 124
+ties. Spares are counted apart from the placed size. In run S1, the first
+layout with the islands (runs/spares.rst), the placed design has 32,603
+cells, so 32,031 count against the planned 32,000. Its routed layout has 682,296 um2 of standard cells with
+the spares, and the spares take 1.41% of it (1.43% of the 672,654 um2 without
+them), against a target of about 1.5%.
+
 RTL freeze
 ----------
 
