@@ -25,7 +25,7 @@ FUNC_SDC = constraints/func.sdc
 # A stage's inputs are its script and the project files that the script sources.
 sources = $(shell python3 scripts/tcl_sources.py $(1))
 
-.PHONY: all synth floorplan pdn place cts grt route finish picture equiv early check-floorplan check-floorplan-bad bench ci signoff signoff-base release release-base release-eco clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route finish picture equiv early check-floorplan check-floorplan-bad bench ci signoff signoff-base release release-base release-eco release-polarity clean FORCE
 
 all: place
 
@@ -158,10 +158,10 @@ check-floorplan-bad: $(BUILD)/place.odb $(call sources,flow/check_floorplan.tcl)
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench
 
-ci: bench synth place equiv early check-floorplan check-floorplan-bad scan-sim xcheck
+ci: bench synth place equiv early check-floorplan check-floorplan-bad scan-sim xcheck spare-reach spare-reach-bad polarity-bench
 
-# The project's own checks, then the whole sign-off of both revisions
-signoff: signoff-base eco-signoff
+# The project's own checks, then the whole sign-off of every revision
+signoff: signoff-base eco-signoff polarity-signoff
 
 BASE_CHECKS = $(BUILD)/final.def views-base scan-sim xcheck overflow
 
@@ -169,9 +169,9 @@ signoff-base: $(BASE_CHECKS)
 	@cat $(BUILD)/route_report.txt $(BUILD)/route_clocks.txt
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# The release bars of both revisions, against the figures of the last recorded run
-# The two runs are independent, so make -j2 release runs them side by side.
-release: release-base release-eco
+# The release bars of every revision, against the figures of the last recorded run
+# The runs are independent, so make -j3 release runs them side by side.
+release: release-base release-eco release-polarity
 
 release-base: $(BASE_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release
@@ -179,11 +179,18 @@ release-base: $(BASE_CHECKS)
 release-eco: eco-checks views-eco
 	signoff run $(SIGNOFF_CONFIG) -D revision=eco -j $(THREADS) --release
 
+release-polarity: polarity-checks views-polarity
+	signoff run $(SIGNOFF_CONFIG) -D revision=polarity -j $(THREADS) --release
+
 clean:
 	rm -rf $(BUILD)
 
 include tests/tests.mk
 include tests/overflow.mk
 include eco/eco.mk
+include eco/polarity/layout.mk
+include eco/polarity/polarity.mk
 include views/views.mk
 include runs/reports.mk
+include runs/decap.mk
+include doc/spares.mk

@@ -11,6 +11,7 @@ from unit_picture import UNITS, SKIPPED_MASTERS, read_def, read_lef_sizes  # noq
 
 # Cells that the flow adds, counted apart from the units they serve
 ADDED = [
+    ("spare cells", re.compile(r"spare_")),
     ("clock tree", re.compile(r"clkbuf_|clkload\d|sram_clock_")),
     ("hold buffers", re.compile(r"hold\d+$")),
     ("repair buffers", re.compile(r"(load_slew|fanout|max_cap|input|output|rebuffer|split|wire)\d+$")),
@@ -39,7 +40,7 @@ def main():
         if master not in sizes:
             sys.exit(f"cell_table: FAIL, no LEF size for {master}")
         width, height = sizes[master]
-        if TIE_MASTERS.match(master):
+        if TIE_MASTERS.match(master) and not name.startswith("spare_"):
             row = "ties"
         else:
             row = next((label for label, pattern in ADDED if pattern.match(name)), None)

@@ -1,4 +1,4 @@
-# Hand-off views of both revisions
+# Hand-off views of every revision
 
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow typ fast
@@ -6,7 +6,7 @@ VIEW_MODES = func shift
 REPORT_CORNERS = slow fast
 RELEASED_VIEWS = capture_engine.lef $(VIEW_CORNERS:%=capture_engine_%.lib)
 
-.PHONY: views views-base views-eco release-views
+.PHONY: views views-base views-eco views-polarity release-views
 
 # Every view of one revision
 view_files = $(addprefix $(VIEWS)/$(1)/,capture_engine.gds capture_engine.v capture_engine.lef \
@@ -62,11 +62,14 @@ endef
 
 $(eval $(call revision_views,base,final))
 $(eval $(call revision_views,eco,eco))
+$(eval $(call revision_views,polarity,polarity))
 
-views: views-base views-eco
+views: views-base views-eco views-polarity
 
 # Copy the released views into the repository
 # The built views already carry their header, so the released copies equal them byte for byte.
-release-views: $(foreach revision,base eco,$(RELEASED_VIEWS:%=$(VIEWS)/$(revision)/%))
-	$(foreach revision,base eco,mkdir -p views/$(revision) && cp $(RELEASED_VIEWS:%=$(VIEWS)/$(revision)/%) views/$(revision)/;)
-	@echo "release-views: $(words $^) views copied to views/base and views/eco"
+REVISIONS = base eco polarity
+
+release-views: $(foreach revision,$(REVISIONS),$(RELEASED_VIEWS:%=$(VIEWS)/$(revision)/%))
+	$(foreach revision,$(REVISIONS),mkdir -p views/$(revision) && cp $(RELEASED_VIEWS:%=$(VIEWS)/$(revision)/%) views/$(revision)/;)
+	@echo "release-views: $(words $^) views copied to views/$(subst $(space),$(comma) views/,$(REVISIONS))"

@@ -1,0 +1,65 @@
+# Trigger-polarity revision on the routed base layout
+
+POLARITY_CHANGE = $(BUILD)/polarity_change.json
+POLARITY_LAYOUT_CHECKS = polarity-map-bad polarity-layout polarity-changes polarity-changes-bad
+
+# Map the change onto the spare cells
+# Repeaters stand at most 600 um apart, well inside the slew reach of a spare buffer (plan, Spare
+# cells), so that the crossing of the die stays near its least delay.
+POLARITY_REACH = 600
+
+# The polarity flop and its two reset stages take the flops of the ring controller's island, where the
+# write decode of 0x002 and the read-back are local, so only the bit's static output crosses the die.
+POLARITY_MAP_FLAGS = --island 'ring_controller.trigger_polarity*=ring' --island 'capture_host_reset*=ring'
+include eco/polarity/map.mk
+
+.PHONY: polarity-layout polarity-changes polarity-changes-bad polarity-signoff
+
+# Rewire the spare cells and route the changed nets alone, then splice their wires into the base
+$(STAMPS)/polarity.md5: $(BUILD)/final.def $(POLARITY_CHANGE) eco/polarity/splice.py scripts/def_to_gds.py \
+        $(call sources,flow/polarity.tcl) $(call sources,flow/polarity_finish.tcl) $(FUNC_SDC) FORCE
+	$(call stamp)
+
+$(BUILD)/polarity.odb $(BUILD)/polarity.def $(BUILD)/polarity.v $(BUILD)/polarity.gds &: $(STAMPS)/polarity.md5
+	@echo "polarity: metal-only change on the spare cells of the routed base"
+	POLARITY_CHANGE=$(abspath $(POLARITY_CHANGE)) $(call run_pnr,flow/polarity.tcl,polarity)
+	python3 eco/polarity/splice.py --open $(BUILD)/polarity_open.def --routed $(BUILD)/polarity_routed.def \
+	    --nets $(BUILD)/polarity_nets.txt --out $(BUILD)/polarity.def
+	$(call run_pnr,flow/polarity_finish.tcl,polarity_finish)
+
+polarity-layout: $(BUILD)/polarity.odb $(BUILD)/polarity.def $(BUILD)/polarity.v $(BUILD)/polarity.gds
+
+# Report the spares used, the nets routed again and the layers changed
+polarity_changes = python3 eco/polarity/change_report.py --base $(BUILD)/final.def --changed $(1) --report $(2)
+
+polarity-changes: $(BUILD)/final.def $(BUILD)/polarity.def eco/polarity/change_report.py
+	$(call polarity_changes,$(BUILD)/polarity.def,$(BUILD)/polarity_changes.txt)
+
+# Show that the report refuses a layout with one Metal4 wire shifted by a track, and one with a
+# fill cell moved by a site
+POLARITY_BAD = $(BUILD)/polarity_changes_bad
+
+polarity-changes-bad: polarity-changes
+	@mkdir -p $(POLARITY_BAD)
+	@echo "polarity-changes-bad: the report must refuse a shifted Metal4 wire"
+	@awk '!done && /^NETS /{nets = 1} nets && !done && /NEW Metal4 \( [0-9]+ [0-9]+ \) \( [0-9]+ \* \)/ { \
+	        $$4 += 480; done = 1 } { print }' $(BUILD)/polarity.def > $(POLARITY_BAD)/metal4.def
+	@if $(call polarity_changes,$(POLARITY_BAD)/metal4.def,$(POLARITY_BAD)/metal4.txt) > $(POLARITY_BAD)/metal4.log 2>&1; then \
+	    echo "polarity-changes-bad: FAIL, the shifted Metal4 wire passed"; exit 1; \
+	fi
+	@grep "FAULT" $(POLARITY_BAD)/metal4.log
+	@grep -q "on the frozen layer Metal4" $(POLARITY_BAD)/metal4.txt
+	@echo "polarity-changes-bad: the report must refuse a moved fill cell"
+	@awk '!done && /^COMPONENTS /{cells = 1} cells && !done && / sg13g2_fill_1 .*\+ PLACED/ { \
+	        for (i = 1; i < NF; i++) if ($$i == "PLACED") { $$(i + 2) += 480; done = 1 } } { print }' \
+	    $(BUILD)/polarity.def > $(POLARITY_BAD)/fill.def
+	@if $(call polarity_changes,$(POLARITY_BAD)/fill.def,$(POLARITY_BAD)/fill.txt) > $(POLARITY_BAD)/fill.log 2>&1; then \
+	    echo "polarity-changes-bad: FAIL, the moved fill cell passed"; exit 1; \
+	fi
+	@grep "FAULT" $(POLARITY_BAD)/fill.log
+	@grep -q "^Cells resized or moved: 1$$" $(POLARITY_BAD)/fill.txt
+	@echo "polarity-changes-bad: PASS, both cases are refused"
+
+# Sign off the polarity revision
+polarity-signoff: polarity-checks views-polarity
+	signoff run $(SIGNOFF_CONFIG) -D revision=polarity -j $(THREADS) $(SIGNOFF_FLAGS)

@@ -1,0 +1,23 @@
+# Trigger-polarity revision, a metal-only change on the spare cells of the routed base
+
+design = "eco/polarity/design.json"
+
+[files]
+synth = "build/polarity/synth/synth.v"
+def = "build/capture_engine/polarity.def"
+gds = "build/capture_engine/polarity.gds"
+
+# The change rewires spare cells with Metal1 to Metal3 alone
+[frozen]
+start = "build/capture_engine/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Metal4", "Metal5", "Via3", "Via4", "TopVia1", "TopMetal1"]
+
+# Released views, held to the ones rebuilt from this layout by make views
+[[rebuilt]]
+committed = "views/polarity/*.lef"
+built = "build/capture_engine/views/polarity/*.lef"
+
+[[rebuilt]]
+committed = "views/polarity/*.lib"
+built = "build/capture_engine/views/polarity/*.lib"
