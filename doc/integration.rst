@@ -5,9 +5,11 @@ The capture engine is delivered as a hard block in two revisions, the base
 revision and the derated revision with the stripe-disable field. Both share
 one outline, one set of pins and one supply grid, and each comes with its own
 GDS, netlist, LEF abstract, Liberty at three corners, SPEF at three corners
-and the SDC of each mode. This page lists what the chip must provide around
-the block. Ports, commands and registers are described in the interface
-description, and the floorplan and clocking in the plan.
+and the SDC of each mode. The polarity revision is the base revision with
+one metal change, and its own section below gives what differs. This page
+lists what the chip must provide around the block. Ports, commands and
+registers are described in the interface description, and the floorplan and
+clocking in the plan.
 
 Views
 -----
@@ -98,6 +100,15 @@ inside the block is larger than the sign-off figure. The 3% limit per rail
 applies to the drop inside the block from those points. Drop in the chip's
 grid above them is the chip's, and the two add, so the chip must budget its
 own share on top of the block's figure in the sign-off report.
+
+The rows of the block are closed with the kit's decap cells
+``sg13g2_decap_8`` and ``sg13g2_decap_4``, and the gaps of one to three sites
+with ``sg13g2_fill_2`` and ``sg13g2_fill_1``. The base layout holds 143,416
+``decap_8`` and 9,128 ``decap_4``, about 1.89 mm2 of MOS capacitance between
+VDD and VSS inside the block, and every revision keeps them. The kit's DRC
+deck finds no fault beside any decap cell, as the run record "Decap cells and
+Metal1 rule M1.b" shows. The chip's supply network must still provide the
+decoupling that the rest of the chip needs.
 
 Clocks and resets
 -----------------
@@ -219,6 +230,63 @@ mode tie ``scan_en``, ``test_mode`` and ``scan_in`` low.
 The SRAMs' BIST ports are tied off inside the block. Memory test runs through
 the command stream (``MEMTEST``).
 
+Spare cells
+-----------
+
+The base layout carries 23 islands of spare cells for changes in the metal
+layers, so every revision built on it has them. They sit among the
+logic that they serve, in the channels between the SRAMs and in a row across
+the south band. A logic island holds 21 spares and six ties, and a south
+island 16 spares, more of them strong buffers, and four ties:
+
+====================  ============  ============
+Cell                  Logic island  South island
+====================  ============  ============
+``sg13g2_nand2_1``    3             1
+``sg13g2_nor2_1``     3             1
+``sg13g2_inv_1``      3             2
+``sg13g2_buf_2``      2             2
+``sg13g2_buf_8``      1             4
+``sg13g2_xor2_1``     2             1
+``sg13g2_mux2_1``     2             1
+``sg13g2_a21o_1``     2             1
+``sg13g2_sdfrbpq_1``  3             3
+====================  ============  ============
+
+The islands, with their centres in um from the lower left corner of the die,
+are these:
+
+===========  ===========  ============  ============  ===============
+Island       Region       x (um)        y (um)        Clock of flops
+===========  ===========  ============  ============  ===============
+comparators  west         368           332           ``capture_clk``
+sequencer    west         781           172           ``capture_clk``
+packer       west         171           1153          ``capture_clk``
+ring         west         959           346           ``capture_clk``
+select0      channel 0 B  1138          724           ``capture_clk``
+read0A       channel 0 A  823           1277          ``capture_clk``
+read0B       channel 0 B  815           763           ``capture_clk``
+select1      channel 1 B  1540          724           ``capture_clk``
+read1A       channel 1 A  1619          1277          ``capture_clk``
+read1B       channel 1 B  1620          763           ``capture_clk``
+select2      channel 2 B  2136          724           ``capture_clk``
+read2A       channel 2 A  2445          1278          ``capture_clk``
+read2B       channel 2 B  2445          763           ``capture_clk``
+south0 to 6  south band   210 to 2610   264           ``capture_clk``
+decoder      east         2870          299           ``capture_clk``
+trigger      east         2849          26            ``capture_clk``
+fifos        east         2938          818           ``host_clk``
+===========  ===========  ============  ============  ===============
+
+The south islands lie every 400 um. In the netlist a spare is named
+``spare_<island>_<cell>_<n>`` and a tie ``spare_tie_<n>``. The gates have
+every input tied low and their outputs open. The flops have their data input
+tied low and their reset tied inactive, and they are clocked from the
+free-running tree of their domain. Their scan inputs are stitched into the
+chains of their domain, so chains 0 to 6 hold 66 spare flops among their 859
+or 860 flops and chain 7 holds three among its 348. Generate your patterns
+from the netlist of the revision that you use. The spares add no pins.
+
 Derated revision
 ----------------
 
@@ -245,6 +313,64 @@ differ by 6 ps or less, and the setup, hold and output arcs of the ports by
 10 ps or less. The minimum period of ``capture_clk`` at the slow corner is
 7.625 ns on the base revision and 7.870 ns on the derated revision, so both
 meet the 8.695 ns period.
+
+Polarity revision
+-----------------
+
+The polarity revision is the base layout with a metal change that builds one
+register bit from spare cells. The change is wired on Metal1 to Metal3 with
+Via1 and Via2, and Metal4, Metal5 and the layers above are those of the base
+revision. Its outline, pins, supply straps and budgets are those
+of the base revision. Use its own netlist, GDS, Liberty and SPEF with it.
+The change takes 20 spares: the three flops and six gates of the ring
+controller's island hold the bit, its enable, its reset and its read-back,
+four gates of the decoder's island the new revision value, the XOR of the
+trigger output's island drives the port's buffer, and six buffers of the
+south band carry the bit to the east and the host reset to the west. The
+other 552 spares stay free for later changes.
+
+Bit 14 of the ring configuration register (0x002) sets the level of
+``trigger_out``:
+
+======  ==========  ===================================================
+Bit 14  Idle level  Trigger
+======  ==========  ===================================================
+0       low         one-cycle high pulse, as in the base revision
+1       high        one-cycle low pulse
+======  ==========  ===================================================
+
+The pulse comes four capture cycles after the sample that caused it, with
+either level. The port is the output register of the trigger XOR the bit, so
+it keeps its idle level while a capture reset clears that register. A
+capture reset alone or a host reset alone keeps the bit. The bit is cleared
+only while both reset ports are asserted together, so hold ``capture_rst_n``
+and ``host_rst_n`` low together at power-up, for at least four cycles of each
+clock. Until then the bit, and with it the idle level of ``trigger_out``, is
+unknown. Each reset counts as asserted for a few capture cycles after its port
+rises, so to keep the bit through resets of both domains in turn, release one
+reset at least four capture cycles before you assert the other.
+
+A write of 0x002 sets the post-trigger depth and bit 14 together, so software
+that rewrites the register with bit 14 clear selects the active-high level.
+Keep the bit in every write of the register. Writes while armed are refused
+with error 3, as for every register. When the bit changes, the pin moves to
+its new idle level at once, which logic that reacts to an edge of
+``trigger_out`` sees as a trigger, so change the bit while your logic ignores
+the port. The pin has its new level by the time the write's ack appears on
+``readout_data``. Bits 13:11 read as zero, because the revision has no
+stripe-disable field. The interface description, section "Polarity
+revision", gives the whole behaviour.
+
+The revision register (0x000) reads as follows. The derated revision reads
+the same value as the base revision.
+
+=================  ========
+Revision           0x000
+=================  ========
+base               0x0001
+derated            0x0001
+polarity           0x0002
+=================  ========
 
 Producing the views
 -------------------

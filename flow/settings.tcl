@@ -193,8 +193,10 @@ set via_resistance [dict create Via1 2.0e-3 Via2 2.0e-3 Via3 2.0e-3 Via4 2.0e-3 
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # Finishing
-# Decap cells break the kit's Metal1 rule M1.b, so only fill cells close the rows.
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Decap cells close the rows, with fill cells for gaps of one to three sites. The kit's deck finds no
+# fault beside any decap cell (run record, Decap cells and Metal1 rule M1.b). The wider fill cells
+# are left out, or the filler would take them before the decap cells.
+set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 set kit_gds [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds $kit/sg13g2_sram/gds/$sram_master.gds]
 set gds_layer_map $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
