@@ -36,6 +36,16 @@ REL3    91690d7, clean    route  +1.302       0.0          +1.756    +0.070    0
 REL3    91690d7, whole    final  +1.153       0.0          both      +0.070    0          0    33,777  219        673,950
 REL3    91690d7, derated  eco    +0.825       0.0          +1.661    +0.069    0          0    33,886  219        675,323
 REL3    91690d7, derated  final  +1.017       0.0          both      +0.070    0          0    33,886  219        675,323
+R10     fbfb579, clean    route  +1.302       0.0          +1.756    +0.070    0          0    33,777  219        673,950
+S1      tree of 6c07651   place  +1.086       0.0          +1.732    ideal     -          -    32,603  -          -
+S1      tree of 6c07651   cts    +1.465       0.0          +1.636    -0.125    -          -    -       -          -
+S1      tree of 6c07651   grt    +1.369       0.0          +1.743    +0.070    0          -    -       124        -
+S1      tree of 6c07651   route  +1.426       0.0          +1.760    +0.070    0          0    34,211  124        682,296
+S1      tree of 6c07651   final  +0.980       0.0          both      +0.072    0          0    34,211  124        682,296
+S1      derated           eco    +0.864       0.0          +1.670    +0.065    0          0    -       124        -
+S1      derated           final  +0.892       0.0          both      +0.072    0          0    -       124        -
+P1      012e452 on S1     eco    +0.775       0.0          +1.744    +0.067    -          0    34,211  124        682,296
+P1      012e452 on S1     final  +0.902       0.0          both      +0.072    -          0    34,211  124        682,296
 ======  ================  =====  ===========  ===========  ========  ========  =========  ===  ======  =========  ==========
 
 Overflow at placement is the placer's congestion estimate, not global
@@ -56,6 +66,14 @@ its final row. REL3 is ``make signoff`` on a clean checkout at commit
 Its derated rows give the scripted change on the routed base, whose eco row
 comes from the stage's own extraction. A whole or final row gives the worst
 slack over both clocks and all corners.
+
+From S1 on, the placed and routed cell counts include the 572 spare cells
+(9,642 um2). R10 is release 1.0 built again from its own commit on this
+machine, with the same layout as REL3. S1 is the flow of commit 6c07651, the
+first base with spare cells, with the final row from a sign-off run without
+``--record``. Its derated rows give the derated change made on it, and P1 the
+metal-only polarity change on it, whose eco row comes from the stage's own
+extraction and which changes no cell (runs/spares.rst, runs/polarity.rst).
 
 Records
 -------
@@ -79,3 +97,9 @@ Records
   run REL3, with what limits each
 - eco-timing.rst: the derated revision's worst path and its repair (ECO1,
   ECO2, REL3)
+- decap.rst: the kit's decap cells against the kit's Metal1 rules, beside
+  every master of the design and in a routed base
+- spares.rst: the base before and after the spare-cell islands (R10, S1),
+  and the clock leaf that lost its gate
+- polarity.rst: the three mappings of the polarity change onto spares and
+  the metal-only change of run P1
