@@ -32,6 +32,8 @@ UNITS = [
      r"(load_slew|fanout|max_cap|input|output|hold|rebuffer|split|wire)\d+$|clkbuf_|clkload\d|"
      r"sram_clock_|ANTENNA_"),
 ]
+# Spare cells and their ties are drawn apart, after the units
+SPARES = ("spare cells", "#ff0000", r"spare_")
 UNASSIGNED = ("unassigned", "#ff00ff")
 
 # Tie cells and diodes carry the name of the unit they serve, but are drawn with the buffers.
@@ -113,12 +115,14 @@ def read_def(path):
 
 
 def classify(name, master, patterns):
+    if name.startswith("spare_"):
+        return len(patterns) - 1
     if SHARED_MASTERS.match(master):
         return len(UNITS) - 1
     for index, pattern in enumerate(patterns):
         if pattern.match(name):
             return index
-    return len(UNITS)
+    return len(patterns)
 
 
 def text_at(text, height, x, y):
@@ -149,8 +153,9 @@ def main():
         fail(f"no LEF size for {', '.join(missing[:5])}")
 
     # Sort cells into units
-    patterns = [re.compile(pattern) for _, _, pattern in UNITS]
-    groups = [[] for _ in range(len(UNITS) + 1)]
+    drawn = UNITS + [SPARES]
+    patterns = [re.compile(pattern) for _, _, pattern in drawn]
+    groups = [[] for _ in range(len(drawn) + 1)]
     macros = []
     skipped = 0
     for name, master, x, y, orient in components:
@@ -164,7 +169,7 @@ def main():
             skipped += 1
         else:
             groups[classify(name, master, patterns)].append((name, box))
-    for (label, _, _), members in zip(UNITS + [UNASSIGNED + ("",)], groups):
+    for (label, _, _), members in zip(drawn + [UNASSIGNED + ("",)], groups):
         if members:
             print(f"unit_picture: {label:<20} {len(members):>7} cells")
     print(f"unit_picture: {len(macros)} macros outlined, {skipped} fill and decap cells left out")
@@ -176,7 +181,7 @@ def main():
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("units")
-    entries = [(label, colour) for label, colour, _ in UNITS] + [UNASSIGNED]
+    entries = [(label, colour) for label, colour, _ in drawn] + [UNASSIGNED]
     layers = []
     for index, ((_, colour), members) in enumerate(zip(entries, groups)):
         layer = layout.layer(index + 1, 0)
