@@ -98,7 +98,7 @@ $(BUILD)/route.odb: $(STAMPS)/route.md5
 	@echo "route: detailed routing"
 	$(call run_pnr,flow/route.tcl,route)
 
-$(BUILD)/final.odb $(BUILD)/final.def &: $(STAMPS)/finish.md5
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/finish.md5
 	@echo "finish: final layout"
 	$(call run_pnr,flow/finish.tcl,finish)
 
