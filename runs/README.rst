@@ -46,6 +46,15 @@ S1      derated           eco    +0.864       0.0          +1.670    +0.065    0
 S1      derated           final  +0.892       0.0          both      +0.072    0          0    -       124        -
 P1      012e452 on S1     eco    +0.775       0.0          +1.744    +0.067    -          0    34,211  124        682,296
 P1      012e452 on S1     final  +0.902       0.0          both      +0.072    -          0    34,211  124        682,296
+REL5    a77d449, clean    place  +1.086       0.0          +1.732    ideal     -          -    32,603  -          -
+REL5    a77d449, clean    cts    +1.465       0.0          +1.636    -0.125    -          -    -       -          -
+REL5    a77d449, clean    grt    +1.369       0.0          +1.743    +0.070    0          -    -       124        -
+REL5    a77d449, clean    route  +1.426       0.0          +1.760    +0.070    0          0    34,211  124        682,296
+REL5    a77d449, whole    final  +0.980       0.0          both      +0.072    0          0    34,211  124        682,296
+REL5    a77d449, derated  eco    +0.892       0.0          +1.670    +0.065    0          0    34,291  124        683,212
+REL5    a77d449, derated  final  +0.941       0.0          both      +0.072    0          0    34,291  124        683,212
+REL5    a77d449 polarity  eco    +0.747       0.0          +1.740    +0.068    -          0    34,211  124        682,296
+REL5    a77d449 polarity  final  +0.900       0.0          both      +0.072    -          0    34,211  124        682,296
 ======  ================  =====  ===========  ===========  ========  ========  =========  ===  ======  =========  ==========
 
 Overflow at placement is the placer's congestion estimate, not global
@@ -74,6 +83,8 @@ first base with spare cells, with the final row from a sign-off run without
 ``--record``. Its derated rows give the derated change made on it, and P1 the
 metal-only polarity change on it, whose eco row comes from the stage's own
 extraction and which changes no cell (runs/spares.rst, runs/polarity.rst).
+REL5 is ``make -j3 signoff`` on a clean checkout of commit a77d449, release
+1.1, with decap cells in the rows of every revision (runs/signoff-rel5.rst).
 
 Records
 -------
@@ -103,3 +114,5 @@ Records
   and the clock leaf that lost its gate
 - polarity.rst: the three mappings of the polarity change onto spares and
   the metal-only change of run P1
+- signoff-rel5.rst: the whole sign-off of all three revisions in run REL5,
+  release 1.1, and its release bars
