@@ -176,8 +176,8 @@ It runs the bench with coverage and mutants, synthesis, the flow through
 placement, the equivalence proof of the placed netlist, the early sign-off,
 the floorplan and scan check with its bad cases, the scan shift and reset
 simulations, the reach of a spare buffer with its bad case, and the sign-off
-bench runs of the polarity revision. It took 3 minutes 36 seconds on 2
-threads, beside a whole sign-off run, on a clean checkout of commit bde4108.
+bench runs of the polarity revision. It took 2 minutes 42 seconds on 4
+threads on a clean checkout of commit 070b3c0, with an empty `HOME`.
 
 | Target | What it does |
 |---|---|
