@@ -97,6 +97,26 @@ The design description lists the base bench runs and the runs of
 the patched sources in ``build/polarity``, so they are written by make and
 never committed.
 
+These targets make the change on the routed base layout, from
+``layout.mk`` and ``map.mk``:
+
+==============================  ==============================================
+Target                          Action
+==============================  ==============================================
+``make polarity-map``           finds the changed logic, maps it onto spare
+                                types and picks the spares, into
+                                ``polarity_change.json`` in ``BUILD``
+``make polarity-map-bad``       shows the mapping failing with every spare flop
+                                withheld
+``make polarity-layout``        rewires the spares, routes only the changed
+                                nets on Metal1 to Metal3 and writes
+                                ``polarity.def``, ``.odb``, ``.v`` and ``.gds``
+``make polarity-changes``       reports the spares used by type and island, the
+                                nets routed again and the layers changed
+``make polarity-changes-bad``   shows the report refusing a shifted Metal4 wire
+                                and a moved fill cell
+==============================  ==============================================
+
 These targets check the changed layout netlist, ``polarity.v`` in ``BUILD``
 (``build/capture_engine`` by default), which the layout stage writes:
 
