@@ -15,13 +15,13 @@ space := $(empty) $(empty)
 
 # Synthesis
 define run_synthesis
-BUILD=$(BUILD) PROJECT=$(CURDIR) PATTERNS=$(PATTERNS) THREADS=$(THREADS) $(SYNTH) tools/synth.tcl 2>&1 | tee $(BUILD)/logs/synth.log
+BUILD=$(BUILD) PROJECT=$(CURDIR) PATTERNS=$(PATTERNS) THREADS=$(THREADS) CAPTURE_PERIOD=$(CAPTURE_PERIOD) $(SYNTH) tools/synth.tcl 2>&1 | tee $(BUILD)/logs/synth.log
 python3 tools/cell_counts.py $(BUILD)/synth_cells.txt | tee $(BUILD)/synth_units.txt
 endef
 
 # Layout script
 define run_pnr
-BUILD=$(BUILD) PROJECT=$(CURDIR) $(PNR) $(PNR_FLAGS) $(1) 2>&1 | tee $(BUILD)/logs/$(2).log
+BUILD=$(BUILD) PROJECT=$(CURDIR) CAPTURE_PERIOD=$(CAPTURE_PERIOD) $(PNR) $(PNR_FLAGS) $(1) 2>&1 | tee $(BUILD)/logs/$(2).log
 endef
 
 # Equivalence of the placed netlist with the RTL
