@@ -7,6 +7,8 @@ SHELL := /bin/bash
 
 BUILD ?= build/capture_engine
 PATTERNS ?= 6
+# The base layout closes at the fast grade's capture period, 150 MHz.
+CAPTURE_PERIOD ?= 6.666
 THREADS ?= 8
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 OPENROAD ?= openroad
@@ -39,7 +41,7 @@ endef
 
 # Synthesis
 $(STAMPS)/synth.md5: $(RTL) $(FUNC_SDC) tools/synth.tcl tools/cell_counts.py tools/tools.mk FORCE
-	$(call stamp,PATTERNS=$(PATTERNS))
+	$(call stamp,PATTERNS=$(PATTERNS) CAPTURE_PERIOD=$(CAPTURE_PERIOD))
 
 $(BUILD)/synth.v: $(STAMPS)/synth.md5
 	@echo "synth: $(words $(RTL)) sources, PATTERNS=$(PATTERNS)"
@@ -49,13 +51,13 @@ synth: $(BUILD)/synth.v
 
 # Floorplan, power grid and placement
 $(STAMPS)/floorplan.md5: $(BUILD)/synth.v $(call sources,flow/floorplan.tcl) FORCE
-	$(call stamp)
+	$(call stamp,CAPTURE_PERIOD=$(CAPTURE_PERIOD))
 
 $(STAMPS)/pdn.md5: $(BUILD)/floorplan.odb $(call sources,flow/pdn.tcl) FORCE
-	$(call stamp)
+	$(call stamp,CAPTURE_PERIOD=$(CAPTURE_PERIOD))
 
 $(STAMPS)/place.md5: $(BUILD)/pdn.odb $(call sources,flow/place.tcl) $(FUNC_SDC) FORCE
-	$(call stamp)
+	$(call stamp,CAPTURE_PERIOD=$(CAPTURE_PERIOD))
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.md5
 	@echo "floorplan: outline, macros, pins and scan flops"
@@ -75,16 +77,16 @@ place: $(BUILD)/place.odb $(BUILD)/place.def
 
 # Clock tree, routing and finish
 $(STAMPS)/cts.md5: $(BUILD)/place.odb $(call sources,flow/cts.tcl) $(FUNC_SDC) FORCE
-	$(call stamp)
+	$(call stamp,CAPTURE_PERIOD=$(CAPTURE_PERIOD))
 
 $(STAMPS)/grt.md5: $(BUILD)/cts.odb $(call sources,flow/grt.tcl) $(FUNC_SDC) FORCE
-	$(call stamp)
+	$(call stamp,CAPTURE_PERIOD=$(CAPTURE_PERIOD))
 
 $(STAMPS)/route.md5: $(BUILD)/grt.odb $(call sources,flow/route.tcl) $(FUNC_SDC) FORCE
-	$(call stamp)
+	$(call stamp,CAPTURE_PERIOD=$(CAPTURE_PERIOD))
 
 $(STAMPS)/finish.md5: $(BUILD)/route.odb $(call sources,flow/finish.tcl) scripts/def_to_gds.py $(FUNC_SDC) FORCE
-	$(call stamp)
+	$(call stamp,CAPTURE_PERIOD=$(CAPTURE_PERIOD))
 
 $(BUILD)/cts.odb: $(STAMPS)/cts.md5
 	@echo "cts: clock trees"
@@ -124,7 +126,7 @@ $(BUILD)/place.v: $(BUILD)/place.odb scripts/write_netlist.tcl
 	$(call run_pnr,scripts/write_netlist.tcl,write_netlist)
 
 $(STAMPS)/equiv.md5: $(BUILD)/place.v $(RTL) tools/equiv.yaml tools/tools.mk scripts/drop_ports.py FORCE
-	$(call stamp,PATTERNS=$(PATTERNS))
+	$(call stamp,PATTERNS=$(PATTERNS) CAPTURE_PERIOD=$(CAPTURE_PERIOD))
 
 $(BUILD)/equiv.pass: $(STAMPS)/equiv.md5
 	@echo "equiv: placed netlist against the RTL"
@@ -134,8 +136,20 @@ $(BUILD)/equiv.pass: $(STAMPS)/equiv.md5
 equiv: $(BUILD)/equiv.pass
 
 # Sign-off
-early: $(BUILD)/place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def
+FAST_CONFIG = signoff/capture_engine_fast.toml
+
+early: $(BUILD)/place.def $(BUILD)/design_fast.json
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff-early
+	signoff run $(FAST_CONFIG) --early $(BUILD)/place.def --out build/signoff-early-fast
+
+# Design description of the fast grade
+# The bench runs at the first clock's period, so the fast grade's copy sets the capture clock to 6.666 ns.
+$(BUILD)/design_fast.json: design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	    clock = next(c for c in d["clocks"] if c["port"] == "capture_clk"); \
+	    clock["period_ns"] = clock["target_ns"] = 6.666; \
+	    json.dump(d, sys.stdout, indent=2)' > $@
 
 check-floorplan: $(BUILD)/place.odb $(call sources,flow/check_floorplan.tcl)
 	$(call run_pnr,flow/check_floorplan.tcl,check_floorplan)
@@ -155,8 +169,9 @@ check-floorplan-bad: $(BUILD)/place.odb $(call sources,flow/check_floorplan.tcl)
 	done
 	@echo "check-floorplan-bad: PASS, every bad case is refused"
 
-bench:
+bench: $(BUILD)/design_fast.json
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench
+	signoff run $(FAST_CONFIG) --only lock,design,bench --out build/signoff-bench-fast
 
 ci: bench synth place equiv early check-floorplan check-floorplan-bad scan-sim xcheck spare-reach spare-reach-bad polarity-bench
 

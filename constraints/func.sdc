@@ -1,9 +1,22 @@
 # Functional mode constraints
 
+# Capture period of the grade
+# The standard grade runs at 115 MHz. The fast grade sets CAPTURE_PERIOD to 6.666 ns, in the
+# environment of the flow and among the variables of its sign-off mode.
+if {[info exists ::env(CAPTURE_PERIOD)]} {
+  set capture_period $::env(CAPTURE_PERIOD)
+} else {
+  set capture_period 8.695
+}
+# Setup uncertainty is 3% of the period, rounded up to the picosecond.
+set capture_setup_uncertainty [expr {ceil($capture_period * 30.0) / 1000.0}]
+# Crossings and reset ports are bounded to half the capture period, to the nearest 10 ps.
+set crossing_bound [expr {round($capture_period * 50.0) / 100.0}]
+
 # Clocks
-create_clock -name capture_clk -period 8.695 [get_ports capture_clk]
+create_clock -name capture_clk -period $capture_period [get_ports capture_clk]
 create_clock -name host_clk -period 10.0 [get_ports host_clk]
-set_clock_uncertainty -setup 0.261 [get_clocks capture_clk]
+set_clock_uncertainty -setup $capture_setup_uncertainty [get_clocks capture_clk]
 set_clock_uncertainty -setup 0.300 [get_clocks host_clk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -59,13 +72,13 @@ set_output_delay {*}$host -min 0.0 [get_ports {scan_out[7]}]
 
 # Resets
 # Reset ports are asynchronous, so bound their path into the reset synchronizers like a crossing.
-set_max_delay 4.35 -ignore_clock_latency -from [get_ports {capture_rst_n host_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {capture_rst_n host_rst_n}]
 
 # Clock domain crossings
 # Crossings are bounded to half the capture period, so a Gray pointer bit settles in the first synchronizer stage before the next one changes.
-set_max_delay 4.35 -ignore_clock_latency -from [get_clocks capture_clk] -to [get_clocks host_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks capture_clk] -to [get_clocks host_clk]
 # Crossings into the capture domain get the same bound as those into the host domain.
-set_max_delay 4.35 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks capture_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks capture_clk]
 # Hold has no meaning between asynchronous clocks, so it is dropped on the bounded crossings.
 set_false_path -hold -from [get_clocks capture_clk] -to [get_clocks host_clk]
 # The same holds for crossings into the capture domain.
