@@ -6,7 +6,7 @@ PICTURE_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 SIGNOFF_RUN ?= build/signoff/capture_engine-base
 WORST_PATHS_BAD = $(BUILD)/worst_paths_bad
 
-.PHONY: unit-picture unit-picture-final worst-paths worst-paths-bad hold-classes cell-table
+.PHONY: unit-picture unit-picture-final worst-paths worst-paths-bad hold-classes cell-table setup-by-unit
 
 # Cells coloured by unit
 $(BUILD)/%_units.png: $(BUILD)/%.def scripts/unit_picture.py
@@ -64,3 +64,12 @@ $(BUILD)/%_cells.txt: $(BUILD)/%.def scripts/cell_table.py scripts/unit_picture.
 	$(PICTURE_PYTHON) scripts/cell_table.py $< $(addprefix --lef ,$(PICTURE_LEFS)) | tee $@
 
 cell-table: $(BUILD)/place_cells.txt $(BUILD)/final_cells.txt
+
+# Setup and recovery misses by unit and path family, of a stage's database
+SLACK_STAGE ?= cts
+
+$(BUILD)/setup_by_unit_$(SLACK_STAGE).txt: $(BUILD)/$(SLACK_STAGE).odb scripts/setup_by_unit.tcl $(FUNC_SDC)
+	SLACK_DB=$< SLACK_OUT=$@ $(call run_pnr,scripts/setup_by_unit.tcl,setup_by_unit_$(SLACK_STAGE))
+	@cat $@
+
+setup-by-unit: $(BUILD)/setup_by_unit_$(SLACK_STAGE).txt
