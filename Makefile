@@ -27,7 +27,7 @@ FUNC_SDC = constraints/func.sdc
 # A stage's inputs are its script and the project files that the script sources.
 sources = $(shell python3 scripts/tcl_sources.py $(1))
 
-.PHONY: all synth floorplan pdn place cts grt route finish picture equiv early check-floorplan check-floorplan-bad bench ci signoff signoff-base release release-base release-eco release-polarity clean FORCE
+.PHONY: all synth floorplan pdn place reset cts grt route finish picture equiv early check-floorplan check-floorplan-bad bench ci signoff signoff-base release release-base release-eco release-polarity clean FORCE
 
 all: place
 
@@ -75,8 +75,18 @@ floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb $(BUILD)/place.def
 
+# Reset tree
+$(STAMPS)/reset.md5: $(BUILD)/place.odb $(call sources,flow/reset_tree.tcl) $(FUNC_SDC) FORCE
+	$(call stamp,CAPTURE_PERIOD=$(CAPTURE_PERIOD))
+
+$(BUILD)/reset.odb: $(STAMPS)/reset.md5
+	@echo "reset: capture reset tree"
+	$(call run_pnr,flow/reset_tree.tcl,reset_tree)
+
+reset: $(BUILD)/reset.odb
+
 # Clock tree, routing and finish
-$(STAMPS)/cts.md5: $(BUILD)/place.odb $(call sources,flow/cts.tcl) $(FUNC_SDC) FORCE
+$(STAMPS)/cts.md5: $(BUILD)/reset.odb $(call sources,flow/cts.tcl) $(FUNC_SDC) FORCE
 	$(call stamp,CAPTURE_PERIOD=$(CAPTURE_PERIOD))
 
 $(STAMPS)/grt.md5: $(BUILD)/cts.odb $(call sources,flow/grt.tcl) $(FUNC_SDC) FORCE
@@ -154,9 +164,9 @@ $(BUILD)/design_fast.json: design.json
 check-floorplan: $(BUILD)/place.odb $(call sources,flow/check_floorplan.tcl)
 	$(call run_pnr,flow/check_floorplan.tcl,check_floorplan)
 
-# Show that the check fails on a placed design with a pin on the wrong edge, and on one with a spare
-# flop out of its island
-FLOORPLAN_CASES = pin_on_wrong_edge:pin_sides spare_flop_moved:spares_west
+# Show that the check fails on a placed design with a pin on the wrong edge, on one with a spare
+# flop out of its island, and on one whose stripe select logic left its fence
+FLOORPLAN_CASES = pin_on_wrong_edge:pin_sides spare_flop_moved:spares_west select_unfenced:fence_channels_2_A
 
 check-floorplan-bad: $(BUILD)/place.odb $(call sources,flow/check_floorplan.tcl) $(foreach case,$(FLOORPLAN_CASES),tests/cases/$(firstword $(subst :, ,$(case))).tcl)
 	@for entry in $(FLOORPLAN_CASES); do \

@@ -150,6 +150,32 @@ foreach region [$block getRegions] {
     }
   }
   verdict region_$name [expr {$members > 0 && $outside == 0}] "$members cells, $outside outside the region"
+
+  # Require every pattern of the fence to hold a cell
+  set property [odb::dbStringProperty_find $region fence_patterns]
+  if {$property eq "NULL"} {
+    verdict fence_$name 0 "the region keeps no fence patterns"
+    continue
+  }
+  set unmatched {}
+  set patterns [$property getValue]
+  foreach pattern $patterns {
+    set found 0
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+          set found 1
+          break
+        }
+      }
+      if {$found} break
+    }
+    if {!$found} {
+      lappend unmatched $pattern
+    }
+  }
+  verdict fence_$name [expr {[llength $unmatched] == 0}] \
+      "[llength $patterns] patterns, [llength $unmatched] match no cell of the region: $unmatched"
 }
 
 # Keep other units' logic out of the channels
@@ -218,6 +244,25 @@ verdict pin_layers [expr {[llength $stray_layers] == 0}] "signal pins on $layers
 # Trace the scan chains from scan_in to scan_out
 # Repair may have put buffers into a chain, so the trace walks through buffers and inverters,
 # and through the test_mode gate in front of each scan_out port.
+proc driving_port {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 proc next_in_chain {net} {
   set found {}
   set queue [list $net]
@@ -239,7 +284,8 @@ proc next_in_chain {net} {
       } elseif {$pin eq "A" && [string match scan_out_gate_* [$inst getName]]} {
         set enable [[$inst findITerm B] getNet]
         set output [[$inst findITerm X] getNet]
-        if {$enable ne "NULL" && [$enable getName] eq "test_mode" && $output ne "NULL"} {
+        # Repair may buffer test_mode on its way to the gate.
+        if {$enable ne "NULL" && [driving_port $enable] eq "test_mode" && $output ne "NULL"} {
           lappend queue $output
         }
       } elseif {![$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {

@@ -7,7 +7,7 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
 read_corner_libraries {slow fast}
-read_db $build/place.odb
+read_db $build/reset.odb
 set block [ord::get_db_block]
 read_sdc $func_sdc
 
@@ -28,19 +28,57 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $sram_clocks] SRAM clock pins taken off the tree"
 
-# Build the trees with the fences lifted
+# Lay a trunk from the capture clock port to each region
+set dbu [$block getDbUnitsPerMicron]
+source $project/flow/clock_trunks.tcl
+
+# Build the trees below the trunks with the fences lifted
+# Named nets get trees of their own, so the gated nets behind the clock gates are named too.
 set start [clock seconds]
 set fences [lift_regions cts]
+set host_net [[[$block findBTerm host_clk] getNet] getName]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance
+    -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
+    -clk_nets [concat $trunk_nets $host_net $gated_nets]
 restore_regions cts $fences
 adopt_region_cells cts
 puts "cts: tree synthesis took [expr {[clock seconds] - $start}] s"
 
-# Legalize the clock buffers
+# Legalize the clock buffers and bring the regions to one latency
 pad_spare_cells cts
 detailed_placement
 estimate_parasitics -placement
+# A stage's delay is first taken from the settings and then measured on each trunk, so a round
+# never adds more than the remaining gap, and the regions converge on the latest from below.
+set first_means [region_latencies]
+set latest [tcl::mathfunc::max {*}[dict values $first_means]]
+set added_stages [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+  set means [region_latencies]
+  set added 0
+  dict for {region mean} $means {
+    set stage_delay $trunk_stage_delay
+    if {[dict exists $added_stages $region]} {
+      set stage_delay [expr {max(0.05, ($mean - [dict get $first_means $region]) / [dict get $added_stages $region])}]
+    }
+    set stages [expr {int(($latest - $mean) / $stage_delay + 0.3)}]
+    puts [format "cts: round %d, region %s at %.3f ns, %d trunk stages of %.3f ns to add" \
+        $round $region $mean $stages $stage_delay]
+    if {$stages > 0} {
+      delay_trunk $region $stages
+      dict incr added_stages $region $stages
+      incr added $stages
+    }
+  }
+  if {$added == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+set trunk_report {}
+dict for {region mean} [region_latencies] {
+  lappend trunk_report [format "%-14s %3d trunk stages %6.3f ns mean register latency" $region \
+      [lindex [dict get $trunk_ends $region] 1] $mean]
+}
 
 # Find the mean register latency of each clock
 proc mean_latency {clock} {
@@ -102,7 +140,7 @@ proc branch_distance {tap_x tap_y x y} {
 # Pick the tap whose estimated arrival at a point comes nearest the target
 # The estimate adds the two branch buffers, a wire delay per millimetre and the error of the last
 # pass to the tap's arrival, and a nearer tap wins between taps of about the same arrival.
-proc pick_tap {taps x y target correction} {
+proc pick_tap {taps x y target correction shared} {
   set best ""
   set best_cost 1e9
   foreach tap $taps {
@@ -112,6 +150,9 @@ proc pick_tap {taps x y target correction} {
     if {$distance > $::sram_clock_reach} continue
     set estimate [expr {$arrival + 0.35 + 0.25 * $distance + $correction}]
     set cost [expr {abs($estimate - $target) + 0.1 * $distance}]
+    if {[lsearch -exact $shared [$net getName]] < 0} {
+      set cost [expr {$cost + $::sram_unshared_penalty}]
+    }
     if {$cost < $best_cost} {
       set best [list $net $arrival $estimate $tap_x $tap_y]
       set best_cost $cost
@@ -121,6 +162,32 @@ proc pick_tap {taps x y target correction} {
     error "cts: no tap of the tree within reach of $x $y"
   }
   return $best
+}
+
+# List the clock nets above a bank's read registers
+# A tap on this path shares its clock with the read registers, and the derate then charges only the
+# branch and the leaves below the tap on the read path.
+proc read_clock_path {macro_name} {
+  set prefix [string range $macro_name 0 [string last . $macro_name]]
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first $prefix [$inst getName]] != 0 || ![string match *read_data* [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    set net [$clock_pin getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      lappend nets [$net getName]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] getName] ni $::cts_buffers} break
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return [lsort -unique $nets]
 }
 
 # Hang each facing SRAM pair on a branch of its own
@@ -183,7 +250,11 @@ dict for {key members} $pairs {
   $trunk setSigType CLOCK
   [$head findITerm X] connect $trunk
   [$buffer findITerm A] connect $trunk
-  dict set branches $key [list $head $buffer $clock_net $target $x $y $members]
+  set shared {}
+  foreach name $members {
+    lappend shared {*}[read_clock_path $name]
+  }
+  dict set branches $key [list $head $buffer $clock_net $target $x $y $members [lsort -unique $shared]]
 }
 
 # Arrival of the latest SRAM clock pin of a pair
@@ -205,7 +276,7 @@ proc hang_head {head tap tap_x tap_y} {
 
 for {set round 1} {$round <= 2} {incr round} {
   dict for {key branch} $branches {
-    lassign $branch head buffer clock_net target x y members
+    lassign $branch head buffer clock_net target x y members shared
     set best ""
     if {[[$head findITerm A] getNet] ne "NULL"} {
       estimate_parasitics -placement
@@ -215,7 +286,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     set correction 0.0
     for {set pass 1} {$pass <= 4} {incr pass} {
-      lassign [pick_tap [tree_taps $clock_net] $x $y $target $correction] tap - estimate tap_x tap_y
+      lassign [pick_tap [tree_taps $clock_net] $x $y $target $correction $shared] tap - estimate tap_x tap_y
       hang_head $head $tap $tap_x $tap_y
       estimate_parasitics -placement
       set arrival [pair_arrival $members]
@@ -235,10 +306,12 @@ estimate_parasitics -placement
 set branch_report {}
 dict for {key branch} $branches {
   lassign $key stripe channel
-  lassign $branch head buffer clock_net target x y members
+  lassign $branch head buffer clock_net target x y members shared
   set tap [[$head findITerm A] getNet]
-  set line [format "stripe %d channel %s: tap %s, SRAM clock at %.3f ns, target %.3f ns" \
-      $stripe [lindex {A B} $channel] [$tap getName] [pair_arrival $members] $target]
+  set line [format "stripe %d channel %s: tap %s%s, SRAM clock at %.3f ns, target %.3f ns" \
+      $stripe [lindex {A B} $channel] [$tap getName] \
+      [expr {[lsearch -exact $shared [$tap getName]] >= 0 ? " (above the read registers)" : ""}] \
+      [pair_arrival $members] $target]
   lappend branch_report $line
   puts "cts: $line"
   foreach inst [list $head $buffer] {
@@ -356,8 +429,10 @@ report_stage_timing cts "Clock tree timing before repair, slow and fast corners,
 # across the west region. Hold waits for global routing, whose estimates come far nearer the
 # extracted wires.
 set start [clock seconds]
+hold_spare_flops 1
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $cts_setup_margin {*}$repair_options
+hold_spare_flops 0
 adopt_region_cells cts
 detailed_placement
 check_placement -verbose
@@ -374,6 +449,37 @@ set handle [open $build/cts_timing.txt a]
 puts $handle "\nSRAM clock branches, advance $sram_clock_advance ns, slow corner"
 puts $handle [join $branch_report \n]
 close $handle
+
+# Report the trunks
+set handle [open $build/cts_timing.txt a]
+puts $handle "\nCapture clock trunks by region, slow corner, estimated wires"
+puts $handle [join $trunk_report \n]
+close $handle
+
+# Report the advance of every SRAM clock pin
+# The advance is counted against the mean register latency, which the branches aim at, and against
+# the mean latency of the macro's own read registers, which the read path sees.
+set handle [open $build/sram_advance.txt w]
+puts $handle "SRAM clock advance at the slow corner, estimated wires, target $sram_clock_advance ns"
+puts $handle [format "%-28s %9s %9s %9s %9s" macro "A_CLK ns" "mean adv" "read adv" "read regs"]
+set mean [mean_latency capture_clk]
+foreach name [lsort -dictionary [dict keys $sram_clocks]] {
+  set arrival [get_property [get_pins "$name/A_CLK"] arrival_max_rise]
+  set prefix [string range $name 0 [string last . $name]]
+  set sum 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [$inst getName]] != 0 || ![string match *read_data* [$inst getName]] ||
+        [$inst findITerm CLK] eq "NULL"} continue
+    set sum [expr {$sum + [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]}]
+    incr count
+  }
+  set read_mean [expr {$count ? $sum / $count : 0.0}]
+  puts $handle [format "%-28s %9.3f %9.3f %9.3f %9d" $name $arrival [expr {$mean - $arrival}] \
+      [expr {$read_mean - $arrival}] $count]
+}
+close $handle
+puts "cts: wrote $build/sram_advance.txt"
 write_clock_report $build/cts_clocks.txt
 
 write_db $build/cts.odb

@@ -110,6 +110,13 @@ source $project/flow/scan_swap.tcl
 # Give every tied pin of a cell its own tie
 repair_tie_fanout
 
+# Match the cells below an instance path
+# The database keeps the brackets of a path escaped, and a glob pattern must escape those again.
+proc path_pattern {path} {
+  set stored [string map {[ \\[ ] \\]} $path]
+  return "[string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $stored].*"
+}
+
 # Fence the bank logic into its channels
 # Each bank's read register and OR chain share the macro's instance path, and join the channel
 # that the bank's pins face (banks 0 and 1 channel A, banks 2 and 3 channel B), so that the read
@@ -123,9 +130,7 @@ foreach entry $macros {
   dict lappend members $stripe,$channel "[string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $prefix]*"
 }
 for {set stripe 0} {$stripe < $stripes} {incr stripe} {
-  foreach pattern $stripe_select_patterns {
-    dict lappend members $stripe,A [format $pattern $stripe]
-  }
+  dict lappend members $stripe,A [path_pattern [format $stripe_select_path $stripe]]
   foreach channel {A B} {
     set region_boxes(channels_${stripe}_$channel) [list $channel_box($stripe,$channel)]
     set region_patterns(channels_${stripe}_$channel) [lsort -unique [dict get $members $stripe,$channel]]
@@ -159,6 +164,9 @@ foreach name [lsort [array names region_boxes]] {
     }
   }
   puts "floorplan: region $name holds $count cells"
+
+  # Keep the patterns with the region for the floorplan check
+  odb::dbStringProperty_create $region fence_patterns $region_patterns($name)
 }
 
 # Move each tie cell into the region of its load

@@ -42,6 +42,7 @@ report_stage_timing grt "Global route timing before repair, slow and fast corner
 # incrementally. Load and slew are left to the earlier stages, because buffers added here moved
 # a met design to -2.3 ns once routed.
 set start [clock seconds]
+hold_spare_flops 1
 set setup_met [expr {[sta::worst_slack -max] >= 0.0}]
 if {$setup_met} {
   global_route -start_incremental
@@ -49,6 +50,7 @@ if {$setup_met} {
   repair_timing -setup -setup_margin 0.0 {*}$repair_options
 }
 repair_hold_by_class grt $hold_margins
+hold_spare_flops 0
 adopt_region_cells grt
 detailed_placement
 check_placement -verbose

@@ -178,6 +178,7 @@ puts "place: $tied_pins tied SRAM pins share $shared_ties ties, $removed buffers
 buffer_ports -inputs -outputs
 
 # Repair and legalize
+hold_spare_flops 1
 estimate_parasitics -placement
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 adopt_region_cells place
@@ -213,6 +214,7 @@ estimate_parasitics -placement
 report_stage_timing place "Placement timing, slow corner, ideal clocks, estimated wires" $build/place_timing.txt
 puts "place: [llength [$block getInsts]] instances"
 
+hold_spare_flops 0
 write_db $build/place.odb
 write_def $build/place.def
 puts "place: written $build/place.odb"

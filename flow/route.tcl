@@ -45,8 +45,10 @@ for {set round 1} {$round <= 3} {incr round} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   global_route -start_incremental
+  hold_spare_flops 1
   repair_timing -setup -setup_margin 0.0 {*}$repair_options
   repair_hold_by_class route $hold_margins
+  hold_spare_flops 0
   adopt_region_cells route
   detailed_placement
   check_placement -verbose

@@ -62,7 +62,8 @@ set west_band_extension 600.0
 # The ring controller sits in the west region, so its requests enter the channels at their west
 # ends. From the south band they would have to climb through the two column gaps, because the
 # SRAMs close Metal2 to Metal4 over the whole field.
-set stripe_select_patterns {stripes\\\[%d\\\].select.*}
+# The stripe's select logic is found by its instance path, which format fills with the stripe.
+set stripe_select_path {stripes[%d].select}
 set unit_regions [dict create \
     west {sample_input.* patterns* ranges* counters* trigger_sequencer.* record_builder.* record_packer.* ring_controller.*} \
     east {command_fifo.* readout_fifo.* command_decoder.* readout_engine.* memory_test.* trigger_output.trigger_out*}]
@@ -142,6 +143,18 @@ set spare_south_y 253.0
 # and could land in a channel.
 set repair_options {-skip_pin_swap -skip_gate_cloning}
 
+# Reset tree
+# The synchronized capture reset reaches about 4,000 reset pins. A tree of buffers built by
+# halving the pins by location keeps every branch of about the same length, where repair would
+# leave a chain of buffers to the far banks. Repair holds fanout to four fifths of the kit's limit
+# of 8, so a tree cell drives 6 loads at most.
+set reset_tree_source {capture_reset_synchronizer.second_stage*}
+set reset_tree_fanout 6
+set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_tree_inverter sg13g2_inv_8
+set reset_tree_repeater sg13g2_buf_8
+set reset_tree_spacing 400.0
+
 # Clock trees
 # The kit's fanout limit of 8 binds the trees too, so leaf clusters hold 8 sinks at most.
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -150,12 +163,22 @@ set cts_cluster_size 8
 set cts_buffer_distance 400
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_reach 2.0
-# The SRAMs hold A_DIN and A_ADDR about 0.9 ns past their clock at the slow corner, where the
-# earliest data arrives 0.44 ns after the edge, and their 6.8 ns read path had 0.29 ns to spare.
-# Clocking them 1.0 ns early covers the hold with margin and gives the read path as much, while
-# the writes into them keep 2.7 ns of their 3.7 ns of setup slack.
-set sram_clock_advance 1.0
+# The SRAMs are clocked ahead of the registers by the advance that the plan derives for the read
+# path at 150 MHz (plan, SRAM read), which also covers their hold on A_DIN and A_ADDR. A branch
+# is hung on a tap above the bank's own read registers where one lies near the target, so the
+# derate does not charge the shared part, and a tap elsewhere costs this much in the choice.
+set sram_clock_advance 1.2
+set sram_unshared_penalty 0.15
 set cts_setup_margin 0.1
+# The capture clock reaches each region through a trunk of its own from the port, so paths inside a
+# region share the trunk and the derate does not charge it. The trunks run along the south band
+# above the port and up each region's column, and an earlier region is delayed at its trunk's end,
+# a stage at a time, to the latest.
+set trunk_clock capture_clk
+set trunk_buffer sg13g2_buf_16
+set trunk_spacing 800.0
+set trunk_lane_height 60.0
+set trunk_stage_delay 0.2
 # Input and output registers are held within this much of the mean latency, which the port budgets
 # count from.
 set port_latency_tolerance 0.03

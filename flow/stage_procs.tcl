@@ -181,6 +181,84 @@ proc pad_spare_cells {stage} {
   puts "$stage: [llength $spare_cells] cells padded by $::spare_padding sites each side"
 }
 
+# Keep the spare flops' size through a repair, or free them for the tree builder
+# Repair would size up a spare flop that drives a long scan wire, and the tree builder stops on a
+# dont_touch sink, so the flops are held only while repair runs.
+proc hold_spare_flops {held} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch $held
+      incr count
+    }
+  }
+  return $count
+}
+
+# Lay a line of repeaters from one point to another
+# The line runs along a lane at lane_y to the end's column and then up or down to the end, with a
+# repeater every spacing and none on a macro (boxes in blocked), the last at the end. It returns the
+# net that the last repeater drives. Coordinates are in database units.
+proc lay_repeaters {driving start_x start_y end_x end_y lane_y spacing master_name prefix sig_type blocked} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set row [$master getHeight]
+  set step [expr {round(20 * [$block getDbUnitsPerMicron])}]
+  set corners [list [list $start_x $lane_y] [list $end_x $lane_y] [list $end_x $end_y]]
+  set points {}
+  set travelled 0
+  set next_stop $spacing
+  set previous [list $start_x $start_y]
+  foreach corner $corners {
+    lassign $previous x0 y0
+    lassign $corner x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    while {$next_stop < $travelled + $length} {
+      set share [expr {double($next_stop - $travelled) / $length}]
+      set x [expr {round($x0 + $share * ($x1 - $x0))}]
+      set y [expr {round($y0 + $share * ($y1 - $y0))}]
+      if {![inside_any $x $y $blocked]} {
+        lappend points [list $x $y]
+        set next_stop [expr {$next_stop + $spacing}]
+      } else {
+        incr next_stop $step
+      }
+    }
+    set travelled [expr {$travelled + $length}]
+    set previous $corner
+  }
+  lappend points [list $end_x $end_y]
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    set name "${prefix}_$index"
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {($y / $row) * $row}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $driving
+    set driving [odb::dbNet_create $block $name]
+    $driving setSigType $sig_type
+    [$buffer findITerm X] connect $driving
+    incr index
+  }
+  return [list $driving $index]
+}
+
+# List the macro outlines with a halo, in database units
+proc macro_boxes {halo} {
+  set boxes {}
+  set block [ord::get_db_block]
+  set margin [expr {round($halo * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  return $boxes
+}
+
 # Check that every cell has its supplies
 proc check_supplies {stage} {
   set floating 0
