@@ -28,57 +28,19 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $sram_clocks] SRAM clock pins taken off the tree"
 
-# Lay a trunk from the capture clock port to each region
-set dbu [$block getDbUnitsPerMicron]
-source $project/flow/clock_trunks.tcl
-
-# Build the trees below the trunks with the fences lifted
-# Named nets get trees of their own, so the gated nets behind the clock gates are named too.
+# Build the trees with the fences lifted
 set start [clock seconds]
 set fences [lift_regions cts]
-set host_net [[[$block findBTerm host_clk] getNet] getName]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
-    -clk_nets [concat $trunk_nets $host_net $gated_nets]
+    -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance
 restore_regions cts $fences
 adopt_region_cells cts
 puts "cts: tree synthesis took [expr {[clock seconds] - $start}] s"
 
-# Legalize the clock buffers and bring the regions to one latency
+# Legalize the clock buffers
 pad_spare_cells cts
 detailed_placement
 estimate_parasitics -placement
-# A stage's delay is first taken from the settings and then measured on each trunk, so a round
-# never adds more than the remaining gap, and the regions converge on the latest from below.
-set first_means [region_latencies]
-set latest [tcl::mathfunc::max {*}[dict values $first_means]]
-set added_stages [dict create]
-for {set round 1} {$round <= 3} {incr round} {
-  set means [region_latencies]
-  set added 0
-  dict for {region mean} $means {
-    set stage_delay $trunk_stage_delay
-    if {[dict exists $added_stages $region]} {
-      set stage_delay [expr {max(0.05, ($mean - [dict get $first_means $region]) / [dict get $added_stages $region])}]
-    }
-    set stages [expr {int(($latest - $mean) / $stage_delay + 0.3)}]
-    puts [format "cts: round %d, region %s at %.3f ns, %d trunk stages of %.3f ns to add" \
-        $round $region $mean $stages $stage_delay]
-    if {$stages > 0} {
-      delay_trunk $region $stages
-      dict incr added_stages $region $stages
-      incr added $stages
-    }
-  }
-  if {$added == 0} break
-  detailed_placement
-  estimate_parasitics -placement
-}
-set trunk_report {}
-dict for {region mean} [region_latencies] {
-  lappend trunk_report [format "%-14s %3d trunk stages %6.3f ns mean register latency" $region \
-      [lindex [dict get $trunk_ends $region] 1] $mean]
-}
 
 # Find the mean register latency of each clock
 proc mean_latency {clock} {
@@ -448,12 +410,6 @@ report_stage_timing cts "Clock tree timing, slow and fast corners, estimated wir
 set handle [open $build/cts_timing.txt a]
 puts $handle "\nSRAM clock branches, advance $sram_clock_advance ns, slow corner"
 puts $handle [join $branch_report \n]
-close $handle
-
-# Report the trunks
-set handle [open $build/cts_timing.txt a]
-puts $handle "\nCapture clock trunks by region, slow corner, estimated wires"
-puts $handle [join $trunk_report \n]
 close $handle
 
 # Report the advance of every SRAM clock pin

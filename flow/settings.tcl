@@ -170,15 +170,6 @@ set sram_clock_reach 2.0
 set sram_clock_advance 1.2
 set sram_unshared_penalty 0.15
 set cts_setup_margin 0.1
-# The capture clock reaches each region through a trunk of its own from the port, so paths inside a
-# region share the trunk and the derate does not charge it. The trunks run along the south band
-# above the port and up each region's column, and an earlier region is delayed at its trunk's end,
-# a stage at a time, to the latest.
-set trunk_clock capture_clk
-set trunk_buffer sg13g2_buf_16
-set trunk_spacing 800.0
-set trunk_lane_height 60.0
-set trunk_stage_delay 0.2
 # Input and output registers are held within this much of the mean latency, which the port budgets
 # count from.
 set port_latency_tolerance 0.03
