@@ -284,10 +284,12 @@ dict for {key branch} $branches {
 adopt_region_cells cts
 detailed_placement
 
-# Hold the port registers at the mean latency
+# Hold the port registers at the mean latency at both corners
 # The port budgets count from the mean register latency, so a port register that the tree clocks
 # late loses that much hold and one clocked early loses setup. Each leaf buffer of port registers
-# that lies off the mean is hung on the tap that brings it nearest, and kept there only if it gains.
+# that lies off the mean at either corner is hung on the tap that brings it nearest, and kept there
+# only if it gains. A leaf held at the mean at the slow corner alone sat 0.17 ns early at the fast
+# one in release 1.1, and hold repair then slowed trigger_out by 0.78 ns at the slow corner.
 source $project/scripts/clock_report.tcl
 proc leaf_arrival {pins} {
   set sum 0.0
@@ -295,6 +297,17 @@ proc leaf_arrival {pins} {
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$sum / [llength $pins]}]
+}
+proc fast_arrival {pins clock} {
+  set sum 0.0
+  foreach pin $pins {
+    lassign [edge_arrival $pin $clock fast] early late
+    set sum [expr {$sum + ($early + $late) / 2.0}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+proc leaf_deviation {pins clock mean fast_mean} {
+  return [expr {max(abs([leaf_arrival $pins] - $mean), abs([fast_arrival $pins $clock] - $fast_mean))}]
 }
 # Find the top of the buffered tree above a net, at the port or at a clock gate
 # A leaf may only move within its own gated branch, or its registers would lose their clock gate.
@@ -317,6 +330,7 @@ set moved_leaves 0
 foreach clock_object [all_clocks] {
   set clock [get_name $clock_object]
   set mean [mean_latency $clock]
+  set fast_mean [fast_arrival [register_clock_pins $clock] $clock]
   set leaves [dict create]
   foreach pin [port_registers $clock] {
     set net [[[$block findInst [get_full_name [$pin instance]]] findITerm CLK] getNet]
@@ -333,8 +347,9 @@ foreach clock_object [all_clocks] {
     set leaf [$block findInst $name]
     set input [$leaf findITerm A]
     set before [leaf_arrival $pins]
-    if {abs($before - $mean) <= $port_latency_tolerance} continue
-    set best [list [$input getNet] $before]
+    set deviation [leaf_deviation $pins $clock $mean $fast_mean]
+    if {$deviation <= $port_latency_tolerance} continue
+    set best [list [$input getNet] $before $deviation]
     set branch [branch_root [$input getNet]]
     set leaf_delay [expr {$before - [get_property [get_pins $name/A] arrival_max_rise]}]
     lassign [$leaf getLocation] leaf_x leaf_y
@@ -359,10 +374,11 @@ foreach clock_object [all_clocks] {
       $input connect [lindex $choice 0]
       estimate_parasitics -placement
       set arrival [leaf_arrival $pins]
-      if {abs($arrival - $mean) < abs([lindex $best 1] - $mean)} {
-        set best [list [lindex $choice 0] $arrival]
+      set now [leaf_deviation $pins $clock $mean $fast_mean]
+      if {$now < [lindex $best 2]} {
+        set best [list [lindex $choice 0] $arrival $now]
       }
-      if {abs($arrival - $mean) <= $port_latency_tolerance} break
+      if {$now <= $port_latency_tolerance} break
       set correction [expr {$correction + $arrival - [lindex $choice 1]}]
     }
     $input disconnect
@@ -370,8 +386,8 @@ foreach clock_object [all_clocks] {
     if {[lindex $best 1] != $before} {
       incr moved_leaves
     }
-    puts [format "cts: %s leaf %s of %d port registers from %.3f to %.3f ns, mean %.3f ns" \
-        $clock $name [llength $pins] $before [lindex $best 1] $mean]
+    puts [format "cts: %s leaf %s of %d port registers from %.3f to %.3f ns, mean %.3f ns, off by %.3f ns at worst" \
+        $clock $name [llength $pins] $before [lindex $best 1] $mean [lindex $best 2]]
   }
 }
 estimate_parasitics -placement

@@ -185,6 +185,12 @@ set congestion_iterations 100
 # estimate to the extracted wires among endpoints near a miss, plus 20 ps, to the nearest 10 ps
 # (plan, Hold margins).
 set hold_margins [dict create removal 0.28 sram 0.15 scan 0.12 input 0.12 output 0.11 cross 0.07 leaf 0.05]
+# Output ports are repaired with plain buffers. The port budgets' reference register, picked at the
+# mean latency of the slow corner, is clocked about 0.08 ns after the mean at the fast corner, so
+# trigger_out fell inside its margin, and repair made its port buffer a delay cell of 0.78 ns at
+# the slow corner, where the fast grade has 1.67 ns for the whole path.
+set hold_without_delay_cells {output}
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
 set route_end_iteration 64

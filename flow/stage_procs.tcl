@@ -402,7 +402,13 @@ proc repair_hold_by_class {stage margins} {
     set_false_path -hold -to $others
     set before [llength [get_cells -quiet hold*]]
     puts "$stage: hold repair of [llength [dict get $members $class]] $class endpoints with a margin of $margin ns"
+    if {$class in $::hold_without_delay_cells} {
+      set_dont_use $::delay_cells
+    }
     repair_timing -hold -hold_margin $margin {*}$::repair_options
+    if {$class in $::hold_without_delay_cells} {
+      unset_dont_use $::delay_cells
+    }
     unset_path_exceptions -hold -to $others
     puts "$stage: $class endpoints took [expr {[llength [get_cells -quiet hold*]] - $before}] hold buffers"
   }
