@@ -157,6 +157,22 @@ foreach island $islands {
   set half [expr {$width / 2}]
   set left [expr {(($x - $half / 2 - $core_x) / $site) * $site + $core_x}]
   set bottom [expr {(($y - $core_y) / $row) * $row + $core_y}]
+
+  # Clear the island's rows of placed cells
+  # The placer packs a unit's centre densely, and legalizing the island into full rows scattered
+  # it over 60 um and more, so the cells that lie where the island and its ties go move a row
+  # below or above them. The ties take a third row above the two of the island.
+  set clear_right [expr {$left + $half + 4 * $site}]
+  set cleared 0
+  foreach other [$block getInsts] {
+    if {[$other isFixed] || [[$other getMaster] isBlock]} continue
+    lassign [$other getLocation] other_x other_y
+    set other_right [expr {$other_x + [[$other getMaster] getWidth]}]
+    if {$other_right <= $left || $other_x >= $clear_right || $other_y < $bottom || $other_y >= $bottom + 3 * $row} continue
+    $other setLocation $other_x [expr {$other_y < $bottom + $row ? $bottom - $row : $bottom + 3 * $row}]
+    incr cleared
+  }
+
   set cursor 0
   set island_ties {}
   foreach member $members {
@@ -188,7 +204,7 @@ foreach island $islands {
         continue
       } else {
         set tie [spare_tie $name [expr {$is_flop && $pin eq "RESET_B"}] $iterm \
-            [expr {$left + $cursor}] [expr {$bottom + $upper * $row}]]
+            [expr {$left + $spare_tie_count % 8 * 4 * $site}] [expr {$bottom + 2 * $row}]]
         dict set island_ties [$tie getName] $tie
       }
     }
@@ -208,9 +224,9 @@ foreach island $islands {
     set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     incr spare_cells
   }
-  lappend report [format "%-10s %-8s %-12s %4d cells at %8.2f %8.2f um" $name $kind \
+  lappend report [format "%-10s %-8s %-12s %4d cells at %8.2f %8.2f um, %d cells moved aside" $name $kind \
       [expr {$group eq "NULL" ? "-" : [$group getName]}] [expr {[llength $members] + [dict size $island_ties]}] \
-      [expr {($x - $core_x) / double($dbu)}] [expr {($y - $core_y) / double($dbu)}]]
+      [expr {($x - $core_x) / double($dbu)}] [expr {($y - $core_y) / double($dbu)}] $cleared]
 }
 foreach net $spare_tie_nets {
   $net setDoNotTouch 1
