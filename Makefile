@@ -7,8 +7,10 @@ SHELL := /bin/bash
 
 BUILD ?= build/capture_engine
 PATTERNS ?= 6
-# The base layout closes at the fast grade's capture period, 150 MHz.
+# The base layout closes at the fast grade's capture period, 150 MHz. The derated and polarity
+# revisions are standard-grade parts, so their layout stages and views time the standard period.
 CAPTURE_PERIOD ?= 6.666
+STANDARD_PERIOD = 8.695
 THREADS ?= 8
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 OPENROAD ?= openroad
@@ -27,7 +29,7 @@ FUNC_SDC = constraints/func.sdc
 # A stage's inputs are its script and the project files that the script sources.
 sources = $(shell python3 scripts/tcl_sources.py $(1))
 
-.PHONY: all synth floorplan pdn place reset cts grt route finish picture equiv early check-floorplan check-floorplan-bad bench ci signoff signoff-base release release-base release-eco release-polarity clean FORCE
+.PHONY: all synth floorplan pdn place reset cts grt route finish picture equiv early check-floorplan check-floorplan-bad bench ci signoff signoff-base signoff-fast release release-base release-fast release-eco release-polarity clean FORCE
 
 all: place
 
@@ -185,8 +187,8 @@ bench: $(BUILD)/design_fast.json
 
 ci: bench synth place equiv early check-floorplan check-floorplan-bad scan-sim xcheck spare-reach spare-reach-bad polarity-bench
 
-# The project's own checks, then the whole sign-off of every revision
-signoff: signoff-base eco-signoff polarity-signoff
+# The project's own checks, then the whole sign-off of every revision and grade
+signoff: signoff-base signoff-fast eco-signoff polarity-signoff
 
 BASE_CHECKS = $(BUILD)/final.def views-base scan-sim xcheck overflow
 
@@ -194,12 +196,21 @@ signoff-base: $(BASE_CHECKS)
 	@cat $(BUILD)/route_report.txt $(BUILD)/route_clocks.txt
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# The release bars of every revision, against the figures of the last recorded run
-# The runs are independent, so make -j3 release runs them side by side.
-release: release-base release-eco release-polarity
+# The fast grade signs off the same layout at 150 MHz
+FAST_CHECKS = $(BASE_CHECKS) views-fast $(BUILD)/design_fast.json
+
+signoff-fast: $(FAST_CHECKS)
+	signoff run $(FAST_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# The release bars of every revision and grade, against the figures of the last recorded run
+# The runs are independent, so make -j4 release runs them side by side.
+release: release-base release-fast release-eco release-polarity
 
 release-base: $(BASE_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release
+
+release-fast: $(FAST_CHECKS)
+	signoff run $(FAST_CONFIG) -j $(THREADS) --release
 
 release-eco: eco-checks views-eco
 	signoff run $(SIGNOFF_CONFIG) -D revision=eco -j $(THREADS) --release

@@ -106,6 +106,7 @@ $(STAMPS)/eco.md5: $(BUILD)/final.odb $(ECO_NETLIST) eco/patch.py scripts/def_to
         $(call sources,flow/eco.tcl) $(FUNC_SDC) FORCE
 	$(call stamp)
 
+$(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.v $(BUILD)/eco.gds: private CAPTURE_PERIOD = $(STANDARD_PERIOD)
 $(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.v $(BUILD)/eco.gds &: $(STAMPS)/eco.md5
 	@echo "eco: stripe-disable change on the routed layout"
 	ECO_NETLIST=$(abspath $(ECO_NETLIST)) $(call run_pnr,flow/eco.tcl,eco)

@@ -6,7 +6,7 @@ VIEW_MODES = func shift
 REPORT_CORNERS = slow fast
 RELEASED_VIEWS = capture_engine.lef $(VIEW_CORNERS:%=capture_engine_%.lib)
 
-.PHONY: views views-base views-eco views-polarity release-views
+.PHONY: views views-base views-fast views-eco views-polarity release-views
 
 # Every view of one revision
 view_files = $(addprefix $(VIEWS)/$(1)/,capture_engine.gds capture_engine.v capture_engine.lef \
@@ -15,8 +15,11 @@ view_files = $(addprefix $(VIEWS)/$(1)/,capture_engine.gds capture_engine.v capt
     $(foreach mode,$(VIEW_MODES),$(REPORT_CORNERS:%=reports/timing_$(mode)_%.txt)))
 
 # Rules of one revision, from its finished layout
-# $(1) names the revision and $(2) its layout in BUILD.
+# $(1) names the revision, $(2) its layout in BUILD and $(3) the capture period that its constraints
+# and reports time.
 define revision_views
+$(VIEWS)/$(1)/%: private CAPTURE_PERIOD = $(3)
+
 $(VIEWS)/$(1)/capture_engine.gds: $(BUILD)/$(2).odb
 	@mkdir -p $$(@D)
 	cp $(BUILD)/$(2).gds $$@
@@ -60,11 +63,38 @@ $(VIEWS)/$(1)/reports/timing_%.txt: $(VIEW_MODES:%=$(VIEWS)/$(1)/capture_engine_
 views-$(1): $(call view_files,$(1))
 endef
 
-$(eval $(call revision_views,base,final))
-$(eval $(call revision_views,eco,eco))
-$(eval $(call revision_views,polarity,polarity))
+$(eval $(call revision_views,base,final,$(STANDARD_PERIOD)))
+$(eval $(call revision_views,eco,eco,$(STANDARD_PERIOD)))
+$(eval $(call revision_views,polarity,polarity,$(STANDARD_PERIOD)))
 
-views: views-base views-eco views-polarity
+# Constraints and timing reports of the fast grade
+# The fast grade is the base layout timed at 150 MHz, so its layout, netlist, abstract, timing views
+# and parasitics are those of views/base, and only its constraints and reports are its own.
+FAST_VIEWS = $(VIEWS)/fast
+fast_view_files = $(addprefix $(FAST_VIEWS)/,$(VIEW_MODES:%=capture_engine_%.sdc) \
+    $(foreach mode,$(VIEW_MODES),$(REPORT_CORNERS:%=reports/timing_$(mode)_%.txt)))
+
+$(FAST_VIEWS)/%: private CAPTURE_PERIOD = 6.666
+
+$(FAST_VIEWS)/capture_engine_%.spef: $(VIEWS)/base/capture_engine_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FAST_VIEWS)/capture_engine_%.sdc: constraints/%.sdc $(VIEW_CORNERS:%=$(FAST_VIEWS)/capture_engine_%.spef) \
+        $(call sources,flow/resolve_sdc.tcl) scripts/views.py
+	@echo "views: fast grade constraints, $* mode"
+	REVISION=fast LAYOUT=final MODE=$* $(call run_pnr,flow/resolve_sdc.tcl,views_fast_sdc_$*)
+	python3 scripts/views.py check-sdc $@
+
+$(FAST_VIEWS)/reports/timing_%.txt: $(VIEW_MODES:%=$(FAST_VIEWS)/capture_engine_%.sdc) \
+        $(REPORT_CORNERS:%=$(FAST_VIEWS)/capture_engine_%.spef) $(call sources,flow/view_timing.tcl)
+	@echo "views: fast grade timing report $*"
+	REVISION=fast LAYOUT=final MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	    $(call run_pnr,flow/view_timing.tcl,views_fast_timing_$*)
+
+views-fast: $(fast_view_files)
+
+views: views-base views-fast views-eco views-polarity
 
 # Copy the released views into the repository
 # The built views already carry their header, so the released copies equal them byte for byte.

@@ -20,6 +20,7 @@ $(STAMPS)/polarity.md5: $(BUILD)/final.def $(POLARITY_CHANGE) eco/polarity/splic
         $(call sources,flow/polarity.tcl) $(call sources,flow/polarity_finish.tcl) $(FUNC_SDC) FORCE
 	$(call stamp)
 
+$(BUILD)/polarity.odb $(BUILD)/polarity.def $(BUILD)/polarity.v $(BUILD)/polarity.gds: private CAPTURE_PERIOD = $(STANDARD_PERIOD)
 $(BUILD)/polarity.odb $(BUILD)/polarity.def $(BUILD)/polarity.v $(BUILD)/polarity.gds &: $(STAMPS)/polarity.md5
 	@echo "polarity: metal-only change on the spare cells of the routed base"
 	POLARITY_CHANGE=$(abspath $(POLARITY_CHANGE)) $(call run_pnr,flow/polarity.tcl,polarity)
