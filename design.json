@@ -5,6 +5,7 @@
     "rtl/capture_engine.sv",
     "rtl/clock_gate.sv",
     "rtl/command_decoder.sv",
+    "rtl/config_stage.sv",
     "rtl/line_sequence.sv",
     "rtl/memory_test.sv",
     "rtl/pattern_comparator.sv",

@@ -65,7 +65,7 @@ set west_band_extension 600.0
 # The stripe's select logic is found by its instance path, which format fills with the stripe.
 set stripe_select_path {stripes[%d].select}
 set unit_regions [dict create \
-    west {sample_input.* patterns* ranges* counters* trigger_sequencer.* record_builder.* record_packer.* ring_controller.*} \
+    west {sample_input.* config_stage.* patterns* ranges* counters* trigger_sequencer.* record_builder.* record_packer.* ring_controller.*} \
     east {command_fifo.* readout_fifo.* command_decoder.* readout_engine.* memory_test.* trigger_output.trigger_out*}]
 
 # Floorplan: ties

@@ -63,6 +63,14 @@ module capture_engine #(
     logic [11:0]         cfg_address;
     logic [15:0]         cfg_write_data;
     logic [15:0]         cfg_read_data;
+    logic                staged_write;
+    logic                staged_read;
+    logic [11:0]         staged_address;
+    logic [15:0]         staged_write_data;
+    logic                staged_arm_request;
+    logic                staged_stop_request;
+    logic                staged_memory_test_start;
+    logic [15:0]         unit_read_data;
     logic [15:0]         ring_read_data;
     logic [15:0]         pattern_read_data [PATTERNS];
     logic [15:0]         range_read_data [4];
@@ -173,10 +181,10 @@ module capture_engine #(
             .clk               (capture_clk),
             .rst_n             (capture_reset_n),
             .scan_en           (scan_en),
-            .cfg_write         (cfg_write),
-            .cfg_read          (cfg_read),
-            .cfg_address       (cfg_address),
-            .cfg_write_data    (cfg_write_data),
+            .cfg_write         (staged_write),
+            .cfg_read          (staged_read),
+            .cfg_address       (staged_address),
+            .cfg_write_data    (staged_write_data),
             .cfg_read_data     (pattern_read_data[k]),
             .e0_sample         (e0_sample),
             .e0_previous_sample(e0_previous_sample),
@@ -191,10 +199,10 @@ module capture_engine #(
             .clk           (capture_clk),
             .rst_n         (capture_reset_n),
             .scan_en       (scan_en),
-            .cfg_write     (cfg_write),
-            .cfg_read      (cfg_read),
-            .cfg_address   (cfg_address),
-            .cfg_write_data(cfg_write_data),
+            .cfg_write     (staged_write),
+            .cfg_read      (staged_read),
+            .cfg_address   (staged_address),
+            .cfg_write_data(staged_write_data),
             .cfg_read_data (range_read_data[r]),
             .e0_sample     (e0_sample),
             .e1_match      (e1_range_match[r])
@@ -209,10 +217,10 @@ module capture_engine #(
             .clk           (capture_clk),
             .rst_n         (capture_reset_n),
             .scan_en       (scan_en),
-            .cfg_write     (cfg_write),
-            .cfg_read      (cfg_read),
-            .cfg_address   (cfg_address),
-            .cfg_write_data(cfg_write_data),
+            .cfg_write     (staged_write),
+            .cfg_read      (staged_read),
+            .cfg_address   (staged_address),
+            .cfg_write_data(staged_write_data),
             .cfg_read_data (counter_read_data[c]),
             .arm           (arm),
             .action        (counter_action[2*c+1:2*c]),
@@ -226,10 +234,10 @@ module capture_engine #(
         .clk               (capture_clk),
         .rst_n             (capture_reset_n),
         .scan_en           (scan_en),
-        .cfg_write         (cfg_write),
-        .cfg_read          (cfg_read),
-        .cfg_address       (cfg_address),
-        .cfg_write_data    (cfg_write_data),
+        .cfg_write         (staged_write),
+        .cfg_read          (staged_read),
+        .cfg_address       (staged_address),
+        .cfg_write_data    (staged_write_data),
         .cfg_read_data     (sequencer_read_data),
         .arm               (arm),
         .e1_pattern_match  (e1_pattern_match),
@@ -295,27 +303,49 @@ module capture_engine #(
 
     // Collect register reads
     always_comb begin
-        cfg_read_data = ring_read_data | sequencer_read_data;
+        unit_read_data = ring_read_data | sequencer_read_data;
         for (int k = 0; k < PATTERNS; k++) begin
-            cfg_read_data = cfg_read_data | pattern_read_data[k];
+            unit_read_data = unit_read_data | pattern_read_data[k];
         end
         for (int i = 0; i < 4; i++) begin
-            cfg_read_data = cfg_read_data | range_read_data[i] | counter_read_data[i];
+            unit_read_data = unit_read_data | range_read_data[i] | counter_read_data[i];
         end
     end
+
+    // Configuration stage in the west, between the decoder and the units
+    config_stage config_stage (
+        .clk                     (capture_clk),
+        .rst_n                   (capture_stream_reset_n),
+        .cfg_write               (cfg_write),
+        .cfg_read                (cfg_read),
+        .cfg_address             (cfg_address),
+        .cfg_write_data          (cfg_write_data),
+        .cfg_read_data           (cfg_read_data),
+        .arm_request             (arm_request),
+        .stop_request            (stop_request),
+        .memory_test_start       (memory_test_start),
+        .staged_write            (staged_write),
+        .staged_read             (staged_read),
+        .staged_address          (staged_address),
+        .staged_write_data       (staged_write_data),
+        .unit_read_data          (unit_read_data),
+        .staged_arm_request      (staged_arm_request),
+        .staged_stop_request     (staged_stop_request),
+        .staged_memory_test_start(staged_memory_test_start)
+    );
 
     // Ring
     ring_controller ring_controller (
         .clk                (capture_clk),
         .rst_n              (capture_reset_n),
         .scan_en            (scan_en),
-        .cfg_write          (cfg_write),
-        .cfg_read           (cfg_read),
-        .cfg_address        (cfg_address),
-        .cfg_write_data     (cfg_write_data),
+        .cfg_write          (staged_write),
+        .cfg_read           (staged_read),
+        .cfg_address        (staged_address),
+        .cfg_write_data     (staged_write_data),
         .cfg_read_data      (ring_read_data),
-        .arm_request        (arm_request),
-        .stop_request       (stop_request),
+        .arm_request        (staged_arm_request),
+        .stop_request       (staged_stop_request),
         .armed              (armed),
         .arm                (arm),
         .capture_open       (capture_open),
@@ -335,7 +365,7 @@ module capture_engine #(
         .readout_bank       (readout_bank),
         .readout_line       (readout_line),
         .readout_end        (readout_end),
-        .memory_test_start  (memory_test_start),
+        .memory_test_start  (staged_memory_test_start),
         .memory_test_request(memory_test_request),
         .memory_test_write  (memory_test_write),
         .memory_test_all    (memory_test_all),

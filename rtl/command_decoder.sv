@@ -37,7 +37,7 @@ module command_decoder #(
     typedef enum logic [2:0] {
         IDLE,
         DECODE,
-        READ_WAIT,
+        BUS_WAIT,
         READ_CAPTURE,
         STOP_WAIT,
         READOUT_WAIT,
@@ -63,7 +63,16 @@ module command_decoder #(
 
     localparam logic [15:0] REVISION = 16'h0001;
 
+    localparam int STAGE_DEPTH = 1;
+    localparam int UNIT_DEPTH = 1;
+    localparam int TARGET_DEPTH = 1;
+    localparam int RETURN_DEPTH = 1;
+    localparam int WRITE_LANDED = STAGE_DEPTH + UNIT_DEPTH + TARGET_DEPTH;
+    localparam int ARM_LANDED = STAGE_DEPTH + TARGET_DEPTH;
+    localparam int READ_RETURNED = STAGE_DEPTH + UNIT_DEPTH + RETURN_DEPTH;
+
     decoder_state_t state;
+    logic [1:0]     wait_count;
     logic [31:0]    command;
     logic [3:0]     opcode;
     logic [11:0]    address;
@@ -97,6 +106,7 @@ module command_decoder #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
+            wait_count <= '0;
             command <= '0;
             cfg_write <= 1'b0;
             cfg_read <= 1'b0;
@@ -135,6 +145,8 @@ module command_decoder #(
                                 reply_payload <= ENGINE_ARMED;
                             end else begin
                                 cfg_write <= 1'b1;
+                                wait_count <= 2'(WRITE_LANDED);
+                                state <= BUS_WAIT;
                             end
                         end
                         READ: begin
@@ -143,7 +155,8 @@ module command_decoder #(
                                 reply_payload <= NO_REGISTER;
                             end else begin
                                 cfg_read <= 1'b1;
-                                state <= READ_WAIT;
+                                wait_count <= 2'(READ_RETURNED);
+                                state <= BUS_WAIT;
                             end
                         end
                         ARM: begin
@@ -152,6 +165,8 @@ module command_decoder #(
                                 reply_payload <= ENGINE_ARMED;
                             end else begin
                                 arm_request <= 1'b1;
+                                wait_count <= 2'(ARM_LANDED);
+                                state <= BUS_WAIT;
                             end
                         end
                         STOP: begin
@@ -185,8 +200,11 @@ module command_decoder #(
                     endcase
                 end
 
-                READ_WAIT: begin
-                    state <= READ_CAPTURE;
+                BUS_WAIT: begin
+                    wait_count <= wait_count - 2'd1;
+                    if (wait_count == 2'd1) begin
+                        state <= opcode == READ ? READ_CAPTURE : REPLY;
+                    end
                 end
 
                 READ_CAPTURE: begin

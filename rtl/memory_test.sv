@@ -37,12 +37,22 @@ module memory_test (
     logic                    phase_end;
     logic                    expect_ones;
     logic                    issue_read;
+    logic                    start_registered;
 
     logic [READ_LATENCY-1:0] check_valid;
     logic [READ_LATENCY-1:0] check_ones;
     logic [1:0]              check_stripe [READ_LATENCY];
     logic [1:0]              check_bank [READ_LATENCY];
     logic                    mismatch;
+
+    // Register the start beside the test, one stage deep like the copy that goes west to the ring
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_registered <= 1'b0;
+        end else begin
+            start_registered <= start;
+        end
+    end
 
     // Walk rows, then stripes, reading banks in steps 0 to 3 and writing the line in step 4
     assign last_row = row == 9'd511;
@@ -74,7 +84,7 @@ module memory_test (
             done <= 1'b0;
             case (phase)
                 IDLE: begin
-                    if (start) begin
+                    if (start_registered) begin
                         phase <= WRITE_ZERO;
                         stripe <= '0;
                         row <= '0;
@@ -134,7 +144,7 @@ module memory_test (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             failing_banks <= '0;
-        end else if (phase == IDLE && start) begin
+        end else if (phase == IDLE && start_registered) begin
             failing_banks <= '0;
         end else if (check_valid[READ_LATENCY-1] && mismatch) begin
             failing_banks[{check_stripe[READ_LATENCY-1], check_bank[READ_LATENCY-1]}] <= 1'b1;

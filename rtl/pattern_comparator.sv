@@ -23,6 +23,21 @@ module pattern_comparator #(
 
     assign address_hit = cfg_address[11:4] == BASE[11:4] && cfg_address[3:0] < 4'd12;
 
+    // Register the write strobes with their data
+    logic [11:0] word_write;
+    logic [15:0] write_data;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            word_write <= '0;
+            write_data <= '0;
+        end else begin
+            for (int word = 0; word < 12; word++)
+                word_write[word] <= cfg_write && address_hit && cfg_address[3:0] == 4'(word);
+            if (cfg_write && address_hit)
+                write_data <= cfg_write_data;
+        end
+
     // Hold value, care and edge words on gated clocks
     for (genvar word = 0; word < 12; word++) begin : g_word
         logic        gated_clk;
@@ -30,7 +45,7 @@ module pattern_comparator #(
 
         clock_gate u_gate (
             .clk       (clk),
-            .enable    (!rst_n || (cfg_write && address_hit && cfg_address[3:0] == 4'(word))),
+            .enable    (!rst_n || word_write[word]),
             .scan_en   (scan_en),
             .gated_clk (gated_clk)
         );
@@ -39,7 +54,7 @@ module pattern_comparator #(
             if (!rst_n)
                 stored <= '0;
             else
-                stored <= cfg_write_data;
+                stored <= write_data;
 
         assign word_value[word] = stored;
     end

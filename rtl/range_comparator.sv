@@ -27,24 +27,44 @@ module range_comparator #(
 
     assign address_hit = cfg_address[11:2] == BASE[11:2];
 
+    // Register the write strobes with their data
+    logic        select_write;
+    logic        low_write;
+    logic        high_write;
+    logic [15:0] write_data;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            select_write <= 1'b0;
+            low_write <= 1'b0;
+            high_write <= 1'b0;
+            write_data <= '0;
+        end else begin
+            select_write <= cfg_write && address_hit && cfg_address[1:0] == 2'd0;
+            low_write <= cfg_write && address_hit && cfg_address[1:0] == 2'd1;
+            high_write <= cfg_write && address_hit && cfg_address[1:0] == 2'd2;
+            if (cfg_write && address_hit)
+                write_data <= cfg_write_data;
+        end
+
     // Hold select and bounds on gated clocks
     clock_gate u_select_gate (
         .clk       (clk),
-        .enable    (!rst_n || (cfg_write && address_hit && cfg_address[1:0] == 2'd0)),
+        .enable    (!rst_n || select_write),
         .scan_en   (scan_en),
         .gated_clk (select_gated_clk)
     );
 
     clock_gate u_low_gate (
         .clk       (clk),
-        .enable    (!rst_n || (cfg_write && address_hit && cfg_address[1:0] == 2'd1)),
+        .enable    (!rst_n || low_write),
         .scan_en   (scan_en),
         .gated_clk (low_gated_clk)
     );
 
     clock_gate u_high_gate (
         .clk       (clk),
-        .enable    (!rst_n || (cfg_write && address_hit && cfg_address[1:0] == 2'd2)),
+        .enable    (!rst_n || high_write),
         .scan_en   (scan_en),
         .gated_clk (high_gated_clk)
     );
@@ -53,19 +73,19 @@ module range_comparator #(
         if (!rst_n)
             group_select <= '0;
         else
-            group_select <= cfg_write_data[1:0];
+            group_select <= write_data[1:0];
 
     always_ff @(posedge low_gated_clk or negedge rst_n)
         if (!rst_n)
             low_bound <= '0;
         else
-            low_bound <= cfg_write_data;
+            low_bound <= write_data;
 
     always_ff @(posedge high_gated_clk or negedge rst_n)
         if (!rst_n)
             high_bound <= '0;
         else
-            high_bound <= cfg_write_data;
+            high_bound <= write_data;
 
     // Compare the selected group with both bounds, flag at E1
     logic [15:0] group_value;

@@ -65,6 +65,8 @@ module ring_controller (
 
     capture_state_t state;
 
+    logic           config_write;
+    logic [10:0]    config_data;
     logic [10:0]    post_depth;
     logic           config_clk;
 
@@ -91,11 +93,24 @@ module ring_controller (
 
     assign armed = state != IDLE;
 
+    // Register the write strobe with its data
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            config_write <= 1'b0;
+            config_data <= '0;
+        end else begin
+            config_write <= cfg_write && cfg_address == CONFIG_ADDRESS;
+            if (cfg_write && cfg_address == CONFIG_ADDRESS) begin
+                config_data <= cfg_write_data[10:0];
+            end
+        end
+    end
+
     // Ring configuration register
     // Open the gate during reset as well, because a simulator that starts with the reset already low gives the gated flops no edge to reset on.
     clock_gate config_gate (
         .clk      (clk),
-        .enable   (~rst_n | (cfg_write & (cfg_address == CONFIG_ADDRESS))),
+        .enable   (~rst_n | config_write),
         .scan_en  (scan_en),
         .gated_clk(config_clk)
     );
@@ -105,8 +120,8 @@ module ring_controller (
             post_depth <= '0;
             close_trigger_line <= 1'b1;
         end else begin
-            post_depth <= cfg_write_data[10:0];
-            close_trigger_line <= cfg_write_data[10:0] == 11'd0;
+            post_depth <= config_data;
+            close_trigger_line <= config_data == 11'd0;
         end
     end
 

@@ -28,20 +28,37 @@ module trigger_counter #(
     assign address_hit = cfg_address[11:2] == BASE[11:2];
     assign limit = {limit_high, limit_low};
 
+    // Register the write strobes with their data
+    logic        low_write;
+    logic        high_write;
+    logic [15:0] write_data;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            low_write <= 1'b0;
+            high_write <= 1'b0;
+            write_data <= '0;
+        end else begin
+            low_write <= cfg_write && address_hit && cfg_address[1:0] == 2'd0;
+            high_write <= cfg_write && address_hit && cfg_address[1:0] == 2'd1;
+            if (cfg_write && address_hit)
+                write_data <= cfg_write_data;
+        end
+
     // Hold the limit words on gated clocks
     logic low_gated_clk;
     logic high_gated_clk;
 
     clock_gate u_low_gate (
         .clk       (clk),
-        .enable    (!rst_n || (cfg_write && address_hit && cfg_address[1:0] == 2'd0)),
+        .enable    (!rst_n || low_write),
         .scan_en   (scan_en),
         .gated_clk (low_gated_clk)
     );
 
     clock_gate u_high_gate (
         .clk       (clk),
-        .enable    (!rst_n || (cfg_write && address_hit && cfg_address[1:0] == 2'd1)),
+        .enable    (!rst_n || high_write),
         .scan_en   (scan_en),
         .gated_clk (high_gated_clk)
     );
@@ -50,13 +67,40 @@ module trigger_counter #(
         if (!rst_n)
             limit_low <= '0;
         else
-            limit_low <= cfg_write_data;
+            limit_low <= write_data;
 
     always_ff @(posedge high_gated_clk or negedge rst_n)
         if (!rst_n)
             limit_high <= '0;
         else
-            limit_high <= cfg_write_data;
+            limit_high <= write_data;
+
+    // Hold limit minus one, loaded in the cycle after either limit word
+    // It trails the limit by one cycle, which no increment can see. The decoder answers a write only
+    // once the limit has loaded, so the next ARM is decoded three cycles later at the earliest, and
+    // its first increment comes five cycles after that.
+    logic        limit_loaded;
+    logic        limit_minus_one_gated_clk;
+    logic [31:0] limit_minus_one;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            limit_loaded <= 1'b0;
+        else
+            limit_loaded <= low_write || high_write;
+
+    clock_gate u_limit_minus_one_gate (
+        .clk       (clk),
+        .enable    (!rst_n || limit_loaded),
+        .scan_en   (scan_en),
+        .gated_clk (limit_minus_one_gated_clk)
+    );
+
+    always_ff @(posedge limit_minus_one_gated_clk or negedge rst_n)
+        if (!rst_n)
+            limit_minus_one <= '1;
+        else
+            limit_minus_one <= limit - 32'd1;
 
     // Compare ahead of the action, which arrives late in the cycle
     logic [31:0] count_plus_one;
@@ -66,28 +110,40 @@ module trigger_counter #(
 
     assign count_plus_one = count + 32'd1;
     assign equal_now = count == limit;
-    assign equal_next = count_plus_one == limit;
+    assign equal_next = count == limit_minus_one;
     assign limit_zero = limit == '0;
 
-    // Apply the action, holding at the limit
-    logic clear;
-    logic increment;
+    // Prepare the count and flag for each action, holding at the limit
+    logic [31:0] hold_count;
+    logic        hold_reached;
+    logic [31:0] increment_count;
+    logic        increment_reached;
 
-    assign clear = arm || action == 2'd2;
-    assign increment = action == 2'd1 && !reached;
+    assign hold_count = arm ? '0 : count;
+    assign hold_reached = arm ? limit_zero : equal_now;
+    assign increment_count = arm ? '0 : reached ? count : count_plus_one;
+    assign increment_reached = arm ? limit_zero : reached ? equal_now : equal_next;
 
+    // Apply the action last
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             count <= '0;
             reached <= 1'b1;
-        end else if (clear) begin
-            count <= '0;
-            reached <= limit_zero;
-        end else if (increment) begin
-            count <= count_plus_one;
-            reached <= equal_next;
         end else begin
-            reached <= equal_now;
+            case (action)
+                2'd1: begin
+                    count <= increment_count;
+                    reached <= increment_reached;
+                end
+                2'd2: begin
+                    count <= '0;
+                    reached <= limit_zero;
+                end
+                default: begin
+                    count <= hold_count;
+                    reached <= hold_reached;
+                end
+            endcase
         end
 
     // Return read data, latching the high half on a low read

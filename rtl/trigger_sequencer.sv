@@ -50,6 +50,15 @@ module trigger_sequencer #(
     assign address_level = cfg_address[6:4];
     assign address_word = cfg_address[3:0];
 
+    // Register the write data, which travels with the word strobes below
+    logic [15:0] write_data;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            write_data <= '0;
+        else if (cfg_write && address_in_block)
+            write_data <= cfg_write_data;
+
     for (genvar level = 0; level < 8; level++) begin : g_level
         logic [PATTERNS-1:0] pattern_mask [CONDITIONS];
         logic [7:0]          other_mask   [CONDITIONS];
@@ -61,6 +70,9 @@ module trigger_sequencer #(
 
         // Hold masks and controls, one gated clock per word
         for (genvar index = 0; index < CONDITIONS; index++) begin : g_condition
+            logic                pattern_write;
+            logic                other_write;
+            logic                control_write;
             logic                pattern_gated_clk;
             logic                other_gated_clk;
             logic                control_gated_clk;
@@ -68,23 +80,35 @@ module trigger_sequencer #(
             logic [7:0]          other_word;
             logic                mode_bit;
 
+            // Register the write strobes of this condition's words
+            always_ff @(posedge clk or negedge rst_n)
+                if (!rst_n) begin
+                    pattern_write <= 1'b0;
+                    other_write <= 1'b0;
+                    control_write <= 1'b0;
+                end else begin
+                    pattern_write <= cfg_write && address_in_block && address_level == level && address_word == 4'(3 * index);
+                    other_write <= cfg_write && address_in_block && address_level == level && address_word == 4'(3 * index + 1);
+                    control_write <= cfg_write && address_in_block && address_level == level && address_word == 4'(3 * index + 2);
+                end
+
             clock_gate u_pattern_gate (
                 .clk       (clk),
-                .enable    (!rst_n || (cfg_write && address_in_block && address_level == level && address_word == 4'(3 * index))),
+                .enable    (!rst_n || pattern_write),
                 .scan_en   (scan_en),
                 .gated_clk (pattern_gated_clk)
             );
 
             clock_gate u_other_gate (
                 .clk       (clk),
-                .enable    (!rst_n || (cfg_write && address_in_block && address_level == level && address_word == 4'(3 * index + 1))),
+                .enable    (!rst_n || other_write),
                 .scan_en   (scan_en),
                 .gated_clk (other_gated_clk)
             );
 
             clock_gate u_control_gate (
                 .clk       (clk),
-                .enable    (!rst_n || (cfg_write && address_in_block && address_level == level && address_word == 4'(3 * index + 2))),
+                .enable    (!rst_n || control_write),
                 .scan_en   (scan_en),
                 .gated_clk (control_gated_clk)
             );
@@ -93,20 +117,20 @@ module trigger_sequencer #(
                 if (!rst_n)
                     pattern_word <= '0;
                 else
-                    pattern_word <= cfg_write_data[PATTERNS-1:0];
+                    pattern_word <= write_data[PATTERNS-1:0];
 
             always_ff @(posedge other_gated_clk or negedge rst_n)
                 if (!rst_n)
                     other_word <= '0;
                 else
-                    other_word <= cfg_write_data[7:0];
+                    other_word <= write_data[7:0];
 
             // Store control resets to mode all, so every sample is qualified
             always_ff @(posedge control_gated_clk or negedge rst_n)
                 if (!rst_n)
                     mode_bit <= index == STORE;
                 else
-                    mode_bit <= cfg_write_data[0];
+                    mode_bit <= write_data[0];
 
             assign pattern_mask[index] = pattern_word;
             assign other_mask[index] = other_word;
@@ -123,9 +147,9 @@ module trigger_sequencer #(
                         trigger_bit <= 1'b0;
                         action_word <= '0;
                     end else begin
-                        next_word <= cfg_write_data[3:1];
-                        trigger_bit <= cfg_write_data[4];
-                        action_word <= cfg_write_data[15:8];
+                        next_word <= write_data[3:1];
+                        trigger_bit <= write_data[4];
+                        action_word <= write_data[15:8];
                     end
 
                 assign branch_next[index] = next_word;
