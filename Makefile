@@ -183,7 +183,7 @@ check-floorplan-bad: $(BUILD)/place.odb $(call sources,flow/check_floorplan.tcl)
 
 bench: $(BUILD)/design_fast.json
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench
-	signoff run $(FAST_CONFIG) --only lock,design,bench --out build/signoff-bench-fast
+	signoff run $(FAST_CONFIG) --only lock,design,bench,coverage --out build/signoff-bench-fast
 
 ci: bench synth place equiv early check-floorplan check-floorplan-bad scan-sim xcheck spare-reach spare-reach-bad polarity-bench
 
@@ -222,6 +222,7 @@ clean:
 	rm -rf $(BUILD)
 
 include tests/tests.mk
+include tests/command_order.mk
 include tests/overflow.mk
 include eco/eco.mk
 include eco/polarity/layout.mk
