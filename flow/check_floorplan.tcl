@@ -376,7 +376,8 @@ proc in_fence {inst name} {
 }
 set expected_islands [dict create]
 dict for {name -} $spare_west_islands {
-  dict set expected_islands $name [list west $spare_mix_logic]
+  set mix [dict merge $spare_mix_logic [expr {[dict exists $spare_mix_changes $name] ? [dict get $spare_mix_changes $name] : {}}]]
+  dict set expected_islands $name [list west $mix]
 }
 for {set stripe 0} {$stripe < $stripes} {incr stripe} {
   dict set expected_islands select$stripe [list "channels_${stripe}_A channels_${stripe}_B" $spare_mix_logic]

@@ -13,8 +13,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
-set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
+set_estimate_wire_values
 set_routed_wire_values
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 foreach {layer adjustment} $layer_adjustments {
@@ -90,33 +89,10 @@ proc reroute {stage names} {
 }
 
 # Extract the routed wires and time them
-# Sign-off times the slow corner with 12% more capacitance than the extraction rules give and the fast
-# corner with 12% less. Each corner therefore reads its own copy with the capacitance unit scaled, so
-# that the repairs of the change see the long new wires as sign-off does.
-set capacitance_factors [dict create slow 1.12 fast 0.88]
+# Each corner reads the wires with its own capacitance, so that the repairs of the change see the long
+# new wires as sign-off does.
 proc extract_wires {} {
-  extract_parasitics -ext_model_file $::extraction_rules
-  write_spef $::build/eco.spef
-  dict for {corner factor} $::capacitance_factors {
-    set source [open $::build/eco.spef]
-    set target [open $::build/eco_$corner.spef w]
-    while {[gets $source line] >= 0} {
-      if {[regexp {^\*C_UNIT\s+([\d.]+)\s+(\S+)} $line - value unit]} {
-        set line [format "*C_UNIT %g %s" [expr {$value * $factor}] $unit]
-        puts $target $line
-        break
-      }
-      puts $target $line
-    }
-    fcopy $source $target
-    close $source
-    close $target
-    if {![string match {\*C_UNIT*} $line]} {
-      error "eco: no capacitance unit in $::build/eco.spef"
-    }
-    read_spef -corner $corner $::build/eco_$corner.spef
-    file delete $::build/eco_$corner.spef
-  }
+  extract_corner_wires $::build/eco.spef
 }
 
 # Give a cell's signal nets to the list of nets to route

@@ -4,10 +4,8 @@ source $::env(PROJECT)/flow/settings.tcl
 source $project/flow/view_procs.tcl
 
 # Take the corner's capacitance factor
-# The rules hold one nominal model. Sign-off times the slow corner with 12% more capacitance and the
-# fast corner with 12% less, so the file's capacitance unit carries the same factor.
+# The rules hold one nominal model, so the file's capacitance unit carries the corner's factor.
 set corner $::env(CORNER)
-set capacitance_factors [dict create slow 1.12 typ 1.00 fast 0.88]
 set factor [dict get $capacitance_factors $corner]
 
 read_lef $tech_lef

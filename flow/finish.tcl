@@ -25,9 +25,7 @@ write_def $build/final.def
 write_verilog $build/final.v
 
 # Extract the routed wires for hand-off
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+extract_corner_wires $build/final.spef
 report_stage_timing finish "Final timing, slow and fast corners, extracted wires" $build/final_timing.txt
 
 # Write the hand-off views

@@ -16,8 +16,10 @@ read_sdc $func_sdc
 # Set wire values and layers
 # Wires are estimated with the kit's extraction-correlated values, about twice the capacitance
 # that the technology LEF gives, so placement does not promise slack that routing takes back.
-set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
-set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
+# Placement times the slow corner alone, with its capacitance
+set slow_factor [dict get $capacitance_factors slow]
+set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [expr {[lindex $signal_wire_rc 1] * $slow_factor}]
+set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [expr {[lindex $clock_wire_rc 1] * $slow_factor}]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 set_dont_use $dont_use_cells
 
@@ -183,6 +185,18 @@ estimate_parasitics -placement
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 adopt_region_cells place
 detailed_placement
+
+# Hold the spare islands where they were legalized
+# Later stages place reset, clock and repair buffers beside them, and legalizing those moved a spare
+# flop out of its island, so the islands stay firm from here on.
+set firm 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr firm
+  }
+}
+puts "place: $firm spare cells held firm"
 
 # Repair setup at the slow corner
 # The bank read registers drive the OR chain across the field, which needs repeaters along the

@@ -26,9 +26,7 @@ write_db $build/polarity.odb
 write_verilog $build/polarity.v
 
 # Extract the routed wires and time them
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build/polarity.spef
-read_spef $build/polarity.spef
+extract_corner_wires $build/polarity.spef
 report_stage_timing polarity "Timing after the metal-only change, slow and fast corners, extracted wires" \
     $build/polarity_timing.txt
 source $project/scripts/clock_report.tcl

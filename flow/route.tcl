@@ -13,8 +13,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
-set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
+set_estimate_wire_values
 set_routed_wire_values
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 
@@ -26,9 +25,7 @@ puts "route: detailed routing took [expr {[clock seconds] - $start}] s and left 
 
 # Time the extracted wires
 set start [clock seconds]
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build/route.spef
-read_spef $build/route.spef
+extract_corner_wires $build/route.spef
 puts "route: extraction took [expr {[clock seconds] - $start}] s"
 report_stage_timing route "Routed timing before repair, slow and fast corners, extracted wires" \
     $build/route_timing_before.txt
@@ -70,9 +67,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set violations [detailed_route_num_drvs]
   global_connect
   check_supplies route
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $build/route.spef
-  read_spef $build/route.spef
+  extract_corner_wires $build/route.spef
   puts [format "route: repair round %d routed %d nets again in %d s, %d violations, setup %.3f ns, hold %.3f ns" \
       $round $touched [expr {[clock seconds] - $start}] $violations [sta::worst_slack -max] [sta::worst_slack -min]]
 }

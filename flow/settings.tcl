@@ -90,7 +90,7 @@ set synchronizer_patterns {*synchronizer.*}
 set scan_chains 8
 set host_chain 7
 # Chain lengths of the frozen RTL with its spare flops, which the floorplan check holds
-set scan_chain_lengths {859 859 860 859 860 859 860 348}
+set scan_chain_lengths {945 945 946 945 946 945 946 348}
 
 # Power grid
 # A chip grid on TopMetal2 is assumed to feed each top strap once every feed pitch. The SRAM grids
@@ -137,6 +137,9 @@ set spare_east_islands [dict create \
     decoder {capture_clk {command_decoder.*}} \
     trigger {capture_clk {trigger_output.trigger_out*}} \
     fifos {host_clk {command_fifo.* readout_fifo.*}}]
+# The ring controller's island holds the flops of the polarity change on the 2.0 RTL (the bit, its
+# data stage and two host reset stages) with one to spare.
+set spare_mix_changes [dict create ring {sg13g2_sdfrbpq_1 5}]
 set spare_south_pitch 400.0
 set spare_south_y 253.0
 # Repair sizes and buffers but swaps no pins and builds no new logic, which would join no unit
@@ -211,6 +214,9 @@ set layer_rc [dict create \
     Metal5 {6.84051e-04 8.57431e-05}]
 set via_resistance [dict create Via1 2.0e-3 Via2 2.0e-3 Via3 2.0e-3 Via4 2.0e-3 TopVia1 0.4e-3 TopVia2 0.22e-3]
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+# Sign-off times the slow corner with 12% more capacitance than the extraction rules give and the fast
+# corner with 12% less, so every estimate and extraction of the flow carries the same factors.
+set capacitance_factors [dict create slow 1.12 typ 1.00 fast 0.88]
 
 # Finishing
 # Decap cells close the rows, with fill cells for gaps of one to three sites. The kit's deck finds no

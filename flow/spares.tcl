@@ -70,10 +70,12 @@ proc clamp_to_fence {point name} {
 # select logic and each channel's read chain, and the south band repeats across the die.
 set islands {}
 dict for {name patterns} $spare_west_islands {
-  lappend islands [list $name west $spare_mix_logic capture_clk {*}[clamp_to_fence [cells_centre $patterns] west]]
+  set mix [dict merge $spare_mix_logic [expr {[dict exists $spare_mix_changes $name] ? [dict get $spare_mix_changes $name] : {}}]]
+  lappend islands [list $name west $mix capture_clk {*}[clamp_to_fence [cells_centre $patterns] west]]
 }
 
-# The select logic of a stripe is not fenced, so its island goes into the nearer channel of the stripe
+# The select logic of a stripe is fenced into channel A, and its island goes into whichever channel of
+# the stripe lies nearer the logic's centre
 for {set stripe 0} {$stripe < $stripes} {incr stripe} {
   set centre [cells_centre [list [format {stripes\\\[%d\\\].select.*} $stripe]]]
   set site [clamp_to_fence $centre channels_${stripe}_A]

@@ -10,13 +10,58 @@ proc read_corner_libraries {corners} {
   }
 }
 
-# Give the timer the layer values of routed wires
-proc set_routed_wire_values {} {
-  dict for {layer values} $::layer_rc {
-    set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+# Give the timer the layer values of routed wires, with each corner's capacitance
+proc set_routed_wire_values {{corners {slow fast}}} {
+  foreach corner $corners {
+    set factor [dict get $::capacitance_factors $corner]
+    dict for {layer values} $::layer_rc {
+      set_layer_rc -corner $corner -layer $layer -resistance [lindex $values 0] \
+          -capacitance [expr {[lindex $values 1] * $factor}]
+    }
+    dict for {via resistance} $::via_resistance {
+      set_layer_rc -corner $corner -via $via -resistance $resistance
+    }
   }
-  dict for {via resistance} $::via_resistance {
-    set_layer_rc -via $via -resistance $resistance
+}
+
+# Give the placement estimates each corner's capacitance
+proc set_estimate_wire_values {{corners {slow fast}}} {
+  foreach corner $corners {
+    set factor [dict get $::capacitance_factors $corner]
+    set_wire_rc -corner $corner -signal -resistance [lindex $::signal_wire_rc 0] \
+        -capacitance [expr {[lindex $::signal_wire_rc 1] * $factor}]
+    set_wire_rc -corner $corner -clock -resistance [lindex $::clock_wire_rc 0] \
+        -capacitance [expr {[lindex $::clock_wire_rc 1] * $factor}]
+  }
+}
+
+# Extract the routed wires and read them with each corner's capacitance
+# The extraction rules hold one nominal model, so each corner reads its own copy with the
+# capacitance unit scaled, as sign-off times them.
+proc extract_corner_wires {spef {corners {slow fast}}} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef
+  foreach corner $corners {
+    set factor [dict get $::capacitance_factors $corner]
+    set source [open $spef]
+    set target [open $spef.$corner w]
+    set scaled 0
+    while {[gets $source line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+([\d.]+)\s+(\S+)} $line - value unit]} {
+        puts $target [format "*C_UNIT %g %s" [expr {$value * $factor}] $unit]
+        set scaled 1
+        break
+      }
+      puts $target $line
+    }
+    fcopy $source $target
+    close $source
+    close $target
+    if {!$scaled} {
+      error "no capacitance unit in the header of $spef"
+    }
+    read_spef -corner $corner $spef.$corner
+    file delete $spef.$corner
   }
 }
 

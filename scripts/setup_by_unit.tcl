@@ -15,8 +15,7 @@ read_db $database
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
-set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
+set_estimate_wire_values {slow}
 
 # Time the placed wires, or the extracted ones where a SPEF is given
 if {[info exists ::env(SLACK_SPEF)] && $::env(SLACK_SPEF) ne ""} {
