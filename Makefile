@@ -224,6 +224,7 @@ clean:
 include tests/tests.mk
 include tests/command_order.mk
 include tests/overflow.mk
+include tests/lost_gate.mk
 include eco/eco.mk
 include eco/polarity/layout.mk
 include eco/polarity/polarity.mk

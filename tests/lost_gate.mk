@@ -1,0 +1,41 @@
+# Lost clock gate cases
+
+LOST_GATE = $(BUILD)/lost_gate
+LOST_GATE_CASE = tests/cases/lost_clock_gate.py tests/scan/netlist.py
+
+.PHONY: equiv-routed equiv-routed-bad eco-equiv-bad
+
+# Prove the routed base equal to the RTL
+# The placed netlist of make equiv has no clock tree yet, so only this job sees a fault of the clock
+# tree stage in the base. The derated revision cannot stand in for it, because its functional patch
+# rewires every register clock that differs from its synthesized netlist.
+$(BUILD)/routed_equiv.pass: $(BUILD)/final.v $(BUILD)/synth.v $(RTL) tools/equiv.yaml tools/eco_equiv.mk scripts/drop_ports.py
+	@echo "equiv-routed: routed base against the RTL"
+	$(call run_eco_equivalence,$(BUILD)/final.v,$(RTL),$(BUILD)/synth_stages,routed)
+	touch $@
+
+equiv-routed: $(BUILD)/routed_equiv.pass
+
+# Hang the clock leaves of counters[2].counter.limit_high[15:12] above their gate in the routed base
+equiv-routed-bad: $(BUILD)/routed_equiv.pass $(LOST_GATE_CASE)
+	@mkdir -p $(LOST_GATE)
+	@echo "equiv-routed-bad: the job must refuse the routed base with a lost clock gate"
+	python3 tests/cases/lost_clock_gate.py --leaf $(BUILD)/final.v $(LOST_GATE)/final.v
+	$(call refuse_eco_equivalence,$(LOST_GATE)/final.v,$(RTL),$(BUILD)/synth_stages,routed_lost_gate)
+	@grep -q 'counters\[2\]\.counter\.high_gated_clk' $(BUILD)/logs/routed_lost_gate_equiv.log || \
+	    { echo "equiv-routed-bad: FAIL, the difference is not at the gated clock of counter 2"; exit 1; }
+	@echo "equiv-routed-bad: PASS, the lost clock gate is refused"
+
+# Clock the same flops from above their gate in the derated netlist
+eco-equiv-bad: $(BUILD)/eco_equiv.pass $(LOST_GATE_CASE)
+	@mkdir -p $(LOST_GATE)
+	@echo "eco-equiv-bad: the job must refuse the derated netlist with a lost clock gate"
+	python3 tests/cases/lost_clock_gate.py $(BUILD)/eco.v $(LOST_GATE)/eco.v
+	$(call refuse_eco_equivalence,$(LOST_GATE)/eco.v,$(sort $(wildcard $(ECO_RTL)/*.sv)),$(ECO_BUILD)/synth/synth_stages,eco_lost_gate)
+	@grep -q 'counters\[2\]\.counter\.high_gated_clk' $(BUILD)/logs/eco_lost_gate_equiv.log || \
+	    { echo "eco-equiv-bad: FAIL, the difference is not at the gated clock of counter 2"; exit 1; }
+	@echo "eco-equiv-bad: PASS, the lost clock gate is refused"
+
+# Run them with the checks of each revision
+signoff-base release-base: equiv-routed equiv-routed-bad
+eco-checks: eco-equiv-bad
