@@ -17,7 +17,7 @@ Clocks and modes
 Clock        Port             Period    Contents
 ===========  ===============  ========  ======================================
 capture_clk  ``capture_clk``  8.695 ns  capture, trigger, ring, SRAMs, command
-                                        decoder, readout engine, memory test
+                              (6.666)   decoder, readout engine, memory test
 host_clk     ``host_clk``     10.0 ns   host side of both stream FIFOs
 ===========  ===============  ========  ======================================
 
@@ -34,6 +34,13 @@ Mode   Clocks             ``scan_en``, ``test_mode``  Use
 func   8.695 ns, 10.0 ns  low, low                    normal operation
 shift  40 ns on both      high, high                  scan shift
 =====  =================  ==========================  ================
+
+The block comes in two speed grades on one layout. The standard grade runs
+the capture clock at 8.695 ns (115 MHz) and the fast grade at 6.666 ns
+(150 MHz), with the host clock and scan shift as above. The ``func``
+constraints take the capture period from ``CAPTURE_PERIOD`` (8.695 ns unless it
+is set), and every stage of the base layout runs at 6.666 ns. The derated and
+polarity revisions are standard-grade parts.
 
 Uncertainty is 3% of each period for setup and 50 ps for hold. Scan is full
 scan in eight chains: chains 0 to 6 hold capture-domain flops and chain 7 the
@@ -169,8 +176,11 @@ into the open line and completes at most one line per cycle.
 Unit interfaces
 ---------------
 
-The configuration bus runs from the command decoder to every unit that holds
-registers. The decoder drives it from registers.
+The configuration bus runs from the command decoder in the east strip to every
+unit that holds registers. The decoder drives it from registers, and
+``config_stage`` in the west region registers it once more as one word
+(strobes, address, write data, ``ARM``, ``STOP`` and memory-test start
+together) before it reaches the units.
 
 ==============  =====  =====================================
 Signal          Width  Use
@@ -182,10 +192,23 @@ cfg_write_data  16     write data, valid with cfg_write
 cfg_read_data   16     from each unit, ORed at the top
 ==============  =====  =====================================
 
-A unit writes its register at the edge that ends the strobe cycle. In the cycle
-after a read strobe that names one of its registers, a unit drives that
-register's value on ``cfg_read_data`` from a register, and zero otherwise. The
-decoder takes the OR of all units at the next edge. The decoder alone knows
+Each unit registers its decoded write strobe together with the write data, and
+its clock-gate enables come only from those registers, so a register loads the
+data that travelled with its own strobe. Counting from the edge ``D`` at which
+the decoder registers a strobe, the staged bus changes at ``D+1``, the unit's
+strobe at ``D+2`` and the configuration register at ``D+3``. In the cycle after
+a staged read strobe that names one of its registers, a unit drives that
+register's value on ``cfg_read_data`` from a register (``D+2``), and zero
+otherwise. ``config_stage`` registers the OR of the west units at ``D+3``, and
+the decoder takes it at ``D+4``.
+
+The decoder replies to a write only once the write has landed (three edges),
+to an ``ARM`` once the ring controller is armed (two edges), and to a read once
+its data has returned. It decodes no command before it has replied to the one
+before, so the next command is decoded three edges after the reply at the
+earliest, and no command overtakes an earlier one. At 150 MHz the host can
+deliver a command word on two of every three capture edges, and the decoder
+then takes one command in at least six. The decoder alone knows
 which addresses exist and which are read-only, and never strobes an absent
 address, a write to a read-only register, or a write while armed. The revision
 register lives in the decoder, status and ring configuration in the ring
@@ -278,9 +301,13 @@ the two column gaps. On the same netlist, placing it in the south band put 14%
 of the die over 115% routing demand and missed setup by 3.12 ns. Placed in the
 west region, no area was over 115% and setup missed by 0.87 ns before repair.
 
-Each channel is a fence for its stripe's bank logic. Other logic is kept out of
-the channels, the column gaps carry soft blockages, and the gap between the
-back-to-back banks is blocked. Placement density is 60%, so the comparators
+Each channel is a fence for its stripe's bank logic. A fence finds its cells
+by their instance paths, with the brackets escaped as the database stores
+them, and keeps its patterns, so the floorplan and scan check fails when a
+pattern matches no cell of its fence. Release 1.1's pattern for the stripe
+select logic matched no cell, and that logic was placed unfenced. Other logic
+is kept out of the channels, the column gaps carry soft blockages, and the gap
+between the back-to-back banks is blocked. Placement density is 60%, so the comparators
 spread out of the west strip into the west end of the south band. Free sites
 are left around ``ring_controller`` (which holds both ``line_sequence``
 instances) and each ``stripe_select`` for the stripe-disable change.
@@ -308,16 +335,37 @@ integration notes state.
 SRAM timing
 -----------
 
-At the slow corner the macro's clock-to-output is 6.42 to 6.56 ns, against a
-period of 8.695 ns less 0.261 ns of setup uncertainty. Read data is therefore
-registered in ``sram_bank`` right at the macro pins, which leaves about 1.8 ns
-for the register's setup and the wire from the pins when both are clocked
-together. The macros' hold requirement on ``A_DIN`` and ``A_ADDR`` is up to
-1.4 ns at the slow corner, and their setup requirement is negative (-0.74 to
--0.07 ns). Clocking the macros early by ``t`` adds ``t`` to the read window and
-to the hold margin of every macro input, and takes ``t`` from the setup window
-of the inputs, which have over 5 ns to spare. The advance, set from the first
-clock tree, is 1.0 ns.
+The macro's clock-to-output at the slow corner is 6.42 to 6.73 ns over its
+tables (``A_CLK`` slew 8 to 595 ps, load 0.8 to 64 fF). Read data is registered
+in ``sram_bank`` right at the macro pins, through the bank's read enable (one
+``sg13g2_and2_1``), so the load stays a few femtofarads. At the clock slew of
+the routed tree (60 ps) and that load the access time is 6.45 ns, which the
+6.666 ns period of the fast grade exceeds by 0.22 ns, as it must for a
+one-cycle access.
+
+With the 5% late derate the access takes 6.78 ns. The read register needs
+0.32 ns of setup at the slow corner, the read enable 0.14 ns and the
+uncertainty 0.20 ns, so at 6.666 ns the macro's clock must arrive before the
+read register's by at least
+
+    6.78 + 0.14 + 0.32 + 0.20 - 6.666 = 0.77 ns,
+
+plus the derate on the parts of the two clock paths that they do not share,
+about 0.1 ns when the macro's branch hangs on the tree above its own read
+registers. The macros are therefore clocked 1.2 ns ahead of the mean register
+latency, which leaves about 0.3 ns for the spread of the tree. Clocking a
+macro early takes the same time from its inputs' setup window, whose paths
+start in the ring controller in the west region and keep at least 0.68 ns at
+150 MHz, and adds it to their hold margin against the macro's hold
+requirement of 0.5 to 1.4 ns on ``A_DIN`` and ``A_ADDR``. A two-cycle read was
+not needed.
+
+In the routed base of commit 5ac0cd4, timed with sign-off's parasitics at
+6.666 ns, the worst read path (``stripes[0].bank1``) has +0.13 ns, the worst
+write into a macro +0.68 ns and the worst hold on a macro input at the fast
+corner +0.19 ns. The clock tree stage writes the advance of every macro, both
+against the mean register latency and against its own read registers, to
+``sram_advance.txt``.
 
 Clock trees
 -----------
@@ -328,13 +376,31 @@ pins are taken off the capture tree before it is built. Afterwards each facing
 pair of macros gets a branch of its own. A buffer in the middle of the channel
 drives both clock pins, and a head buffer beside a tap of the tree drives the
 long wire to it. The head buffer is hung on the tap that brings the pair's
-clock pins nearest to 1.0 ns before the mean register latency, so the macros
-are clocked early.
+clock pins nearest to 1.2 ns before the mean register latency, so the macros
+are clocked early (SRAM timing). A tap on the way down to the bank's own read
+registers is preferred, because the derate then charges only the branch and
+the leaves below the tap on the read path. All six branches found such a tap.
 
 Each leaf buffer of port registers whose latency lies more than 30 ps from
-the mean register latency is then hung on the tap of the tree that brings it
-nearest the mean, and is kept there only if it gains. The port budgets count
-from the mean, so a late port register loses its lateness from its hold.
+the mean register latency, at either corner, is then hung on the tap of the
+tree that brings it nearest the mean, and is kept there only if it gains. The
+port budgets count from the mean, so a late port register loses its lateness
+from its hold.
+
+A trunk of buffers from the clock port to each region, with the regions'
+trees built below them, was tried (run T3, runs/trial-150.rst). The tree
+builder does not balance the gated branches of a region against the rest when
+it builds the region's tree alone, and the skew rose to 0.99 ns, so the
+capture clock keeps one tree from the port.
+
+The synchronized capture reset reaches about 4,600 reset pins and clock-gate
+enables. A stage of its own between placement and the clock trees takes out
+the buffers that repair strung on it and builds a tree for each fence,
+halving the pins by location down to six per buffer, fed by a line of
+repeaters every 400 um from the synchronizer along the south band and up the
+fence's column. With ideal clocks the reset reaches its pins 1.8 to 4.0 ns
+after the clock edge, where repair's chain reached the far banks at 9.7 ns,
+and release of reset stays within one cycle for the whole domain.
 
 Once the trees stand, the constraints are read again, because the port delays
 follow the mean clock arrival. Slew and load are repaired again, with 20% of
