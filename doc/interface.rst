@@ -15,7 +15,7 @@ Ports
 =================  =====  ===  ===========  =========================================
 Port               Width  Dir  Clock        Use
 =================  =====  ===  ===========  =========================================
-``capture_clk``    1      in                capture clock, 115 MHz
+``capture_clk``    1      in                capture clock, 115 or 150 MHz
 ``capture_rst_n``  1      in   async        capture domain reset, active low
 ``host_clk``       1      in                host clock, 100 MHz, asynchronous
 ``host_rst_n``     1      in   async        host domain reset, active low
@@ -42,6 +42,12 @@ edge of ``capture_clk`` at which ``sample_valid`` is high.
 
 ``scan_en``, ``test_mode`` and ``scan_in`` must be held low in functional mode.
 ``scan_out`` is low in functional mode.
+
+The engine comes in two speed grades: the standard grade runs ``capture_clk``
+at up to 115 MHz and the fast grade at up to 150 MHz, with ``host_clk`` at
+100 MHz in both. The two grades behave the same at every port and register.
+Figures on this page in capture cycles hold for both, and the fast grade
+only shortens the cycle.
 
 Resets
 ------
@@ -459,8 +465,10 @@ command. These cases remain:
   commands are answered as for the state in which the engine is when the
   command is decoded. A ``READOUT`` refused with error 3 can be repeated once
   the status shows the engine idle.
-- A ``READ`` of a counter while the capture runs returns the count at the cycle
-  in which the read is decoded.
+- A ``READ`` of a counter while the capture runs returns the count of the
+  second capture cycle after the one in which the read is decoded. Release
+  2.0's configuration bus has one stage more, which moved this from the first
+  cycle after the decode. Nothing at the ports changed.
 - A ``READ`` of the status register while the capture ends returns either
   state, and the next ``READ`` returns the new one.
 - A capture reset during a readout: the readout FIFO is emptied, the readout
