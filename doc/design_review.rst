@@ -238,3 +238,63 @@ follow, each shown with a failing case and numbered as in that review.
        enables and needs no entry for unused spares.
      - sign-off equivalence of the polarity revision; the project's own
        equivalence proof of the changed netlist
+
+Release 2.0
+-----------
+
+Release 2.0 adds the fast grade, the same block closed at 150 MHz on one base
+layout. The findings of the review of that plan follow, each shown with a
+failing case and numbered as in that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 19
+     - The pipelined configuration bus writes the next command's data, and
+       later commands overtake a write. A register that loads the bus of a
+       later cycle takes the second of two back-to-back writes to one
+       pattern; a read right after a write returns the old value; an arm
+       right after a write compares the first sample with the old pattern,
+       and the derated revision accepts arm with all three stripes disabled.
+     - blocks function
+     - The bus moves as one word through ``config_stage``, and each unit
+       registers its write strobe together with its data. The decoder
+       replies to a write, an arm or a read only once it has landed, and
+       decodes nothing before it has replied, so no command overtakes an
+       earlier one.
+     - ``write_after_write``, ``read_after_write`` and ``arm_after_write``
+       of the command order bench at 8.695 and 6.666 ns, and
+       ``make command-order-bad`` on broken copies; the locked bench's
+       ``registers``, ``sequencer`` and ``random`` runs, which send writes
+       back to back at both clock ratios (runs/trial-150.rst); the derated
+       revision's bench on the 2.0 RTL
+   * - 20
+     - A shorter clock tree moves every port at the chip, which balances its
+       tree to the block's insertion delay, and the block's sign-off cannot
+       see it, because port budgets count from the mean arrival.
+     - serious
+     - The capture tree keeps its insertion delay at or below release 1.1's
+       (a trunk for each region was tried and dropped, runs/trial-150.rst),
+       and the new insertion delays are given in the Liberty views and the
+       integration notes.
+     - runs/release-2.0.rst (insertion delay and skew by region, 1.1
+       against 2.0); doc/integration.rst; the views held by sign-off's
+       ``rebuilt`` check
+   * - 21
+     - The changed revisions cannot be rebuilt by their own scripts: both
+       RTL patches hook the configuration write and read paths that 2.0
+       rewrites, and the polarity change used all three spare flops of the
+       ring controller's island, so one more flop finds no spare.
+     - serious
+     - Both patches are redone on the 2.0 RTL, the polarity change is mapped
+       again, and the ring controller's island holds five flops, the four
+       that the change needs and one to spare.
+     - the derated change report (limit 250) and the polarity change report
+       (metal only) on the 2.0 base; the spare mapping of the polarity
+       change; sign-off of both revisions
