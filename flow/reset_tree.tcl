@@ -168,7 +168,7 @@ proc build_levels {loads prefix first_level {least_levels 0}} {
       set x [expr {$sum_x / [llength $cluster]}]
       set y [expr {$sum_y / [llength $cluster]}]
       set buffer [new_cell $master "${prefix}_${level}_$index" $x $y]
-      set net [odb::dbNet_create [ord::get_db_block] "${prefix}_${level}_$index"]
+      set net [odb::dbNet_create [ord::get_db_block] "${prefix}_${level}_${index}_net"]
       [$buffer findITerm X] connect $net
       foreach load $cluster {
         [lindex $load 2] connect $net
@@ -231,7 +231,7 @@ foreach parity {0 1} prefix {reset_tree reset_tree_inverted} {
   set top_net $root
   if {$parity} {
     set inverter [new_cell $reset_tree_inverter "${prefix}_root" $root_x $root_y]
-    set top_net [odb::dbNet_create $block "${prefix}_root"]
+    set top_net [odb::dbNet_create $block "${prefix}_root_net"]
     [$inverter findITerm A] connect $root
     [$inverter findITerm Y] connect $top_net
     incr total_cells

@@ -243,7 +243,8 @@ proc hold_spare_flops {held} {
 # Lay a line of repeaters from one point to another
 # The line runs along a lane at lane_y to the end's column and then up or down to the end, with a
 # repeater every spacing and none on a macro (boxes in blocked), the last at the end. It returns the
-# net that the last repeater drives. Coordinates are in database units.
+# net that the last repeater drives. Coordinates are in database units. Nets take their driver's name
+# with _net added, since a netlist cannot give a cell and a wire one name.
 proc lay_repeaters {driving start_x start_y end_x end_y lane_y spacing master_name prefix sig_type blocked} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -281,7 +282,7 @@ proc lay_repeaters {driving start_x start_y end_x end_y lane_y spacing master_na
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {($y / $row) * $row}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $driving
-    set driving [odb::dbNet_create $block $name]
+    set driving [odb::dbNet_create $block ${name}_net]
     $driving setSigType $sig_type
     [$buffer findITerm X] connect $driving
     incr index
