@@ -605,6 +605,93 @@ module command_order_tb;
     end
   endtask
 
+  // Matching samples while idle
+
+  task automatic send_matches(logic [63:0] sample, int count);
+    repeat (count) sample_queue.push_back({1'b1, sample});
+    wait_samples();
+    capture_cycles(8);
+  endtask
+
+  // The replies compare the status and the count of counter 0 with the model, and the capture side
+  // checks trigger_out in every cycle
+  task automatic test_idle_samples();
+    int state_registers[$] = '{'h001, 'h282, 'h283};
+    logic [63:0] match;
+
+    note("pattern 0 triggers and counts in levels 0 and 1, post-trigger depth 0");
+    match = random64();
+    for (int word = 0; word < 4; word++) begin
+      write_register('h100 + word, match[16 * word +: 16]);
+      write_register('h104 + word, 16'hffff);
+    end
+    write_register('h280, 16'd1000);
+    write_register('h300, 16'h0001);
+    write_register('h302, control(0, 1, 1, 8'h01));
+    write_register('h310, 16'h0001);
+    write_register('h312, control(0, 0, 1, 8'h01));
+    write_register('h002, 16'd0);
+    wait_replies();
+    read_back(state_registers);
+
+    note("matching samples after reset, never armed");
+    send_matches(match, 40);
+    read_back(state_registers);
+
+    note("capture ended by its post-trigger count at the first matching sample");
+    arm_quietly();
+    trigger_edges.delete();
+    drive(1'b1, match);
+    capture_cycles(30);
+    if (model.armed) fail("the model is still armed after the trigger line");
+    if (trigger_edges.size() != 1) fail($sformatf("%0d trigger pulses in the capture, expected 1", trigger_edges.size()));
+    read_back(state_registers);
+
+    note("matching samples after the capture ended");
+    trigger_edges.delete();
+    send_matches(match, 40);
+    if (trigger_edges.size() != 0) fail($sformatf("%0d trigger pulses while idle", trigger_edges.size()));
+    read_back(state_registers);
+
+    note("matching samples after a capture ended by STOP");
+    arm_quietly();
+    stop_quietly();
+    trigger_edges.delete();
+    send_matches(match, 40);
+    if (trigger_edges.size() != 0) fail($sformatf("%0d trigger pulses while idle", trigger_edges.size()));
+    read_back(state_registers);
+  endtask
+
+  // Repeated reads
+
+  // Pick another writable register of the same unit, or -1 where there is none
+  function int neighbour(int address);
+    if (model.access(12'(address ^ 1)) == READ_WRITE) return address ^ 1;
+    if (model.access(12'(address - 1)) == READ_WRITE) return address - 1;
+    return -1;
+  endfunction
+
+  // Leave other write data in the unit ahead of each read pair, so that a read which also loads the
+  // register shows on the second read
+  task automatic test_reads_repeated();
+    int addresses[$];
+
+    for (int address = 0; address < 'h400; address++)
+      if (model.access(12'(address)) == READ_WRITE) addresses.push_back(address);
+    note($sformatf("%0d registers: write, write a neighbour, read twice", addresses.size()));
+    foreach (addresses[i]) begin
+      logic [15:0] value;
+      int other;
+      value = fresh_value(addresses[i]);
+      other = neighbour(addresses[i]);
+      write_register(addresses[i], value);
+      if (other >= 0) write_register(other, value_other_than(addresses[i], value));
+      read_register(addresses[i]);
+      read_register(addresses[i]);
+    end
+    wait_replies();
+  endtask
+
   // Watchdog and run
 
   initial begin
@@ -658,6 +745,8 @@ module command_order_tb;
       "arm_after_write": test_arm_after_write();
       "write_while_draining": test_write_while_draining();
       "readout_held": test_readout_held();
+      "idle_samples": test_idle_samples();
+      "reads_repeated": test_reads_repeated();
       default: fail({"unknown test ", test_name});
     endcase
     wait_replies();

@@ -5,9 +5,12 @@ COMMAND_ORDER_BENCH = tb/capture_model.sv tb/command_order_tb.sv
 COMMAND_ORDER_PERIODS = 8.695 6.666
 
 # Broken copies as patch:run, where the run must fail on the copy and pass on rtl/
-# Each patch edits the pattern comparator, so a rework of that module can leave it unable to apply, and the target then fails.
-COMMAND_ORDER_CASES = late_strobe:write_after_write late_strobe:arm_after_write \
-                      stale_read:read_after_write late_data:write_after_write
+# The patches edit the pattern comparator and the command decoder, so a rework of either can leave one unable to apply, and the target then fails.
+# A decoder that answers WRITE and ARM without waiting is left out, because no port shows it. The next command's strobe still
+# comes three cycles after the write's, so a read samples the register two cycles after it loads, and an ARM's first compare comes four cycles after.
+COMMAND_ORDER_CASES = staged_data:write_after_write staged_data:arm_after_write \
+                      early_read:read_after_write \
+                      late_landing:read_after_write late_landing:arm_after_write
 COMMAND_ORDER_RUNS = $(sort $(foreach case,$(COMMAND_ORDER_CASES),$(lastword $(subst :, ,$(case)))))
 
 .PHONY: command-order-bad
@@ -27,7 +30,8 @@ command-order-bad: $(RTL) $(COMMAND_ORDER_BENCH) $(wildcard tests/cases/command_
 	@for entry in $(COMMAND_ORDER_CASES); do \
 	    case=$${entry%%:*}; test=$${entry##*:}; copy=$(COMMAND_ORDER_DIR)/$$case; \
 	    rm -rf $$copy; mkdir -p $$copy; cp $(RTL) $$copy/; \
-	    patch -s -d $$copy -p1 < tests/cases/command_order_$$case.patch; \
+	    patch -s -d $$copy -p1 < tests/cases/command_order_$$case.patch \
+	        || { echo "command-order-bad: FAIL, command_order_$$case.patch does not apply to rtl/"; exit 1; }; \
 	    for period in $(COMMAND_ORDER_PERIODS); do \
 	        log=$(COMMAND_ORDER_DIR)/$$case.$$test.$$period.log; \
 	        echo "command-order-bad: $$test at $$period ns must fail on $$case"; \
