@@ -136,3 +136,41 @@ Two survivors remain, and both are equivalent:
   makes none in its last state or in idle. Reads are issued only in the read
   phases, and the bank of a read is compared only where the read was issued.
   The next start clears the count.
+
+Release 2.0
+-----------
+
+The mutant run on the release 2.0 RTL (commit cb8e8d3), with its staged
+configuration bus and the decoder's waits, caught 28 of 30 in all modules
+and 18 of 20 in control logic. Three mutants survived that release 1.1's
+bench had caught or that had not been drawn:
+
+- 24, ``arm_request`` inverted in the idle state of the ring controller's
+  ``capture_open``, and 106, the constant of ``capture_end`` inverted there.
+  Both leave ``capture_open`` high while the engine is idle. Release 1.1's
+  ``random`` run with seed 2 had caught both by chance, through a counter
+  read and ``trigger_out`` while idle, and the new command timing takes that
+  run another way.
+- 111, a level's store pattern strobe taken on any staged address of its
+  register, reads included. The register then reloads the unit's last write
+  data on a read.
+
+The command order bench got two runs for them. ``idle_samples`` drives
+samples that match the trigger while the engine is idle (after reset, and
+after a capture ended by its count and by ``STOP``), and checks
+``trigger_out`` in every cycle and the status and a counter after each phase.
+``reads_repeated`` writes each of the 165 writable registers, writes another
+register of the same unit, and reads the first one twice.
+
+========================  =============  =============
+Figure                    2.0, before    2.0, after
+========================  =============  =============
+Mutants, all modules      28 of 30       29 of 30
+Mutants, control logic    18 of 20       20 of 20
+Lines covered             99.63%         99.63%
+Branches covered          98.49%         98.49%
+========================  =============  =============
+
+The memory test's step count (the second survivor above) still survives and
+is equivalent as argued there. The first, ``line_has_trigger`` without reset,
+was not drawn in these runs.
