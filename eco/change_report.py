@@ -120,8 +120,8 @@ def compare(base, changed, library):
     return added, removed, resized, moved, fill
 
 
-def check_clocks(base, changed, library, new_flops, config_patterns, problems, lines):
-    """Check that each new flop hangs on a leaf of the tree that clocks the configuration register."""
+def check_clocks(base, changed, library, new_flops, gated_patterns, config_patterns, problems, lines):
+    """Check that each new flop hangs on a leaf of the tree, the gated ones on a leaf of the configuration register."""
     # Every clock net of the change must exist in the base with the same driver
     for net in sorted(changed.clock_nets):
         driver = changed.driver(net, library)
@@ -147,7 +147,8 @@ def check_clocks(base, changed, library, new_flops, config_patterns, problems, l
             problems.append(f"{flop} is clocked from {net}, whose driver {driver[0]} changed")
         sinks = [inst for inst, pin in base.nets[net] if pin == "CLK"]
         config = [inst for inst in sinks if any(fnmatch.fnmatchcase(inst, pattern) for pattern in config_patterns)]
-        if not config:
+        gated = any(fnmatch.fnmatchcase(flop, pattern) for pattern in gated_patterns)
+        if gated and not config:
             problems.append(f"{flop} is clocked from {net}, which clocks no flop of the configuration register")
         lines.append(f"  {flop}: {net} from {driver[0]} ({base.cells[driver[0]][0]}), "
                      f"{len(sinks)} sinks in the base, {len(config)} of the configuration register")
@@ -188,8 +189,10 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist of the changed layout")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF, once a file")
     parser.add_argument("--limit", type=int, default=250, help="most cells added and moved together")
-    parser.add_argument("--new-flops", default="ring_controller.stripe_disable*")
-    parser.add_argument("--expect-flops", type=int, default=3, help="number of new flops that must match")
+    parser.add_argument("--new-flops", default="ring_controller.stripe_disable*,ring_controller.config_data*1[123]*")
+    parser.add_argument("--expect-flops", type=int, default=6, help="number of new flops that must match")
+    parser.add_argument("--gated-flops", default="ring_controller.stripe_disable*",
+                        help="new flops that belong on the gated leaves of the configuration register")
     parser.add_argument("--config-flops", default="ring_controller.post_depth*,ring_controller.close_trigger_line*")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--capture-chains", default="0-6")
@@ -230,7 +233,8 @@ def main():
     if len(new_flops) != options.expect_flops:
         problems.append(f"{len(new_flops)} new flops match {options.new_flops}, {options.expect_flops} expected")
     lines.append(f"New flops: {len(new_flops)}")
-    check_clocks(base, changed, library, new_flops, options.config_flops.split(","), problems, lines)
+    check_clocks(base, changed, library, new_flops, options.gated_flops.split(","), options.config_flops.split(","),
+                 problems, lines)
     log(f"reading {options.netlist}")
     lines.append("Scan chains of the new flops")
     check_chains(options.netlist, new_flops, options.chains, chain_set(options.capture_chains), problems, lines)

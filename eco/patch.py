@@ -560,7 +560,8 @@ class Patch:
 
     def implement(self, net, place):
         """Give a routed net that carries the function of a revised net, copying gates where needed."""
-        if net in self.memo:
+        # A cached net that lies behind the net being replaced would close a loop through the copy.
+        if net in self.memo and self.memo[net] not in self.excluded:
             return self.tap([self.memo[net]], place)
         value = self.revised_sim.value(net)
         driver = self.revised.driver.get(net)

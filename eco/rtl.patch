@@ -2,7 +2,7 @@ Stripe-disable revision of the capture engine RTL
 
 --- a/rtl/capture_engine.sv
 +++ b/rtl/capture_engine.sv
-@@ -105,6 +105,7 @@
+@@ -113,6 +113,7 @@
      logic [255:0]        line_data;
      logic                line_has_trigger;
      logic                armed;
@@ -10,7 +10,7 @@ Stripe-disable revision of the capture engine RTL
      logic                arm_request;
      logic                stop_request;
  
-@@ -132,6 +133,7 @@
+@@ -140,6 +141,7 @@
      logic [10:0]         readout_line;
      logic                readout_end;
      logic                memory_test_start;
@@ -18,15 +18,15 @@ Stripe-disable revision of the capture engine RTL
      logic                memory_test_done;
      logic [11:0]         failing_banks;
      logic                memory_test_request;
-@@ -317,6 +319,7 @@
-         .arm_request        (arm_request),
-         .stop_request       (stop_request),
+@@ -347,6 +349,7 @@
+         .arm_request        (staged_arm_request),
+         .stop_request       (staged_stop_request),
          .armed              (armed),
 +        .stripe_disable     (stripe_disable),
          .arm                (arm),
          .capture_open       (capture_open),
          .pack_enable        (pack_enable),
-@@ -376,15 +379,17 @@
+@@ -406,15 +409,17 @@
          stripe_select #(
              .STRIPE(s)
          ) select (
@@ -53,7 +53,7 @@ Stripe-disable revision of the capture engine RTL
          );
  
          sram_bank bank0 (
-@@ -468,6 +473,7 @@
+@@ -498,6 +503,7 @@
          .cfg_write_data   (cfg_write_data),
          .cfg_read_data    (cfg_read_data),
          .armed            (armed),
@@ -61,7 +61,7 @@ Stripe-disable revision of the capture engine RTL
          .arm_request      (arm_request),
          .stop_request     (stop_request),
          .reply_valid      (reply_valid),
-@@ -479,6 +485,7 @@
+@@ -509,6 +515,7 @@
          .readout_start    (readout_start),
          .readout_done     (readout_done),
          .memory_test_start(memory_test_start),
@@ -95,7 +95,7 @@ Stripe-disable revision of the capture engine RTL
  
      localparam logic [15:0] REVISION = 16'h0001;
  
-@@ -85,6 +88,10 @@
+@@ -94,6 +97,10 @@
      assign reply_opcode = opcode;
      assign reply_address = address;
  
@@ -106,7 +106,7 @@ Stripe-disable revision of the capture engine RTL
      // Classify the address
      assign pattern_register = address[11:8] == 4'h1 && 32'(address[7:4]) < PATTERNS && address[3:0] < 4'd12;
      assign range_register = address[11:4] == 8'h20 && address[1:0] != 2'd3;
-@@ -150,6 +157,9 @@
+@@ -163,6 +170,9 @@
                              if (armed) begin
                                  reply_kind <= KIND_ERROR;
                                  reply_payload <= ENGINE_ARMED;
@@ -115,7 +115,7 @@ Stripe-disable revision of the capture engine RTL
 +                                reply_payload <= NO_STRIPE;
                              end else begin
                                  arm_request <= 1'b1;
-                             end
+                                 wait_count <= 2'(ARM_LANDED);
 --- a/rtl/line_sequence.sv
 +++ b/rtl/line_sequence.sv
 @@ -2,15 +2,27 @@
@@ -160,44 +160,50 @@ Stripe-disable revision of the capture engine RTL
  
      output logic         arm,
      output logic         capture_open,
-@@ -67,6 +68,9 @@
+@@ -66,9 +67,11 @@
+     capture_state_t state;
  
+     logic           config_write;
+-    logic [10:0]    config_data;
++    logic [13:0]    config_data;
      logic [10:0]    post_depth;
      logic           config_clk;
-+    logic           config_write;
 +    logic           field_change;
 +    logic [2:0]     write_stripe_disable;
  
      logic [10:0]    write_pointer;
      logic [10:0]    write_first;
-@@ -92,10 +96,13 @@
-     assign armed = state != IDLE;
+@@ -101,12 +104,14 @@
+         end else begin
+             config_write <= cfg_write && cfg_address == CONFIG_ADDRESS;
+             if (cfg_write && cfg_address == CONFIG_ADDRESS) begin
+-                config_data <= cfg_write_data[10:0];
++                config_data <= cfg_write_data[13:0];
+             end
+         end
+     end
  
      // Ring configuration register
-+    assign config_write = cfg_write & (cfg_address == CONFIG_ADDRESS);
-+    assign field_change = config_write & (cfg_write_data[13:11] != stripe_disable);
++    assign field_change = config_write & (config_data[13:11] != stripe_disable);
 +
      // Open the gate during reset as well, because a simulator that starts with the reset already low gives the gated flops no edge to reset on.
      clock_gate config_gate (
          .clk      (clk),
--        .enable   (~rst_n | (cfg_write & (cfg_address == CONFIG_ADDRESS))),
-+        .enable   (~rst_n | config_write),
-         .scan_en  (scan_en),
-         .gated_clk(config_clk)
-     );
-@@ -104,9 +111,11 @@
+@@ -119,9 +124,11 @@
          if (!rst_n) begin
              post_depth <= '0;
              close_trigger_line <= 1'b1;
 +            stripe_disable <= '0;
          end else begin
-             post_depth <= cfg_write_data[10:0];
-             close_trigger_line <= cfg_write_data[10:0] == 11'd0;
-+            stripe_disable <= cfg_write_data[13:11];
+-            post_depth <= config_data;
+-            close_trigger_line <= config_data == 11'd0;
++            post_depth <= config_data[10:0];
++            close_trigger_line <= config_data[10:0] == 11'd0;
++            stripe_disable <= config_data[13:11];
          end
      end
  
-@@ -119,25 +128,31 @@
+@@ -134,25 +141,31 @@
          end else if (cfg_read && cfg_address == STATUS_ADDRESS) begin
              cfg_read_data <= status;
          end else if (cfg_read && cfg_address == CONFIG_ADDRESS) begin
@@ -211,7 +217,7 @@ Stripe-disable revision of the capture engine RTL
      // Line pointers
 +    // Give the write sequence the field being written, so that a write that changes the field moves
 +    // the write pointer to the new first line at the same edge.
-+    assign write_stripe_disable = config_write ? cfg_write_data[13:11] : stripe_disable;
++    assign write_stripe_disable = config_write ? config_data[13:11] : stripe_disable;
 +
      line_sequence write_sequence (
 -        .line      (write_pointer),
@@ -238,7 +244,7 @@ Stripe-disable revision of the capture engine RTL
      );
  
      // End conditions of a capture
-@@ -202,7 +217,7 @@
+@@ -217,7 +230,7 @@
              trigger_seen <= 1'b0;
              trigger_line <= '0;
              lines_remaining <= '0;

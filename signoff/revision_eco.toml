@@ -11,8 +11,8 @@ gds = "build/capture_engine/eco.gds"
 [frozen]
 start = "build/capture_engine/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["ring_controller.stripe_disable*"]
-reason = "the three flops of the stripe-disable field are new sinks on the clock leaves of the ring configuration register"
+except = ["ring_controller.stripe_disable*", "ring_controller.config_data*1[123]*"]
+reason = "the three flops of the stripe-disable field and the three that carry its write data with the strobe are new sinks on the clock leaves of the ring configuration register"
 
 # Released views, held to the ones rebuilt from this layout by make views
 [[rebuilt]]

@@ -100,6 +100,16 @@ class Netlist:
     def resolve(self, net):
         return self.aliases.get(net, net)
 
+    def buffered_from(self, net):
+        """Follow a net back through buffers, which repair may put on test_mode, to its source net."""
+        net = self.resolve(net)
+        for _ in range(32):
+            driver = self.drivers.get(net)
+            if driver is None or not driver[0].master.startswith("sg13g2_buf_"):
+                return net
+            net = self.resolve(driver[0].net("A") or "")
+        return net
+
     def scan_flops(self):
         return [instance for instance in self.instances.values() if "SCD" in instance.connections]
 
@@ -124,7 +134,7 @@ class Netlist:
                     continue
                 gate = next((pins for prefix, pins in TEST_MODE_GATES.items()
                              if instance.master.startswith(prefix)), None)
-                if gate and pin == gate[0] and self.resolve(instance.net(gate[2]) or "") == self.resolve("test_mode"):
+                if gate and pin == gate[0] and self.buffered_from(instance.net(gate[2]) or "") == self.resolve("test_mode"):
                     output = instance.net(gate[1])
                     if output:
                         pending.append((output, inverted))
