@@ -35,7 +35,7 @@ polarity-lint: polarity-rtl
 	$(if $(GATE_MODELS),,$(error $@: GATE_MODELS is not defined, run it through the root Makefile))
 	@printf '`verilator_config\nlint_off -file "$(KIT)/*"\n' > $(POLARITY_BUILD)/kit.vlt
 	$(POLARITY_LINT) $(RTL) > $(POLARITY_BUILD)/lint_base.log 2>&1
-	$(POLARITY_LINT) eco/polarity/lint.vlt $(POLARITY_RTL)/*.sv > $(POLARITY_BUILD)/lint.log 2>&1
+	$(POLARITY_LINT) $(POLARITY_RTL)/*.sv > $(POLARITY_BUILD)/lint.log 2>&1
 	@$(call polarity_warnings,$(POLARITY_BUILD)/lint_base.log) > $(POLARITY_BUILD)/lint_base.txt
 	@$(call polarity_warnings,$(POLARITY_BUILD)/lint.log) > $(POLARITY_BUILD)/lint.txt
 	@echo "polarity-lint: $$(grep -c '' < $(POLARITY_BUILD)/lint_base.txt) warnings on the base, $$(grep -c '' < $(POLARITY_BUILD)/lint.txt) on the patched copy"

@@ -35,7 +35,7 @@ Trigger-polarity revision of the capture engine RTL
      // Configuration bus
      logic                cfg_write;
      logic                cfg_read;
-@@ -249,13 +268,21 @@
+@@ -257,13 +276,21 @@
          .triggered         (triggered)
      );
  
@@ -58,19 +58,19 @@ Trigger-polarity revision of the capture engine RTL
      // Records and lines
      record_builder record_builder (
          .clk               (capture_clk),
-@@ -309,11 +336,13 @@
+@@ -339,11 +366,13 @@
          .clk                (capture_clk),
          .rst_n              (capture_reset_n),
          .scan_en            (scan_en),
 +        .polarity_rst_n     (polarity_reset_n),
-         .cfg_write          (cfg_write),
-         .cfg_read           (cfg_read),
-         .cfg_address        (cfg_address),
-         .cfg_write_data     (cfg_write_data),
+         .cfg_write          (staged_write),
+         .cfg_read           (staged_read),
+         .cfg_address        (staged_address),
+         .cfg_write_data     (staged_write_data),
          .cfg_read_data      (ring_read_data),
 +        .trigger_polarity   (trigger_polarity),
-         .arm_request        (arm_request),
-         .stop_request       (stop_request),
+         .arm_request        (staged_arm_request),
+         .stop_request       (staged_stop_request),
          .armed              (armed),
 --- a/rtl/command_decoder.sv
 +++ b/rtl/command_decoder.sv
@@ -81,8 +81,8 @@ Trigger-polarity revision of the capture engine RTL
 -    localparam logic [15:0] REVISION = 16'h0001;
 +    localparam logic [15:0] REVISION = 16'h0002;
  
-     decoder_state_t state;
-     logic [31:0]    command;
+     localparam int STAGE_DEPTH = 1;
+     localparam int UNIT_DEPTH = 1;
 --- a/rtl/ring_controller.sv
 +++ b/rtl/ring_controller.sv
 @@ -4,12 +4,14 @@
@@ -100,40 +100,36 @@ Trigger-polarity revision of the capture engine RTL
  
      input  logic         arm_request,
      input  logic         stop_request,
-@@ -93,9 +95,13 @@
- 
-     // Ring configuration register
-     // Open the gate during reset as well, because a simulator that starts with the reset already low gives the gated flops no edge to reset on.
-+    logic           config_enable;
-+
-+    assign config_enable = ~rst_n | (cfg_write & (cfg_address == CONFIG_ADDRESS));
-+
-     clock_gate config_gate (
-         .clk      (clk),
--        .enable   (~rst_n | (cfg_write & (cfg_address == CONFIG_ADDRESS))),
-+        .enable   (config_enable),
-         .scan_en  (scan_en),
-         .gated_clk(config_clk)
-     );
-@@ -110,6 +116,17 @@
+@@ -125,6 +127,28 @@
          end
      end
  
 +    // Trigger polarity
-+    // The bit has a reset of its own and a plain enable on the free-running clock, so that a capture
-+    // reset alone keeps it. The enable is the configuration register's, without its reset term.
++    // Bit 14 of a write of 0x002 is registered together with its strobe, as config_data is, and the
++    // bit takes it with config_write, at the edge at which post_depth loads. The bit has a reset of
++    // its own and a plain enable on the free-running clock, so that a capture reset alone keeps it.
++    logic           polarity_data;
++
++    always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            polarity_data <= 1'b0;
++        end else if (cfg_write && cfg_address == CONFIG_ADDRESS) begin
++            polarity_data <= cfg_write_data[14];
++        end
++    end
++
 +    always_ff @(posedge clk or negedge polarity_rst_n) begin
 +        if (!polarity_rst_n) begin
 +            trigger_polarity <= 1'b0;
-+        end else if (config_enable && rst_n) begin
-+            trigger_polarity <= cfg_write_data[14];
++        end else if (config_write) begin
++            trigger_polarity <= polarity_data;
 +        end
 +    end
 +
      // Register reads
      assign status = {5'd0, sequencer_level, 5'd0, wrapped, triggered, armed};
  
-@@ -119,7 +136,7 @@
+@@ -134,7 +158,7 @@
          end else if (cfg_read && cfg_address == STATUS_ADDRESS) begin
              cfg_read_data <= status;
          end else if (cfg_read && cfg_address == CONFIG_ADDRESS) begin
