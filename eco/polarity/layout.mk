@@ -8,24 +8,30 @@ POLARITY_LAYOUT_CHECKS = polarity-map-bad polarity-layout polarity-changes polar
 # cells), so that the crossing of the die stays near its least delay.
 POLARITY_REACH = 600
 
-# The polarity flop and its two reset stages take the flops of the ring controller's island, where the
-# write decode of 0x002 and the read-back are local, so only the bit's static output crosses the die.
-POLARITY_MAP_FLAGS = --island 'ring_controller.trigger_polarity*=ring' --island 'capture_host_reset*=ring'
+# The polarity flop, its data stage and its two reset stages take the flops of the ring controller's
+# island, where the write decode of 0x002 and the read-back are local, so only the bit's static output
+# crosses the die.
+POLARITY_MAP_FLAGS = --island 'ring_controller.trigger_polarity*=ring' --island 'ring_controller.polarity_data*=ring' \
+    --island 'capture_host_reset*=ring'
 include eco/polarity/map.mk
 
 .PHONY: polarity-layout polarity-changes polarity-changes-bad polarity-signoff
 
 # Rewire the spare cells and route the changed nets alone, then splice their wires into the base
-$(STAMPS)/polarity.md5: $(BUILD)/final.def $(POLARITY_CHANGE) eco/polarity/splice.py scripts/def_to_gds.py \
+$(STAMPS)/polarity.md5: $(BUILD)/final.def $(POLARITY_CHANGE) eco/polarity/splice.py eco/polarity/hold_upper.py scripts/def_to_gds.py \
         $(call sources,flow/polarity.tcl) $(call sources,flow/polarity_finish.tcl) $(FUNC_SDC) FORCE
 	$(call stamp)
 
 $(BUILD)/polarity.odb $(BUILD)/polarity.def $(BUILD)/polarity.v $(BUILD)/polarity.gds: private CAPTURE_PERIOD = $(STANDARD_PERIOD)
 $(BUILD)/polarity.odb $(BUILD)/polarity.def $(BUILD)/polarity.v $(BUILD)/polarity.gds &: $(STAMPS)/polarity.md5
 	@echo "polarity: metal-only change on the spare cells of the routed base"
-	POLARITY_CHANGE=$(abspath $(POLARITY_CHANGE)) $(call run_pnr,flow/polarity.tcl,polarity)
+	python3 eco/polarity/hold_upper.py --def $(BUILD)/final.def --changes $(POLARITY_CHANGE) \
+	    --out $(BUILD)/polarity_base.def
+	POLARITY_CHANGE=$(abspath $(POLARITY_CHANGE)) POLARITY_BASE_DEF=$(abspath $(BUILD)/polarity_base.def) \
+	    $(call run_pnr,flow/polarity.tcl,polarity)
 	python3 eco/polarity/splice.py --open $(BUILD)/polarity_open.def --routed $(BUILD)/polarity_routed.def \
-	    --nets $(BUILD)/polarity_nets.txt --out $(BUILD)/polarity.def
+	    --nets $(BUILD)/polarity_nets.txt --kept $(BUILD)/polarity_kept.txt --base $(BUILD)/final.def \
+	    --out $(BUILD)/polarity.def
 	$(call run_pnr,flow/polarity_finish.tcl,polarity_finish)
 
 polarity-layout: $(BUILD)/polarity.odb $(BUILD)/polarity.def $(BUILD)/polarity.v $(BUILD)/polarity.gds
