@@ -6,7 +6,7 @@ PICTURE_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 SIGNOFF_RUN ?= build/signoff/capture_engine-base
 WORST_PATHS_BAD = $(BUILD)/worst_paths_bad
 
-.PHONY: unit-picture unit-picture-final worst-paths worst-paths-bad hold-classes cell-table setup-by-unit
+.PHONY: unit-picture unit-picture-final worst-paths worst-paths-bad hold-classes cell-table setup-by-unit clock-regions
 
 # Cells coloured by unit
 $(BUILD)/%_units.png: $(BUILD)/%.def scripts/unit_picture.py
@@ -73,3 +73,10 @@ $(BUILD)/setup_by_unit_$(SLACK_STAGE).txt: $(BUILD)/$(SLACK_STAGE).odb scripts/s
 	@cat $@
 
 setup-by-unit: $(BUILD)/setup_by_unit_$(SLACK_STAGE).txt
+
+# Clock insertion delay and skew by region of the finished layout
+$(BUILD)/clock_regions.txt: $(BUILD)/final.odb scripts/clock_regions.tcl scripts/clock_report.tcl $(FUNC_SDC)
+	REGIONS_DB=$(abspath $<) REGIONS_OUT=$@ $(call run_pnr,scripts/clock_regions.tcl,clock_regions)
+	@cat $@
+
+clock-regions: $(BUILD)/clock_regions.txt
