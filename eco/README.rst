@@ -21,8 +21,10 @@ Module                  Change
 ======================  ==========================================================
 ``ring_controller``     holds the field in three new flops (``stripe_disable``)
                         behind the clock gate of the configuration register,
-                        returns it in bits 13:11 of a read, and empties the
-                        ring when a write changes it
+                        loads them from three more (bits 13:11 of
+                        ``config_data``) that register the write data with its
+                        strobe, returns the field in bits 13:11 of a read, and
+                        empties the ring when a write changes it
 ``line_sequence``       takes the field and gives the first line, the next
                         line and the last line over the enabled stripes
 ``stripe_select``       never selects a disabled stripe outside the memory test
@@ -51,11 +53,18 @@ A few details are not obvious from the specification:
   field cannot change while armed, so the two cases never meet.
 - The read-data flops for bits 13:11 of the ring controller exist in the base
   netlist with their inputs tied low. The change only connects them.
+- The configuration bus of release 2.0 reaches the ring controller one stage
+  after the decoder, and the ring controller registers the strobe and the data
+  of 0x002 once more before the gated register loads. The field travels with
+  that strobe, so it loads at the edge at which ``post_depth`` loads, three
+  edges after the decoder's strobe. The decoder replies to a write only after
+  that edge, so an ``ARM`` sent right behind a write of the field is decided on
+  the new field.
 
 For the layout change, note that ``memory_test_busy`` runs from the decoder
 in the east strip to the three stripe selects in the channels, and
 ``stripe_disable`` from the ring controller in the west region to the
-channels and to the decoder. Both are long nets and need buffers. The three
+channels and to the decoder. Both are long nets and need buffers. The six
 new flops need the same scan swap as every other flop and a place in one of
 the capture-domain chains.
 
@@ -98,45 +107,25 @@ the testbench of the derated revision.
 Results
 -------
 
-Synthesis of both copies at the slow corner, with six pattern comparators
-(``make synth`` and ``make eco-synth``):
+Synthesis of both copies of the release 2.0 RTL at the slow corner, with six
+pattern comparators and the fast grade's capture period (``make synth`` and
+``make eco-synth``):
 
 ==============  ===========  ===========  ==========
 Figure          Base         Derated      Difference
 ==============  ===========  ===========  ==========
-Cells           25,541       25,632       +91
-Registers       6,341        6,344        +3
-Area (um2)      2,293,167.0  2,293,868.3  +701.3
+Cells           26,384       26,532       +148
+Registers       6,941        6,947        +6
 ==============  ===========  ===========  ==========
 
-The three new registers are ``ring_controller.stripe_disable[2:0]``, and
-every register name of the base is found in the derated netlist. By unit,
-``ring_controller`` grows by 55 cells. The other units, the changed
-``command_decoder`` and ``stripe_select`` among them, move by up to 18 cells
-either way, because synthesis places logic near their borders differently.
-The line sequences are counted within the ring controller. The worst path is
-in the trigger counters in both netlists and does not touch the change.
+The six new registers are ``ring_controller.stripe_disable[2:0]`` and
+``ring_controller.config_data[13:11]``, and every register name of the base
+is found in the derated netlist. Lint adds no warning: both copies give the
+seven warnings of the base RTL.
 
-Lint adds no warning. Both copies give the same seven warnings of the base
-RTL (five unconnected output pins, the unused ``scan_in`` and unused bits of
-``cfg_write_data``, which narrow from 15:11 to 15:14).
-
-The bench runs on the patched copy give these results:
-
-=================================  ====================  ========================
-Bench                              Runs passed           Note
-=================================  ====================  ========================
-base bench, unchanged              8 of 9                ``registers`` fails
-base bench, field held at zero     9 of 9                13 of 13 items
-=================================  ====================  ========================
-
-The ``registers`` run fails as the specification requires. It reads 0x002
-after writing 0xffff and sees the field::
-
-    fail run/test=registers: BENCH FAIL registers at 15778.700 ns: readout word 395 expected 22002000000007ff seen 2200200000003fff
-
-With the field held at zero, the figures match the base exactly
-(``bench_cycles=19742``, trigger latency 4, one record per cycle).
+The base bench passes every run on the patched copy with the field held at
+zero (``make eco-bench``, 13 of 13 items), and the derated bench passes all
+its runs (16 of 16 items), at 8.695 ns and at 6.666 ns.
 
 Layout change
 -------------

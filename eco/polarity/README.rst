@@ -9,9 +9,9 @@ revision".
 
 As for the derated revision, ``rtl/`` is never edited. The change is kept as
 a unified diff, ``rtl.patch``, which is applied to a copy of the RTL and then
-made on the routed base layout with spare cells and metal alone. It adds one
-flop, two reset stages, an OR and an XOR, and renames no register of the
-base.
+made on the routed base layout with spare cells and metal alone. It adds the
+bit's flop with a data stage, two reset stages, an OR and an XOR, and renames
+no register of the base.
 
 Changes
 -------
@@ -19,10 +19,11 @@ Changes
 =====================  ===========================================================
 Module                 Change
 =====================  ===========================================================
-``ring_controller``    holds the bit in a new flop, ``trigger_polarity``, with its
-                       own reset and the configuration register's write enable
-                       (``config_enable``) without its reset term, and returns
-                       it in bit 14 of a read of 0x002
+``ring_controller``    registers bit 14 of a write of 0x002 with its strobe
+                       (``polarity_data``), holds the bit in a new flop,
+                       ``trigger_polarity``, with its own reset and the
+                       registered write strobe (``config_write``) as enable, and
+                       returns it in bit 14 of a read of 0x002
 ``capture_engine``     takes ``host_rst_n`` into the capture domain through two
                        stages (``capture_host_reset_first``,
                        ``capture_host_reset_n``), ORs it with the synchronized
@@ -36,15 +37,13 @@ A few details are not obvious from the specification:
 
 - The new flop is not placed behind the clock gate of the configuration
   register. That gate is held open during a capture reset, and a flop behind
-  it that the capture reset does not clear would load bit 14 of the command
-  register in every cycle of the reset. The flop therefore runs on the
-  free-running capture clock and is enabled by a write to 0x002. Its enable
-  is the gate's enable qualified by the ring controller's reset, because the
-  routed base holds that enable as a net beside the ring controller and holds
-  the write strobe alone only in the command decoder, across the die. Lint
-  reports the reset taken as data (SYNCASYNCNET), and ``lint.vlt`` waives that
-  one message for the patched copy: the reset is released synchronously, and
-  its assertion drops the decoder's write strobe at the same time.
+  it that the capture reset does not clear would load in every cycle of the
+  reset. The flop therefore runs on the free-running capture clock with the
+  registered write strobe of 0x002 as its enable, which the capture reset
+  clears. Its data comes from ``polarity_data``, which registers bit 14 with
+  the same strobe, because the configuration bus of release 2.0 moves as one
+  word and a register loads the data that travelled with its own strobe. The
+  bit therefore loads at the edge at which ``post_depth`` loads.
 - The reset of the bit is the OR of two synchronized resets on the same
   clock. Synthesis warns that it can pulse when one releases at the edge at
   which the other port is asserted. The interface leaves exactly that case
@@ -59,8 +58,8 @@ A few details are not obvious from the specification:
   level while the register is in reset. The pin is no longer driven straight
   from a flop, and the bit is a second start point of its output path. The bit
   changes only while the engine is idle.
-- The base RTL leaves bits 15:11 of ``cfg_write_data`` unused, and the patch
-  leaves 15 and 13:11. Lint names the bits, so ``polarity-lint`` takes the bit
+- The base RTL leaves bits 15:11 of ``cfg_write_data`` unused in the ring
+  controller, and the patch leaves 15 and 13:11. Lint names the bits, so ``polarity-lint`` takes the bit
   lists out of the messages before it compares them.
 - The reset check of ``tests/xcheck`` reads the revision register and expects
   0x0001. ``polarity-xcheck`` runs a copy of that bench that expects 0x0002,
@@ -137,25 +136,15 @@ Target                      Action
 Results
 -------
 
-Synthesis of both copies at the slow corner, with six pattern comparators
-(``make synth`` and ``make polarity-synth``):
-
-==============  ===========  ===========  ==========
-Figure          Base         Polarity     Difference
-==============  ===========  ===========  ==========
-Cells           25,541       25,593       +52
-Registers       6,341        6,344        +3
-Area (um2)      2,293,167.0  2,293,717.5  +550.5
-==============  ===========  ===========  ==========
-
-The three new registers are ``ring_controller.trigger_polarity`` and the two
-host reset stages, and ``trigger_out`` is driven by a ``sg13g2_xor2_1``. The
-rest of the difference comes from units that the patch does not touch, which
-synthesis maps differently once the design has changed. Lint adds no warning
-beyond the one waived above.
+Synthesis of both copies of the release 2.0 RTL at the slow corner, with six
+pattern comparators and the fast grade's capture period (``make synth`` and
+``make polarity-synth``): the patched copy has 26,421 cells against the
+base's 26,384, and four registers more than the base's 6,941, ``ring_controller.trigger_polarity``,
+``ring_controller.polarity_data`` and the two host reset stages, and
+``trigger_out`` is driven by a ``sg13g2_xor2_1``. Lint adds no warning.
 
 The bench of the revision adds the runs of ``runs.txt`` to the nine base
 runs, and the patch ``tb.patch`` updates the reference model (write mask of
 0x002, read-back of bit 14, revision 0x0002 and the pin's level). Every run
-passes on the patched RTL, and the base RTL fails the ``registers``,
-``resets`` and polarity runs.
+passes on the patched RTL at 8.695 and 6.666 ns, and the base RTL fails five
+of them.
