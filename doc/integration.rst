@@ -1,23 +1,27 @@
 Integration notes
 =================
 
-The capture engine is delivered as a hard block in two revisions, the base
-revision and the derated revision with the stripe-disable field. Both share
-one outline, one set of pins and one supply grid, and each comes with its own
-GDS, netlist, LEF abstract, Liberty at three corners, SPEF at three corners
-and the SDC of each mode. The polarity revision is the base revision with
-one metal change, and its own section below gives what differs. This page
-lists what the chip must provide around the block. Ports, commands and
-registers are described in the interface description, and the floorplan and
-clocking in the plan.
+The capture engine is delivered as a hard block in two speed grades and three
+revisions. One base layout serves both grades: the standard grade runs
+``capture_clk`` at 115 MHz and the fast grade at 150 MHz. The derated revision,
+with the stripe-disable field, and the polarity revision, with an active-low
+trigger option, are made on the same base layout and are standard-grade parts.
+All revisions share one outline, one set of pins and one supply grid, and
+each comes with its own GDS, netlist, LEF abstract, Liberty at three corners,
+SPEF at three corners and the SDC of each mode. This page lists what the chip
+must provide around the block. Ports, commands and registers are described in
+the interface description, and the floorplan and clocking in the plan.
 
 Views
 -----
 
 ``make views`` writes the views of each revision from its finished layout
-into ``build/capture_engine/views/base`` and ``build/capture_engine/views/eco``.
-The LEF and the Liberty files are also released with the repository in
-``views/base`` and ``views/eco``.
+into ``build/capture_engine/views/base``, ``views/eco`` and ``views/polarity``
+below it. The LEF and the Liberty files are also released with the repository
+in ``views/base``, ``views/eco`` and ``views/polarity``. The fast grade is the
+base layout, so its GDS, netlist, LEF, Liberty and SPEF are those of the base.
+Its own constraints and timing reports at 150 MHz are written to
+``build/capture_engine/views/fast``.
 
 ============================  =============================================
 File                          Contents
@@ -113,12 +117,14 @@ decoupling that the rest of the chip needs.
 Clocks and resets
 -----------------
 
-===============  ========  ============================================
-Port             Period    Note
-===============  ========  ============================================
-``capture_clk``  8.695 ns  same clock as the pad front end's sample bus
-``host_clk``     10.0 ns   asynchronous to ``capture_clk``
-===============  ========  ============================================
+===============  ================  ============================================
+Port             Period            Note
+===============  ================  ============================================
+``capture_clk``  8.695 ns (115     same clock as the pad front end's sample bus
+                 MHz) or 6.666 ns
+                 (150 MHz)
+``host_clk``     10.0 ns           asynchronous to ``capture_clk``, both grades
+===============  ================  ============================================
 
 Both reset ports are active low. You can assert a reset at any time,
 asynchronously to its clock. Each port is released through a two-flop
@@ -136,8 +142,9 @@ clock either. Hold each reset low for at least four cycles of its own clock.
   rising edge of ``host_clk``, as the capture engine interface gives in its
   section on resets.
 
-The path from each reset port to its synchronizer is bounded to 4.35 ns inside
-the block. In scan shift, hold both reset ports high, because ``test_mode``
+The path from each reset port to its synchronizer is bounded inside the block
+to half the capture period, 4.35 ns in the standard grade and 3.33 ns in the
+fast grade. In scan shift, hold both reset ports high, because ``test_mode``
 passes them straight to every register and a low reset would clear the chains.
 
 Timing views
@@ -154,24 +161,30 @@ in the chip's constraints unless you want that margin twice.
 The clock pins carry the earliest and latest insertion delay from the pin to
 the block's clocked elements. The values below are for a sharp edge at the pin,
 and the Liberty tables give them for slower edges too. The earliest
-``capture_clk`` arrival is at the SRAMs, which are clocked about 1 ns ahead of
-the registers.
+``capture_clk`` arrival is at the SRAMs, which are clocked about 1.2 ns ahead of
+the registers, and up to 1.75 ns at the slow corner.
 
 ========  ======  ===============  =============  ===========
 Revision  Corner  Clock            Earliest (ns)  Latest (ns)
 ========  ======  ===============  =============  ===========
-base      slow    ``capture_clk``  1.262          2.466
-base      slow    ``host_clk``     1.130          1.201
-base      typ     ``capture_clk``  0.786          1.526
-base      typ     ``host_clk``     0.712          0.756
-base      fast    ``capture_clk``  0.522          1.020
-base      fast    ``host_clk``     0.483          0.515
-eco       slow    ``capture_clk``  1.263          2.468
-eco       slow    ``host_clk``     1.130          1.201
-eco       typ     ``capture_clk``  0.787          1.532
-eco       typ     ``host_clk``     0.712          0.756
-eco       fast    ``capture_clk``  0.523          1.023
-eco       fast    ``host_clk``     0.483          0.515
+base      slow    ``capture_clk``  0.635          2.456
+base      slow    ``host_clk``     1.172          1.285
+base      typ     ``capture_clk``  0.424          1.534
+base      typ     ``host_clk``     0.740          0.824
+base      fast    ``capture_clk``  0.304          1.035
+base      fast    ``host_clk``     0.509          0.577
+eco       slow    ``capture_clk``  0.640          2.561
+eco       slow    ``host_clk``     1.172          1.287
+eco       typ     ``capture_clk``  0.428          1.585
+eco       typ     ``host_clk``     0.740          0.825
+eco       fast    ``capture_clk``  0.307          1.052
+eco       fast    ``host_clk``     0.509          0.577
+polarity  slow    ``capture_clk``  0.635          2.457
+polarity  slow    ``host_clk``     1.172          1.286
+polarity  typ     ``capture_clk``  0.424          1.535
+polarity  typ     ``host_clk``     0.740          0.824
+polarity  fast    ``capture_clk``  0.304          1.035
+polarity  fast    ``host_clk``     0.509          0.577
 ========  ======  ===============  =============  ===========
 
 ``python3 scripts/views.py clocks`` prints this table from the Liberty files.
@@ -197,12 +210,15 @@ release it is as follows.
 ========  ===============  ========  ========  ========
 Revision  Clock            Slow      Typical   Fast
 ========  ===============  ========  ========  ========
-base      ``capture_clk``  2.442 ns  1.511 ns  1.000 ns
-base      ``host_clk``     1.299 ns  0.809 ns  0.541 ns
-eco       ``capture_clk``  2.445 ns  1.512 ns  1.001 ns
-eco       ``host_clk``     1.299 ns  0.809 ns  0.541 ns
+base      ``capture_clk``  2.390 ns  1.491 ns  0.998 ns
+base      ``host_clk``     1.385 ns  0.876 ns  0.598 ns
+eco       ``capture_clk``  2.396 ns  1.495 ns  1.000 ns
+eco       ``host_clk``     1.387 ns  0.877 ns  0.599 ns
+polarity  ``capture_clk``  2.392 ns  1.493 ns  0.999 ns
+polarity  ``host_clk``     1.385 ns  0.876 ns  0.598 ns
 ========  ===============  ========  ========  ========
 
+The fast grade has the base's arrivals.
 These arrivals include the ``sg13g2_buf_4`` that the constraints assume at
 every input, so they lie a little above the Liberty's values for a sharp edge.
 
@@ -215,8 +231,31 @@ Ports                         Clock    Budget outside the block
 scan and test ports           both     4.35 ns (func), 8 ns (shift)
 ============================  =======  ============================
 
-``trigger_out`` rises exactly four capture cycles after the sample that caused
-it is taken, for every sample.
+The budgets are the same number of nanoseconds in both grades. At 150 MHz an
+input on the west edge therefore has 2.97 ns inside the block to its first
+register, and ``trigger_out`` leaves 1.67 ns after the mean clock arrival, at
+the slow corner with the uncertainty counted. ``trigger_out`` rises exactly
+four capture cycles after the sample that caused it is taken, for every sample,
+in both grades.
+
+Release 2.0 at the chip
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A chip built around release 1.1 needs these changes for release 2.0:
+
+- Balance the clock trees to the new arrivals above. The mean ``capture_clk``
+  arrival is 0.05 ns earlier at the slow corner than release 1.1's (2.442 ns)
+  and the same at the fast corner, and the mean ``host_clk`` arrival is 0.09 ns
+  later at the slow corner (1.299 ns) and 0.06 ns later at the fast corner. The
+  block's own sign-off cannot see a shift of its insertion delay, because its
+  port budgets count from the mean arrival, so only the chip's timing shows it.
+- The SRAMs are clocked earlier than before, so the earliest ``capture_clk``
+  arrival in the Liberty views is lower. Nothing at the ports follows the
+  SRAMs' clock.
+- Read the fast grade's constraints from ``views/fast`` where the chip runs
+  the capture clock at 150 MHz, with the base's Liberty, LEF and GDS.
+- The pins, the outline, the supply straps and the programming model are
+  unchanged.
 
 Test
 ----
@@ -253,29 +292,32 @@ Cell                  Logic island  South island
 ``sg13g2_sdfrbpq_1``  3             3
 ====================  ============  ============
 
+The ring controller's island holds five flops, the four that the polarity
+change takes and one to spare.
+
 The islands, with their centres in um from the lower left corner of the die,
 are these:
 
 ===========  ===========  ============  ============  ===============
 Island       Region       x (um)        y (um)        Clock of flops
 ===========  ===========  ============  ============  ===============
-comparators  west         368           332           ``capture_clk``
-sequencer    west         781           172           ``capture_clk``
-packer       west         171           1153          ``capture_clk``
-ring         west         959           346           ``capture_clk``
-select0      channel 0 B  1138          724           ``capture_clk``
-read0A       channel 0 A  823           1277          ``capture_clk``
-read0B       channel 0 B  815           763           ``capture_clk``
-select1      channel 1 B  1540          724           ``capture_clk``
-read1A       channel 1 A  1619          1277          ``capture_clk``
-read1B       channel 1 B  1620          763           ``capture_clk``
-select2      channel 2 B  2136          724           ``capture_clk``
-read2A       channel 2 A  2445          1278          ``capture_clk``
-read2B       channel 2 B  2445          763           ``capture_clk``
-south0 to 6  south band   210 to 2610   264           ``capture_clk``
-decoder      east         2870          299           ``capture_clk``
-trigger      east         2849          26            ``capture_clk``
-fifos        east         2938          818           ``host_clk``
+comparators  west         335           352           ``capture_clk``
+sequencer    west         802           201           ``capture_clk``
+packer       west         150           1202          ``capture_clk``
+ring         west         618           465           ``capture_clk``
+select0      channel 0 A  909           1240          ``capture_clk``
+read0A       channel 0 A  796           1278          ``capture_clk``
+read0B       channel 0 B  795           760           ``capture_clk``
+select1      channel 1 A  1590          1241          ``capture_clk``
+read1A       channel 1 A  1614          1274          ``capture_clk``
+read1B       channel 1 B  1614          760           ``capture_clk``
+select2      channel 2 A  2178          1239          ``capture_clk``
+read2A       channel 2 A  2440          1278          ``capture_clk``
+read2B       channel 2 B  2439          764           ``capture_clk``
+south0 to 6  south band   206 to 2606   261           ``capture_clk``
+decoder      east         2889          291           ``capture_clk``
+trigger      east         2848          23            ``capture_clk``
+fifos        east         2931          822           ``host_clk``
 ===========  ===========  ============  ============  ===============
 
 The south islands lie every 400 um. In the netlist a spare is named
@@ -283,8 +325,8 @@ The south islands lie every 400 um. In the netlist a spare is named
 every input tied low and their outputs open. The flops have their data input
 tied low and their reset tied inactive, and they are clocked from the
 free-running tree of their domain. Their scan inputs are stitched into the
-chains of their domain, so chains 0 to 6 hold 66 spare flops among their 859
-or 860 flops and chain 7 holds three among its 348. Generate your patterns
+chains of their domain, so chains 0 to 6 hold 68 spare flops among their 945
+or 946 flops and chain 7 holds three among its 348. Generate your patterns
 from the netlist of the revision that you use. The spares add no pins.
 
 Derated revision
@@ -308,11 +350,11 @@ What differs at the ports is this.
 The interface description, section "Derated revision", gives the whole
 behaviour.
 
-In the released timing views, the insertion delays of the two revisions
-differ by 6 ps or less, and the setup, hold and output arcs of the ports by
-10 ps or less. The minimum period of ``capture_clk`` at the slow corner is
-7.625 ns on the base revision and 7.870 ns on the derated revision, so both
-meet the 8.695 ns period.
+In the released timing views, the latest ``capture_clk`` arrival of the
+derated revision lies 0.105 ns after the base's at the slow corner, because
+the change's flops joined leaves of the tree, and the mean arrivals differ by
+6 ps or less. The derated revision is a standard-grade part and is signed off
+at 115 MHz.
 
 Polarity revision
 -----------------
@@ -322,12 +364,17 @@ register bit from spare cells. The change is wired on Metal1 to Metal3 with
 Via1 and Via2, and Metal4, Metal5 and the layers above are those of the base
 revision. Its outline, pins, supply straps and budgets are those
 of the base revision. Use its own netlist, GDS, Liberty and SPEF with it.
-The change takes 20 spares: the three flops and six gates of the ring
-controller's island hold the bit, its enable, its reset and its read-back,
-four gates of the decoder's island the new revision value, the XOR of the
-trigger output's island drives the port's buffer, and six buffers of the
-south band carry the bit to the east and the host reset to the west. The
-other 552 spares stay free for later changes.
+The change takes 28 spares: the four flops, one buffer and eight gates of
+the ring controller's island hold the bit, its data stage, its enable, its
+reset and its read-back; six cells of the decoder's island the new revision
+value and the port's drive; seven buffers of the south band carry the bit to
+the east and the host reset to the west; and an XOR of the south band's last
+island and an inverter of the trigger output's island drive the port, because
+the trigger island's XORs lie under wires of the base. One net of the base,
+bit 14 of the staged write data, runs above Metal3 everywhere, so the change
+keeps its wires on every layer and adds a branch on Metal2 and Metal3. The
+other 546 spare cells stay in place for later changes. The polarity revision is a
+standard-grade part and is signed off at 115 MHz.
 
 Bit 14 of the ring configuration register (0x002) sets the level of
 ``trigger_out``:
@@ -375,11 +422,12 @@ polarity           0x0002
 Producing the views
 -------------------
 
-``make views`` builds both revisions from ``final.odb`` and ``eco.odb``,
-writing each Liberty file and each SPEF in a session of its own. Both took
-1 minute 47 seconds with two jobs of four threads. ``make views-base`` and
-``make views-eco`` build one revision. ``make release-views`` copies the LEF
-and the Liberty files of both into ``views/``, unchanged. Run it after the
+``make views`` builds the three revisions from ``final.odb``, ``eco.odb`` and
+``polarity.odb``, and the fast grade's constraints and reports from
+``final.odb``, writing each Liberty file and each SPEF in a session of its
+own. ``make views-base``, ``make views-eco``, ``make views-polarity`` and
+``make views-fast`` build one of them. ``make release-views`` copies the LEF
+and the Liberty files of the three revisions into ``views/``, unchanged. Run it after the
 layout that you sign off has been built and before ``make signoff``, whose
 sign-off of each revision compares the released copies with the views built
 from its layout. Commit the result together with the layout's sign-off record.
