@@ -76,8 +76,10 @@ The stage searched the taps of the whole ungated tree for every leaf; release
 1.0 passed only because no gated leaf happened to be off the mean. Commit
 2d14eb5 keeps a leaf within its own branch, below the port or the clock gate
 above it, and S1 then passed every check. The project's own equivalence job
-of the derated revision passed on that faulty base. Why it missed the lost
-clock gate was not traced, so it stands as a weakness of that job.
+of the derated revision passed on that faulty base. Release 2.0 traced why:
+the derated stage's functional patch put the flops back on their gated clock,
+and the base job read the placed netlist, which has no clock tree
+(runs/eco-equiv-gate.rst).
 
 Sign-off of S1 ended with::
 
