@@ -408,20 +408,22 @@ each limit in hand, because the tree builder moves clock gates towards their
 registers and can leave an enable net across the west region. Setup is
 repaired next. Hold is left to global routing.
 
-In the routed layout of ``make signoff`` at commit e1c5740:
+In the routed layout of run REL6 (commit 5ca2944), with the flow's own
+extraction and each corner's capacitance:
 
 ===========  ======  =========  =========  =====  ===============
 Clock        Corner  Mean (ns)  Skew (ns)  Sinks  SRAM advance
 ===========  ======  =========  =========  =====  ===============
-capture_clk  slow    2.554      0.338      5,974  0.81 to 1.00 ns
-capture_clk  fast    1.109      0.166      5,974  0.36 to 0.42 ns
-host_clk     slow    1.206      0.044      367
-host_clk     fast    0.533      0.013      367
+capture_clk  slow    2.384      0.335      6,642  1.13 to 1.64 ns
+capture_clk  fast    0.996      0.144      6,642  0.47 to 0.66 ns
+host_clk     slow    1.377      0.095      370
+host_clk     fast    0.595      0.054      370
 ===========  ======  =========  =========  =====  ===============
 
-The registers on port paths lie within 0.075 ns of the mean arrival at the
-slow corner, against the 0.300 ns that sign-off allows. The SRAM advance
-covers most of the macros' hold requirement on their inputs.
+The registers on port paths lie within 0.155 ns of the mean arrival at the
+slow corner, against the 0.300 ns that sign-off allows. The capture tree's
+mean arrival is no longer than release 1.1's (runs/release-2.0.rst gives both
+by region).
 
 Hold margins
 ------------
@@ -544,7 +546,9 @@ enable, so a register written from the configuration bus needs a MUX2 ahead
 of its flop to hold its value, and a logic island has two. Flops are held to
 three per island, well under their share of the design, because a flop is
 the largest spare (63.5 um2) and three already take 45% of a logic island's
-area. A south island has more and stronger buffers (six of its 13 gates,
+area. The ring controller's island is the exception with five: the polarity
+change on the 2.0 RTL takes four flops there (the bit, its data stage and two
+host reset stages), and the fifth is spare. A south island has more and stronger buffers (six of its 13 gates,
 four of them BUF_8) for repeating
 long nets, and one of each logic gate for an inversion or a gate on the way.
 
@@ -560,8 +564,14 @@ clock port of its island's domain before the trees are built, so it becomes a
 leaf of the free-running tree and not of a gated branch. A change can then
 make it a register with an enable of its own. Each flop's reset is tied high
 (inactive) and its data input low, and its scan input is stitched with the
-other flops of its domain. Of the 69 spare flops, 66 lie in chains 0 to 6
+other flops of its domain. Of the 71 spare flops, 68 lie in chains 0 to 6
 and three in chain 7, so they are shifted and tested like any other flop.
+
+The islands are legalized once, after the cells where each island and its
+ties go have been moved a row aside, and are firm from then on, so the
+reset, clock and repair buffers of later stages cannot scatter them. A spare
+whose pin the base routes a vertical Metal2 wire of another net over cannot
+be reached without a short, and the mapping of a change leaves it out.
 
 You find the reach of a spare buffer with ``make spare-reach``. It takes the
 output transition of ``sg13g2_buf_2`` and ``sg13g2_buf_8`` from the slow
@@ -601,12 +611,12 @@ costs delay that grows with the square of its length. The mapping of a
 change therefore puts a repeater at least every 600 um, one to two south
 pitches, which keeps a crossing of the die near its least delay.
 
-The 23 islands hold 572 cells in 9,642 um2: 379 gates, 69 flops and 124
+The 23 islands hold 574 cells in 9,769 um2: 379 gates, 71 flops and 124
 ties. Spares are counted apart from the placed size. In run S1, the first
 layout with the islands (runs/spares.rst), the placed design has 32,603
-cells, so 32,031 count against the planned 32,000. Its routed layout has 682,296 um2 of standard cells with
-the spares, and the spares take 1.41% of it (1.43% of the 672,654 um2 without
-them), against a target of about 1.5%.
+cells, so 32,031 count against the planned 32,000. In run REL6, release 2.0,
+33,204 count, and the routed layout has 755,413 um2 of standard cells with the
+spares, of which the spares take 1.29%, against a target of about 1.5%.
 
 RTL freeze
 ----------
