@@ -8,6 +8,11 @@ ECO_EQUIV_NAME = $(or $(4),eco)
 ECO_EQUIV_WORK = $(or $(realpath $(BUILD)),$(error the build folder $(BUILD) is missing))/$(ECO_EQUIV_NAME)_equiv
 ECO_EQUIV_LOG = $(abspath $(BUILD))/logs/$(ECO_EQUIV_NAME)_equiv.log
 
+# The checker's answer can depend on its thread count (the refused case gave no answer at 4
+# threads and a difference at 6), so every equivalence job runs at one fixed count, whatever
+# THREADS the build has.
+ECO_EQUIV_THREADS = 6
+
 # $(call prepare_eco_equivalence,netlist,rtl files,stages folder[,revision])
 define prepare_eco_equivalence
 rm -rf $(ECO_EQUIV_WORK) && mkdir -p $(ECO_EQUIV_WORK)/in $(BUILD)/logs
@@ -16,7 +21,7 @@ $(SYNTH) ref --top capture_engine -G PATTERNS=$(PATTERNS) $(addprefix --lib ,$(S
 python3 scripts/drop_ports.py scan_out < $(1) > $(ECO_EQUIV_WORK)/in/place.v
 cp -r $(3) $(ECO_EQUIV_WORK)/in/stages
 sed -e "s|@SLOW_LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(SLOW_LIBS)))|" tools/equiv.yaml > $(ECO_EQUIV_WORK)/job.yaml
-echo "threads: $(THREADS)" >> $(ECO_EQUIV_WORK)/job.yaml
+echo "threads: $(ECO_EQUIV_THREADS)" >> $(ECO_EQUIV_WORK)/job.yaml
 endef
 
 # $(call run_eco_equivalence,netlist,rtl files,stages folder[,revision])
