@@ -44,8 +44,9 @@ The command order bench
 -----------------------
 
 ``tb/command_order_tb.sv`` covers what the locked bench does not reach. It
-is an extra bench of both grades, so sign-off's coverage and mutant checks
-run it at the grade's period:
+is an extra bench of the base revision in both grades (``capture_engine-base``
+and ``capture_engine_fast``), so sign-off's coverage and mutant checks run it
+at the grade's period:
 
 ========================  ===================================================
 Run                       What it sends
@@ -58,8 +59,25 @@ Run                       What it sends
                           sample after the arm matches only the new pattern
 ``write_while_draining``  a write while replies drain
 ``readout_held``          commands with ``readout_ready`` held low
+``idle_samples``          commands while the engine samples with no capture
+                          armed
+``reads_repeated``        the same register read several times in a row
 ========================  ===================================================
 
-All five pass on the release 1.1 RTL and on the 2.0 RTL at both periods.
+All of them pass on the release 1.1 RTL and on the 2.0 RTL at both periods.
 ``make command-order-bad`` requires named runs to fail on broken copies of the
 RTL, each made by a patch in tests/cases/.
+
+Not a bench of the revisions
+----------------------------
+
+Release run REL6 (commit 5ca2944) ran this bench in every configuration. Its
+coverage check failed in ``capture_engine-polarity``: ``read_after_write``,
+``readout_held`` and ``reads_repeated`` write bit 14 of ``0x002``, which the
+polarity revision reads back and XORs into ``trigger_out``. Run by hand on the
+derated RTL (the patched copy that ``make eco`` writes, in the simulator with
+the kit's cell and SRAM models), the same three runs fail with reads of
+``0x002`` that return the stripe-disable field (``1aa5`` against ``02a5``);
+the other four pass. The bench models the base register map, so it now stands
+in the base revision's and the fast grade's configurations only; each revision
+keeps its own patched bench, as at release 1.1.

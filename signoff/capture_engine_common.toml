@@ -30,15 +30,6 @@ modes = ["func"]
 from = ["capture_rst_n", "host_rst_n"]
 reason = "reset ports, asserted asynchronously and released through a reset synchronizer in each domain"
 
-# Back-to-back commands at the port, run at the capture period of each grade
-[[extra_bench]]
-top = "command_order_tb"
-files = ["tb/capture_model.sv", "tb/command_order_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=write_after_write", "+test=read_after_write", "+test=arm_after_write",
-            "+test=write_while_draining", "+test=readout_held", "+test=idle_samples",
-            "+test=reads_repeated"]
-
 # Leave the kit's extra DRC rules out, as a release of over 10,000 cells does
 # On this 4.7 mm2 die the extra rules ran for over 50 minutes beside the main deck.
 [decks]

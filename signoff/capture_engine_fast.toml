@@ -21,3 +21,14 @@ vars = { CAPTURE_PERIOD = "6.666" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Back-to-back commands at the port, run at the capture period of this grade
+# The bench is written for the base RTL. The revisions change what bit 14 of 0x002 and the
+# stripe field do at the ports, so they run their own patched benches alone.
+[[extra_bench]]
+top = "command_order_tb"
+files = ["tb/capture_model.sv", "tb/command_order_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=write_after_write", "+test=read_after_write", "+test=arm_after_write",
+            "+test=write_while_draining", "+test=readout_held", "+test=idle_samples",
+            "+test=reads_repeated"]
