@@ -646,6 +646,12 @@ class Patch:
                         if other != inst and other not in self.new_registers and pins.get('CLK') == clock]
             if not siblings:
                 raise SystemExit('eco patch: %s shares its clock with no register of the base' % inst)
+            # A new bit of a register that the base holds goes beside that register's other bits,
+            # so that its clock leaf is chosen where it is placed, not at the middle of the clock.
+            word = register_word(inst)
+            same_word = [other for other in siblings if register_word(other) == word]
+            if same_word:
+                siblings = same_word
             xs = [self.routed.places[other][0] for other in siblings]
             ys = [self.routed.places[other][1] for other in siblings]
             place = (sum(xs) // len(xs), sum(ys) // len(ys))
@@ -1008,6 +1014,11 @@ def truth_table(function, order, inverted=None):
                 pattern |= 1 << row
         patterns[pin] = pattern ^ ((1 << rows) - 1) if pin == inverted else pattern
     return compute(*[patterns[name] for name in names]) & ((1 << rows) - 1)
+
+
+def register_word(inst):
+    """The register name of a flat flop instance, without its bit index and cell suffix."""
+    return re.sub(r'\[\d+\]$', '', inst.split('$')[0])
 
 
 def unit_prefix(inst):

@@ -300,6 +300,9 @@ foreach net [$block getNets] {
   }
 }
 estimate_parasitics -placement
+# Slew and load of the new nets first, with the margin of the base's stages, since a new gate may
+# drive a pin across a channel, such as an SRAM's memory enable
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_target -skip_cell_moves {*}$repair_options
 fence_new_cells $original
 set changed $is_new
@@ -319,19 +322,29 @@ extract_wires
 report_stage_timing eco "Timing after the change, before repair, slow and fast corners, extracted wires" \
     $build/eco_timing_before.txt
 
-# Repair the paths that the new logic made too slow
+# Repair the paths that the new logic made too slow, and the slew and load of its nets
 # As in detailed routing, the failing ends are repaired on extracted wires and only the nets of new,
 # resized or moved cells are routed again, for up to three rounds. The base stays held and no cell
 # is moved, so the repairs add to the change alone. Hold takes one plain margin here, because the
 # wires are already extracted.
 set eco_hold_margin 0.1
+proc electrical_violations {} {
+  set count 0
+  foreach check {max_slew max_capacitance max_fanout} {
+    with_output_to_variable text {report_check_types -$check -violators}
+    incr count [regexp -all -line {VIOLATED} $text]
+  }
+  return $count
+}
 for {set round 1} {$round <= 3} {incr round} {
-  if {[sta::worst_slack -max] >= $setup_target && [sta::worst_slack -min] >= 0.0} break
+  if {[sta::worst_slack -max] >= $setup_target && [sta::worst_slack -min] >= 0.0 &&
+      [electrical_violations] == 0} break
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   global_route -start_incremental
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
   repair_timing -setup -setup_margin $setup_target -skip_cell_moves {*}$repair_options
   repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves {*}$repair_options
   fence_new_cells $original
@@ -350,8 +363,8 @@ for {set round 1} {$round <= 3} {incr round} {
   lassign [reroute eco [dict keys $nets]] count violations
   incr rerouted $count
   extract_wires
-  puts [format "eco: repair round %d changed %d cells, setup %.3f ns, hold %.3f ns" \
-      $round [dict size $changed] [sta::worst_slack -max] [sta::worst_slack -min]]
+  puts [format "eco: repair round %d changed %d cells, setup %.3f ns, hold %.3f ns, %d electrical violations" \
+      $round [dict size $changed] [sta::worst_slack -max] [sta::worst_slack -min] [electrical_violations]]
 }
 
 # Repair antennas on the new routes

@@ -11,7 +11,7 @@ gds = "build/capture_engine/eco.gds"
 [frozen]
 start = "build/capture_engine/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["ring_controller.stripe_disable*", "ring_controller.config_data*1[123]*"]
+except = ["ring_controller.stripe_disable*", "ring_controller.config_data[11]*", "ring_controller.config_data[12]*", "ring_controller.config_data[13]*"]
 reason = "the three flops of the stripe-disable field and the three that carry its write data with the strobe are new sinks on the clock leaves of the ring configuration register"
 
 # Released views, held to the ones rebuilt from this layout by make views
