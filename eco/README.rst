@@ -139,7 +139,7 @@ cell of the base locked, repairs timing on the new cells and the nets they
 touch, and routes only those nets again. Macros, pins, the clock tree and the
 power grid are never changed, and no cell of the base is resized or moved.
 
-Two rules keep the new logic as fast as the base:
+Four rules keep the new logic as fast and as clean as the base:
 
 - A new cell that has neighbours in its own unit is placed among them alone.
   ``stripe_disable`` and the write data leave the ring controller for the
@@ -150,6 +150,16 @@ Two rules keep the new logic as fast as the base:
   of sign-off (1.12 at the slow corner and 0.88 at the fast corner), so the
   repairs see long nets such as ``memory_test_busy`` as sign-off does and
   buffer them.
+- A new bit of a register that the base already holds, such as
+  ``config_data[13:11]`` of the ring configuration word, is placed beside that
+  register's other bits and takes its clock leaf there. In release run REL7
+  these three bits took their place from the middle of all capture registers
+  and hung on a leaf about 700 um away, whose slew at the typical corner was
+  164 ps against the limit of 150 ps.
+- The stage repairs slew and load of the new nets with the base's margin of
+  20% before it repairs timing, and again in each round of repair until no
+  electrical violation is left. In the same run a new gate drove
+  ``stripes[1].bank1.macro/A_MEN`` at its slew limit of 0.60 ns.
 
 Targets
 ~~~~~~~
@@ -215,13 +225,14 @@ these rules is broken:
 Check                 Rule
 ====================  =========================================================
 size                  at most 250 cells added and moved together
-new flops             exactly three new flops named
-                      ``ring_controller.stripe_disable*``
+new flops             exactly six new flops, named
+                      ``ring_controller.stripe_disable*`` and
+                      ``ring_controller.config_data[13:11]``
 clock tree            no clock net is new or has another driver, and each new
                       flop hangs on a clock net of the base whose driver is
-                      unchanged and which clocks flops of the ring
-                      configuration register (``post_depth``,
-                      ``close_trigger_line``) in the base
+                      unchanged; the ``stripe_disable`` flops on one that
+                      clocks flops of the gated ring configuration register
+                      (``post_depth``, ``close_trigger_line``) in the base
 scan                  each new flop lies on one of the capture-domain chains
                       0 to 6 of ``eco.v``, and the chain tracer of
                       ``tests/scan`` finds no fault
@@ -239,7 +250,7 @@ Results
 
 The figures below compare two runs of the stage on the routed base of run
 REL2, built from the flow of commit 21f284c. ECO1 is the stage of commit
-9dbecbc, and ECO2 is the stage with the two rules above. Both read the same
+9dbecbc, and ECO2 is the stage with the first two rules above. Both read the same
 synthesized patched copy. Slack is from the sign-off timing at the slow
 corner in functional mode, hold is the worst over all corners, and the path
 figures were taken with OpenSTA on the database and parasitics that sign-off
