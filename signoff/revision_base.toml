@@ -17,8 +17,8 @@ committed = "views/base/*.lib"
 built = "build/capture_engine/views/base/*.lib"
 
 # Back-to-back commands at the port, run at the capture period of this grade
-# The bench is written for the base RTL. The revisions change what bit 14 of 0x002 and the
-# stripe field do at the ports, so they run their own patched benches alone.
+# The bench reads the base register map from the model; each revision runs it with its own patched
+# model (signoff/revision_eco.toml, signoff/revision_polarity.toml).
 [[extra_bench]]
 top = "command_order_tb"
 files = ["tb/capture_model.sv", "tb/command_order_tb.sv"]

@@ -22,3 +22,12 @@ built = "build/capture_engine/views/eco/*.lef"
 [[rebuilt]]
 committed = "views/eco/*.lib"
 built = "build/capture_engine/views/eco/*.lib"
+
+# The command order bench, with the revision's patched model, at the standard grade's period
+[[extra_bench]]
+top = "command_order_tb"
+files = ["build/eco/tb/capture_model.sv", "build/eco/tb/command_order_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=write_after_write", "+test=read_after_write", "+test=arm_after_write",
+            "+test=write_while_draining", "+test=readout_held", "+test=idle_samples",
+            "+test=reads_repeated"]

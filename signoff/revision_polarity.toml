@@ -21,3 +21,13 @@ built = "build/capture_engine/views/polarity/*.lef"
 [[rebuilt]]
 committed = "views/polarity/*.lib"
 built = "build/capture_engine/views/polarity/*.lib"
+
+# The command order bench, with the revision's patched model and bit 14 of 0x002 held at zero in its
+# writes (the polarity runs of the sign-off bench change it), at the standard grade's period
+[[extra_bench]]
+top = "command_order_tb"
+files = ["build/polarity/tb/capture_model.sv", "build/polarity/tb/command_order_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=write_after_write", "+test=read_after_write", "+test=arm_after_write",
+            "+test=write_while_draining", "+test=readout_held", "+test=idle_samples",
+            "+test=reads_repeated"]

@@ -594,3 +594,15 @@ Trigger-polarity revision of the capture engine testbench
    // Assert both resets with an edge, so that the design resets before the first clock
    initial begin
      #0.5;
+--- a/tb/command_order_tb.sv
++++ b/tb/command_order_tb.sv
+@@ -260,6 +260,9 @@
+   endfunction
+ 
+   function void write_register(int address, logic [15:0] data);
++    // Polarity revision: bit 14 of 0x002 stays zero, so trigger_out keeps the base level in these
++    // runs; the polarity runs of the sign-off bench change it
++    if (address == 'h002) data[14] = 1'b0;
+     send({OP_WRITE, 12'(address), data});
+   endfunction
+ 
