@@ -126,6 +126,10 @@ seven warnings of the base RTL.
 The base bench passes every run on the patched copy with the field held at
 zero (``make eco-bench``, 13 of 13 items), and the derated bench passes all
 its runs (16 of 16 items), at 8.695 ns and at 6.666 ns.
+Sign-off also runs the command order bench on the revision, unchanged but
+with the derated model, whose write mask and read-back of 0x002 hold the
+field; its seven runs pass on the patched RTL when run by hand in the
+simulator (runs/command-order.rst).
 
 Layout change
 -------------

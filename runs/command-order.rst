@@ -44,9 +44,9 @@ The command order bench
 -----------------------
 
 ``tb/command_order_tb.sv`` covers what the locked bench does not reach. It
-is an extra bench of the base revision in both grades (``capture_engine-base``
-and ``capture_engine_fast``), so sign-off's coverage and mutant checks run it
-at the grade's period:
+is an extra bench of every configuration, so sign-off's coverage and mutant
+checks run it at the grade's period (the revisions with their patched models,
+below):
 
 ========================  ===================================================
 Run                       What it sends
@@ -68,16 +68,36 @@ All of them pass on the release 1.1 RTL and on the 2.0 RTL at both periods.
 ``make command-order-bad`` requires named runs to fail on broken copies of the
 RTL, each made by a patch in tests/cases/.
 
-Not a bench of the revisions
-----------------------------
+In the revisions
+----------------
 
-Release run REL6 (commit 5ca2944) ran this bench in every configuration. Its
-coverage check failed in ``capture_engine-polarity``: ``read_after_write``,
-``readout_held`` and ``reads_repeated`` write bit 14 of ``0x002``, which the
-polarity revision reads back and XORs into ``trigger_out``. Run by hand on the
-derated RTL (the patched copy that ``make eco`` writes, in the simulator with
-the kit's cell and SRAM models), the same three runs fail with reads of
-``0x002`` that return the stripe-disable field (``1aa5`` against ``02a5``);
-the other four pass. The bench models the base register map, so it now stands
-in the base revision's and the fast grade's configurations only; each revision
-keeps its own patched bench, as at release 1.1.
+Release run REL6 (commit 5ca2944) ran this bench with the base model in every
+configuration. Its coverage check failed in ``capture_engine-polarity``:
+``read_after_write``, ``readout_held`` and ``reads_repeated`` write bit 14 of
+``0x002``, which the polarity revision keeps and XORs into ``trigger_out``.
+Run by hand on the derated RTL (the patched copy that ``make eco`` writes, in
+the simulator with the kit's cell and SRAM models), the same three runs fail
+with reads of ``0x002`` that return the stripe-disable field (``1aa5``
+against ``02a5``); the other four pass. The bench reads the register map from
+the model, so commit 56cb660 kept it to the base revision and the fast grade.
+
+Run REL7 (commit 56cb660) then showed what that cost: the mutant runs of the
+polarity revision, without this bench, left alive the three mutants that
+``idle_samples`` and ``reads_repeated`` catch in the base (24, 106 and 111 in
+mutants.rst). Each revision now runs the bench with its own patched model,
+which knows its fields:
+
+================  ==================================================  =========
+Revision          Bench files                                         Runs
+================  ==================================================  =========
+derated           the derated model and the bench as it stands        7 of 7
+polarity          the polarity model and the bench with bit 14 of     7 of 7
+                  ``0x002`` held at zero in every write
+================  ==================================================  =========
+
+The counts are from runs by hand of the simulator on each revision's patched
+RTL. The polarity copy holds bit 14 at zero because ``trigger_out`` changes
+level 4 to 12 capture cycles after such a write, which this bench does not
+model; the polarity runs of the revision's own bench (``polarity_write``,
+``polarity_resets``, ``polarity_workload``) test the bit. The hunk is part of
+the polarity bench patch, eco/polarity/tb.patch.

@@ -174,3 +174,33 @@ Branches covered          98.49%         98.49%
 The memory test's step count (the second survivor above) still survives and
 is equivalent as argued there. The first, ``line_has_trigger`` without reset,
 was not drawn in these runs.
+
+The revisions in release 2.0
+----------------------------
+
+Sign-off draws the mutants of each revision from its own patched RTL. In run
+REL7 (runs/signoff-rel10.rst) the polarity revision ran without the command
+order bench, and mutants 24, 106 and 111 above survived there, with the
+memory test's step count (8) and one mutant of the revision's own logic (18).
+With the command order bench in both revisions, run REL10 left only these
+survivors:
+
+===========  =========================================================
+Revision     Survivors
+===========  =========================================================
+derated      8, the memory test's step count
+polarity     8, and 18: ``capture_host_reset_first`` never reset
+===========  =========================================================
+
+Mutant 18 takes the reset off the first of the two capture-domain stages of
+the host reset, which only the polarity revision has; the second stage keeps
+its reset. The bit's own reset is the OR of the synchronized capture reset and
+the second stage, so it is asserted only while both are low. Without the
+first stage's reset, the second stage can rise one capture edge after
+``host_rst_n`` rises instead of two. That moves the end of the host reset, as
+the bit sees it, one edge earlier, and changes the bit only when the capture
+reset is asserted within that edge, less than four capture cycles after
+``host_rst_n`` rises. There the capture engine interface (section "Polarity
+revision") lets the bit be cleared or kept. Everywhere else the bit's reset is
+the same, so the mutant changes nothing that the specification fixes, and no
+bench run can require it to fail. It stays listed as equivalent.

@@ -148,3 +148,8 @@ runs, and the patch ``tb.patch`` updates the reference model (write mask of
 0x002, read-back of bit 14, revision 0x0002 and the pin's level). Every run
 passes on the patched RTL at 8.695 and 6.666 ns, and the base RTL fails five
 of them.
+
+The same patch holds bit 14 of 0x002 at zero in every write of the command
+order bench, which sign-off runs as an extra bench of the revision with the
+patched model (runs/command-order.rst). Its seven runs pass on the patched
+RTL when run by hand in the simulator.
