@@ -408,7 +408,7 @@ each limit in hand, because the tree builder moves clock gates towards their
 registers and can leave an enable net across the west region. Setup is
 repaired next. Hold is left to global routing.
 
-In the routed layout of run REL6 (commit 5ca2944), with the flow's own
+In the routed layout of run REL10 (commit 3705404), with the flow's own
 extraction and each corner's capacitance:
 
 ===========  ======  =========  =========  =====  ===============
@@ -614,7 +614,7 @@ pitches, which keeps a crossing of the die near its least delay.
 The 23 islands hold 574 cells in 9,769 um2: 379 gates, 71 flops and 124
 ties. Spares are counted apart from the placed size. In run S1, the first
 layout with the islands (runs/spares.rst), the placed design has 32,603
-cells, so 32,031 count against the planned 32,000. In run REL6, release 2.0,
+cells, so 32,031 count against the planned 32,000. In run REL10, release 2.0,
 33,204 count, and the routed layout has 755,413 um2 of standard cells with the
 spares, of which the spares take 1.29%, against a target of about 1.5%.
 

@@ -55,7 +55,7 @@ Result
 ------
 
 ======================  =============  =============  =============
-Figure                  F1             F2             REL6
+Figure                  F1             F2             REL10
 ======================  =============  =============  =============
 flow setup, routed      +0.118 ns      +0.132 ns      +0.132 ns
 sign-off setup, 150     -0.200 ns      +0.155 ns      +0.155 ns
@@ -63,5 +63,5 @@ sign-off hold           not read       +0.064 ns      +0.064 ns
 routing violations      0              0              0
 ======================  =============  =============  =============
 
-REL6 is the release run on a clean checkout of commit 5ca2944, whose base
+REL10 is the release run on a clean checkout of commit 3705404, whose base
 flow is that of F2.

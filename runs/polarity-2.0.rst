@@ -75,5 +75,6 @@ Metal4 and above           -        lost     changed  -        same     same
 setup at 115 MHz (ns)      -        -        -        -        -0.038   +0.435
 =========================  =======  =======  =======  =======  =======  =======
 
-A dash marks a run that stopped before the figure. REL6 repeats P8 on a
-clean checkout of commit 5ca2944.
+A dash marks a run that stopped before the figure. The release runs REL6 to
+REL10 built the polarity layout of P8 again on clean checkouts, byte for byte
+the same DEF (runs/signoff-rel10.rst).

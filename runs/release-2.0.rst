@@ -4,8 +4,8 @@ Release 2.0 against release 1.1
 Release 2.0 closes the base layout at 150 MHz and signs it off twice, as the
 standard grade (``capture_engine-base``, 115 MHz) and as the fast grade
 (``capture_engine_fast``, 150 MHz). The figures of release 2.0 come from the
-sign-off reports of run REL6, ``make -j4 signoff`` on a clean checkout of
-commit 5ca2944. Those of release 1.1 come from the sign-off reports of run
+sign-off reports of run REL10, ``make -j3 signoff THREADS=4`` on a clean
+checkout of commit 3705404. Those of release 1.1 come from the sign-off reports of run
 REL5 on commit a77d449. Release 1.1 was never timed at 150 MHz as a routed
 layout, and its trial at the clock trees (run T1, runs/trial-150.rst) missed
 by 1.025 ns.
@@ -52,7 +52,7 @@ Use of the global-routing capacity after detailed routing, from the routing
 stage's report:
 
 =======  ==========  ==========
-Layer    1.1 (REL5)  2.0 (REL6)
+Layer    1.1 (REL5)  2.0 (REL10)
 =======  ==========  ==========
 Metal2   52.8%       53.6%
 Metal3   55.0%       54.4%
