@@ -55,6 +55,26 @@ REL5    a77d449, derated  eco    +0.892       0.0          +1.670    +0.065    0
 REL5    a77d449, derated  final  +0.941       0.0          both      +0.072    0          0    34,291  124        683,212
 REL5    a77d449 polarity  eco    +0.747       0.0          +1.740    +0.068    -          0    34,211  124        682,296
 REL5    a77d449 polarity  final  +0.900       0.0          both      +0.072    -          0    34,211  124        682,296
+T1      tree of 44c26c0   place  -0.773       -581.754     +0.989    ideal     -          -    32,546  -          -
+T1      tree of 44c26c0   cts    -1.025       -59.825      +0.802    -0.221    -          -    -       -          -
+T2      tree of 20335c3   cts    +0.102       0.0          +1.264    -0.157    -          -    -       -          -
+T2      tree of 20335c3   route  +0.082       0.0          +1.209    +0.073    0          0    -       -          -
+T3      tree of 30aa2ad   cts    -0.788       -63.326      +0.966    -0.546    -          -    -       -          -
+F1      tree of cb8e8d3   final  +0.118       0.0          +1.335    +0.070    0          0    -       -          -
+F1      tree of cb8e8d3   sign   -0.200       -0.446       both      -         -          -    -       -          -
+F2      tree of 04925fd   final  +0.132       0.0          +1.029    +0.061    0          0    -       339        -
+F2      tree of 04925fd   sign   +0.155       0.0          both      +0.064    0          0    36,678  339        755,413
+REL10   3705404, clean    place  -0.801       -587.074     +1.073    ideal     -          -    33,204  -          -
+REL10   3705404, clean    cts    +0.026       0.0          +1.047    -0.114    -          -    -       -          -
+REL10   3705404, clean    grt    -0.056       -0.697       +1.142    +0.066    0          -    -       -          -
+REL10   3705404, clean    route  +0.131       0.0          +1.034    +0.060    0          0    -       -          -
+REL10   3705404, clean    final  +0.132       0.0          +1.029    +0.061    0          0    -       339        -
+REL10   3705404, fast     sign   +0.155       0.0          both      +0.064    0          0    36,678  339        755,413
+REL10   3705404, base     sign   +2.062       0.0          both      +0.064    0          0    36,678  339        755,413
+REL10   3705404, derated  eco    +2.085       0.0          +2.053    +0.060    0          0    -       -          -
+REL10   3705404, derated  sign   +2.062       0.0          both      +0.064    0          0    36,809  -          757,084
+REL10   3705404 polarity  eco    +0.435       0.0          +2.049    +0.062    -          0    -       -          -
+REL10   3705404 polarity  sign   +0.722       0.0          both      +0.064    -          0    36,678  339        755,413
 ======  ================  =====  ===========  ===========  ========  ========  =========  ===  ======  =========  ==========
 
 Overflow at placement is the placer's congestion estimate, not global
@@ -86,6 +106,19 @@ extraction and which changes no cell (runs/spares.rst, runs/polarity.rst).
 REL5 is ``make -j3 signoff`` on a clean checkout of commit a77d449, release
 1.1, with decap cells in the rows of every revision (runs/signoff-rel5.rst).
 
+From T1 on, slack of ``capture_clk`` is at the capture period of the fast
+grade, 6.666 ns, except in the derated and polarity rows, which are timed at
+8.695 ns. T1 is the flow of release 1.1 at 6.666 ns through the clock trees,
+T2 the flow's fixes on the same RTL and T3 the clock trunks
+(runs/trial-150.rst). F1 and F2 are the release 2.0 RTL, with the sign rows
+from sign-off's timing of the fast grade (runs/fast-closure.rst). REL10 is
+``make -j3 signoff THREADS=4`` on a clean checkout of commit 3705404, release
+2.0 (runs/signoff-rel10.rst): its base rows come from the flow at 6.666 ns,
+its sign rows from sign-off at each configuration's period (6.666 ns for the
+fast grade, 8.695 ns for the others), and the derated and polarity eco rows
+from the stages' own extraction at 8.695 ns. Runs REL6 to REL9 built the same
+base layout and failed or were stopped for the reasons in that record.
+
 Records
 -------
 
@@ -116,3 +149,20 @@ Records
   the metal-only change of run P1
 - signoff-rel5.rst: the whole sign-off of all three revisions in run REL5,
   release 1.1, and its release bars
+- trial-150.rst: the flow of release 1.1 at 150 MHz, the endpoints below
+  zero by unit and the worst path of each family (T1), the flow's fixes (T2)
+  and the clock trunks (T3)
+- command-order.rst: the runs that send commands back to back at each
+  grade's clock ratio
+- trigger-out-hold.rst: the delay cell on ``trigger_out`` and its cause
+- eco-equiv-gate.rst: why the derated revision's equivalence job passed on a
+  lost clock gate, and the routed equivalence job
+- fast-closure.rst: the flow's extraction against sign-off's, and the tapped
+  net kept below Metal4 (F1 to F3)
+- polarity-2.0.rst: the polarity change's mappings and routes on the 2.0
+  base (P3 to P8)
+- release-2.0.rst: release 2.0 against release 1.1, with clock insertion
+  delay and skew by region
+- signoff-rel10.rst: the whole sign-off of both grades and all three
+  revisions in run REL10, release 2.0, and its release bars, with the four
+  release runs before it that failed or were stopped (REL6 to REL9)

@@ -204,3 +204,26 @@ reset is asserted within that edge, less than four capture cycles after
 revision") lets the bit be cleared or kept. Everywhere else the bit's reset is
 the same, so the mutant changes nothing that the specification fixes, and no
 bench run can require it to fail. It stays listed as equivalent.
+
+At the release bars
+-------------------
+
+At the release bars sign-off counts the design's own bench alone, the locked
+one, and leaves the command order bench out. The release part of run REL10
+passed every mutant bar, with these survivors of the locked bench:
+
+===========  ================  ================  ==========================
+Config       All modules       Control logic     Survivors
+===========  ================  ================  ==========================
+fast grade   29 of 30          19 of 20          8; 111
+base         28 of 30          18 of 20          8, 24; 106, 111
+derated      28 of 30          18 of 20          8, 24; 106, 111
+polarity     27 of 30          18 of 20          8, 18, 24; 106, 111
+===========  ================  ================  ==========================
+
+Mutants 24, 106 and 111 are the three that the command order bench was
+written for (above); sign-off's own runs, which count it, caught them in
+every configuration. At 6.666 ns the locked bench's random runs happen to
+catch 24 and 106 as well. The locked bench cannot change in release 2.0, so
+this gap stays: the release bar rests on the locked bench, and what catches
+these three is the command order bench.
