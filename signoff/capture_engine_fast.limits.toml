@@ -96,3 +96,8 @@ max = 0
 figure = "die_area_um2"
 min = 4671000
 max = 4672000
+
+# Workload power at 150 MHz, sustained workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 40.0
