@@ -230,5 +230,6 @@ include eco/polarity/layout.mk
 include eco/polarity/polarity.mk
 include views/views.mk
 include runs/reports.mk
+include runs/power.mk
 include runs/decap.mk
 include doc/spares.mk
