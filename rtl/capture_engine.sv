@@ -282,6 +282,7 @@ module capture_engine #(
     record_packer record_packer (
         .clk               (capture_clk),
         .rst_n             (capture_reset_n),
+        .scan_en           (scan_en),
         .arm               (arm),
         .pack_enable       (pack_enable),
         .flush             (flush),
@@ -420,6 +421,7 @@ module capture_engine #(
         sram_bank bank0 (
             .clk           (capture_clk),
             .rst_n         (capture_reset_n),
+            .scan_en       (scan_en),
             .memory_enable (memory_enable[0]),
             .write_enable  (write_enable[0]),
             .read_enable   (read_enable[0]),
@@ -432,6 +434,7 @@ module capture_engine #(
         sram_bank bank1 (
             .clk           (capture_clk),
             .rst_n         (capture_reset_n),
+            .scan_en       (scan_en),
             .memory_enable (memory_enable[1]),
             .write_enable  (write_enable[1]),
             .read_enable   (read_enable[1]),
@@ -444,6 +447,7 @@ module capture_engine #(
         sram_bank bank2 (
             .clk           (capture_clk),
             .rst_n         (capture_reset_n),
+            .scan_en       (scan_en),
             .memory_enable (memory_enable[2]),
             .write_enable  (write_enable[2]),
             .read_enable   (read_enable[2]),
@@ -456,6 +460,7 @@ module capture_engine #(
         sram_bank bank3 (
             .clk           (capture_clk),
             .rst_n         (capture_reset_n),
+            .scan_en       (scan_en),
             .memory_enable (memory_enable[3]),
             .write_enable  (write_enable[3]),
             .read_enable   (read_enable[3]),
@@ -471,6 +476,7 @@ module capture_engine #(
         .WIDTH(32),
         .DEPTH(COMMAND_DEPTH)
     ) command_fifo (
+        .scan_en    (scan_en),
         .write_clk  (host_clk),
         .write_rst_n(host_stream_reset_n),
         .write_valid(command_valid),
@@ -558,6 +564,7 @@ module capture_engine #(
         .WIDTH(64),
         .DEPTH(READOUT_DEPTH)
     ) readout_fifo (
+        .scan_en    (scan_en),
         .write_clk  (capture_clk),
         .write_rst_n(capture_stream_reset_n),
         .write_valid(readout_fifo_valid),

@@ -3,6 +3,7 @@
 module record_packer (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         arm,
     input  logic         pack_enable,
     input  logic         flush,
@@ -116,29 +117,65 @@ module record_packer (
     assign shifted_record = {160'b0, staged_record} << {fill, 4'b0000};
     assign appended_line = open_line | shifted_record;
 
-    // Update the open line
+    // Update the fill state
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            open_line <= '0;
             fill <= '0;
             open_has_trigger <= 1'b0;
         end else if (arm) begin
-            open_line <= '0;
             fill <= '0;
             open_has_trigger <= 1'b0;
         end else if (opening) begin
-            open_line <= {160'b0, staged_opening};
             fill <= 4'(OPENING_SIZE);
             open_has_trigger <= staged_trigger;
         end else if (exact_fit || closing) begin
-            open_line <= '0;
             fill <= '0;
             open_has_trigger <= 1'b0;
         end else if (appending) begin
-            open_line <= appended_line;
             fill <= appended_fill[3:0];
             open_has_trigger <= open_has_trigger || staged_trigger;
         end
+
+    // Update each 64-bit word of the open line on a gated clock
+    // An append changes only the words that the record overlaps, so a word's gate opens for those and
+    // for every clear or opening. The gates are open in reset as well, because a simulator that starts
+    // with the reset already low gives the gated flops no edge to reset on.
+    logic [255:0] opening_line;
+    logic [63:0]  line_word [4];
+
+    assign opening_line = {160'b0, staged_opening};
+    assign open_line = {line_word[3], line_word[2], line_word[1], line_word[0]};
+
+    for (genvar word = 0; word < 4; word++) begin : g_line_word
+        logic        overlapped;
+        logic        word_load;
+        logic        word_clk;
+        logic [63:0] stored;
+
+        assign overlapped = 5'(fill) < 5'(4 * word + 4) && appended_fill > 5'(4 * word);
+        assign word_load = arm || opening || exact_fit || closing || (appending && overlapped);
+
+        clock_gate word_gate (
+            .clk      (clk),
+            .enable   (!rst_n || word_load),
+            .scan_en  (scan_en),
+            .gated_clk(word_clk)
+        );
+
+        always_ff @(posedge word_clk or negedge rst_n)
+            if (!rst_n)
+                stored <= '0;
+            else if (arm)
+                stored <= '0;
+            else if (opening)
+                stored <= opening_line[64 * word +: 64];
+            else if (exact_fit || closing)
+                stored <= '0;
+            else if (appending)
+                stored <= appended_line[64 * word +: 64];
+
+        assign line_word[word] = stored;
+    end
 
     // Close the trigger line or the flushed line one cycle later, to keep one line write per cycle
     always_ff @(posedge clk or negedge rst_n)
@@ -154,7 +191,6 @@ module record_packer (
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             line_write <= 1'b0;
-            line_data <= '0;
             line_has_trigger <= 1'b0;
             flush_done <= 1'b0;
         end else begin
@@ -162,13 +198,29 @@ module record_packer (
             flush_done <= !arm && flush_pending;
             line_has_trigger <= 1'b0;
             if (write_open_line) begin
-                line_data <= open_line;
                 line_has_trigger <= open_has_trigger;
             end else if (exact_fit) begin
-                line_data <= appended_line;
                 line_has_trigger <= open_has_trigger || staged_trigger;
             end
         end
+
+    // Load the line data on a gated clock, open in reset as above
+    logic line_data_clk;
+
+    clock_gate line_data_gate (
+        .clk      (clk),
+        .enable   (!rst_n || write_open_line || exact_fit),
+        .scan_en  (scan_en),
+        .gated_clk(line_data_clk)
+    );
+
+    always_ff @(posedge line_data_clk or negedge rst_n)
+        if (!rst_n)
+            line_data <= '0;
+        else if (write_open_line)
+            line_data <= open_line;
+        else if (exact_fit)
+            line_data <= appended_line;
 
     assign pipeline_busy = e0_live || e1_live || e2_live || record_valid || staged_valid || close_pending;
 

@@ -286,8 +286,20 @@ module ring_controller (
         end
     end
 
-    // Write data
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Write data on a gated clock, open in reset as for the configuration register
+    logic request_data_load;
+    logic request_data_clk;
+
+    assign request_data_load = capture_write | (memory_test_request & memory_test_write);
+
+    clock_gate request_data_gate (
+        .clk      (clk),
+        .enable   (~rst_n | request_data_load),
+        .scan_en  (scan_en),
+        .gated_clk(request_data_clk)
+    );
+
+    always_ff @(posedge request_data_clk or negedge rst_n) begin
         if (!rst_n) begin
             request_data <= '0;
         end else if (capture_write) begin

@@ -3,6 +3,7 @@
 module sram_bank (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        memory_enable,
     input  logic        write_enable,
     input  logic        read_enable,
@@ -14,6 +15,8 @@ module sram_bank (
 
     logic [63:0] macro_data;
     logic        read_pending;
+    logic        read_loaded;
+    logic        read_clk;
     logic [63:0] read_data;
 
     RM_IHPSG13_1P_512x64_c2_bm_bist macro (
@@ -36,19 +39,31 @@ module sram_bank (
         .A_BIST_BM  (64'd0)
     );
 
-    // Track a read issued at this edge
+    // Track a read issued at this edge, and the word it loaded
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pending <= 1'b0;
+            read_loaded <= 1'b0;
         end else begin
             read_pending <= memory_enable & read_enable & ~write_enable;
+            read_loaded <= read_pending;
         end
     end
+
+    // Clock the read register only to load a word and to clear it the cycle after
+    // The gate stays open in reset, where the register keeps loading zero, so it is clear when the
+    // reset ends. Outside those cycles it already holds zero, which is what it would load.
+    clock_gate read_gate (
+        .clk      (clk),
+        .enable   (~rst_n | read_pending | read_loaded),
+        .scan_en  (scan_en),
+        .gated_clk(read_clk)
+    );
 
     // Keep the read register at zero except after its own read, so the chain can be ORed
     // The register has no reset: it loads zero at every edge without a read, which clears it
     // while read_pending is held in reset, and keeps 768 far endpoints off the reset tree.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge read_clk) begin
         if (read_pending) begin
             read_data <= macro_data;
         end else begin

@@ -4,6 +4,7 @@ module stream_fifo #(
     parameter int WIDTH = 32,
     parameter int DEPTH = 8
 ) (
+    input  logic                     scan_en,
     input  logic                     write_clk,
     input  logic                     write_rst_n,
     input  logic                     write_valid,
@@ -96,11 +97,26 @@ module stream_fifo #(
         end
     end
 
-    // Store the word
-    always_ff @(posedge write_clk) begin
-        if (write_accept) begin
-            storage[write_binary[ADDRESS_BITS-1:0]] <= write_data;
+    // Store the word on its own gated clock
+    // The storage has no reset and loads only on an accepted write, so each word's gate opens for
+    // exactly its own write and the word holds what an ungated one would.
+    for (genvar word = 0; word < DEPTH; word++) begin : g_word
+        logic word_clk;
+
+        clock_gate word_gate (
+            .clk      (write_clk),
+            .enable   (write_accept && write_binary[ADDRESS_BITS-1:0] == ADDRESS_BITS'(word)),
+            .scan_en  (scan_en),
+            .gated_clk(word_clk)
+        );
+
+        logic [WIDTH-1:0] stored;
+
+        always_ff @(posedge word_clk) begin
+            stored <= write_data;
         end
+
+        assign storage[word] = stored;
     end
 
     // Synchronize the write pointer
@@ -124,17 +140,35 @@ module stream_fifo #(
             read_binary <= '0;
             read_gray <= '0;
             read_valid <= 1'b0;
-            read_data <= '0;
         end else begin
             read_active <= 1'b1;
             if (read_load) begin
                 read_binary <= read_binary_next;
                 read_gray <= read_binary_next ^ (read_binary_next >> 1);
                 read_valid <= 1'b1;
-                read_data <= storage[read_binary[ADDRESS_BITS-1:0]];
             end else if (read_ready) begin
                 read_valid <= 1'b0;
             end
+        end
+    end
+
+    // Load the head word on a gated clock
+    // The gate is also open in reset, because a simulator that starts with the reset already low gives
+    // the gated flops no edge to reset on.
+    logic read_data_clk;
+
+    clock_gate read_data_gate (
+        .clk      (read_clk),
+        .enable   (~read_rst_n | read_load),
+        .scan_en  (scan_en),
+        .gated_clk(read_data_clk)
+    );
+
+    always_ff @(posedge read_data_clk or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+            read_data <= '0;
+        end else begin
+            read_data <= storage[read_binary[ADDRESS_BITS-1:0]];
         end
     end
 
