@@ -18,7 +18,7 @@ Stripe-disable revision of the capture engine RTL
      logic                memory_test_done;
      logic [11:0]         failing_banks;
      logic                memory_test_request;
-@@ -347,6 +349,7 @@
+@@ -348,6 +350,7 @@
          .arm_request        (staged_arm_request),
          .stop_request       (staged_stop_request),
          .armed              (armed),
@@ -26,7 +26,7 @@ Stripe-disable revision of the capture engine RTL
          .arm                (arm),
          .capture_open       (capture_open),
          .pack_enable        (pack_enable),
-@@ -406,15 +409,17 @@
+@@ -407,15 +410,17 @@
          stripe_select #(
              .STRIPE(s)
          ) select (
@@ -53,7 +53,7 @@ Stripe-disable revision of the capture engine RTL
          );
  
          sram_bank bank0 (
-@@ -498,6 +503,7 @@
+@@ -504,6 +509,7 @@
          .cfg_write_data   (cfg_write_data),
          .cfg_read_data    (cfg_read_data),
          .armed            (armed),
@@ -61,7 +61,7 @@ Stripe-disable revision of the capture engine RTL
          .arm_request      (arm_request),
          .stop_request     (stop_request),
          .reply_valid      (reply_valid),
-@@ -509,6 +515,7 @@
+@@ -515,6 +521,7 @@
          .readout_start    (readout_start),
          .readout_done     (readout_done),
          .memory_test_start(memory_test_start),
