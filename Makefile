@@ -185,7 +185,7 @@ bench: $(BUILD)/design_fast.json
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench
 	signoff run $(FAST_CONFIG) --only lock,design,bench,coverage --out build/signoff-bench-fast
 
-ci: bench command-order-bad clock-gate-checks clock-gate-checks-bad synth place equiv early check-floorplan check-floorplan-bad scan-sim xcheck spare-reach spare-reach-bad polarity-bench
+ci: bench command-order-bad clock-gate-checks clock-gate-checks-bad synth place equiv early check-floorplan check-floorplan-bad scan-sim xcheck spare-reach spare-reach-bad polarity-bench polarity-reset-bench polarity-reset-bench-bad
 
 # The project's own checks, then the whole sign-off of every revision and grade
 signoff: signoff-base signoff-fast eco-signoff polarity-signoff
@@ -229,6 +229,7 @@ include tests/lost_gate.mk
 include eco/eco.mk
 include eco/polarity/layout.mk
 include eco/polarity/polarity.mk
+include tests/polarity_reset.mk
 include views/views.mk
 include runs/reports.mk
 include runs/power.mk

@@ -29,6 +29,10 @@ write_verilog $build/polarity.v
 extract_corner_wires $build/polarity.spef
 report_stage_timing polarity "Timing after the metal-only change, slow and fast corners, extracted wires" \
     $build/polarity_timing.txt
+
+# Report every path into trigger_out, which the change report reads for the bit's own path
+report_checks -path_delay max -to [get_ports trigger_out] -endpoint_path_count 8 -unique_paths_to_endpoint \
+    -fields {slew cap fanout} -digits 3 > $build/polarity_pin_timing.txt
 source $project/scripts/clock_report.tcl
 write_clock_report $build/polarity_clocks.txt
 

@@ -31,3 +31,12 @@ timescale = "1ns/1ps"
 plusargs = ["+test=write_after_write", "+test=read_after_write", "+test=arm_after_write",
             "+test=write_while_draining", "+test=readout_held", "+test=idle_samples",
             "+test=reads_repeated"]
+
+# The polarity bit across resets of the two domains one and two capture cycles apart
+[[extra_bench]]
+top = "polarity_reset_tb"
+files = ["tb/polarity_reset_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=capture_then_host_1", "+test=capture_then_host_2", "+test=host_then_capture_1",
+            "+test=host_then_capture_2", "+test=host_alone", "+test=both_together",
+            "+test=capture_then_host_window"]

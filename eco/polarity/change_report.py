@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Compare the metal-only change with the routed base: spares used, nets routed again, layers changed."""
+"""Compare the metal-only change with the routed base: spares used, nets routed again, layers changed, bit-to-pin slack."""
 
 import argparse
+import json
 import re
 import sys
 from collections import Counter, defaultdict
@@ -28,6 +29,65 @@ def section(text, name, path):
     if not match:
         sys.exit(f"polarity_changes: no {name} section in {path}")
     return match.group(1)
+
+
+def polarity_flop(path):
+    """Name the spare flop that holds the polarity bit in the change file of the mapping."""
+    try:
+        with open(path) as handle:
+            spares = json.load(handle)["spares"]
+    except (OSError, ValueError, KeyError) as error:
+        sys.exit(f"polarity_changes: cannot read the spares of {path}: {error}")
+    flops = [entry["cell"] for entry in spares if entry.get("role", "").startswith("ring_controller.trigger_polarity$")]
+    if len(flops) != 1:
+        sys.exit(f"polarity_changes: {len(flops)} spare flops hold ring_controller.trigger_polarity in {path}")
+    return flops[0]
+
+
+def bit_to_pin(path, flop):
+    """Read the setup path from the polarity flop to trigger_out out of the stage's timing report."""
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        sys.exit(f"polarity_changes: cannot read the timing report: {error}")
+    blocks = re.split(r"(?m)^(?=Startpoint: )", text)
+    found = [block for block in blocks if re.match(r"Startpoint: %s\s" % re.escape(flop), block)
+             and re.search(r"^Endpoint: trigger_out \(output port", block, re.M) and re.search(r"^Path Type: max$", block, re.M)]
+    if not found:
+        return None
+    if len(found) > 1:
+        sys.exit(f"polarity_changes: {len(found)} setup paths from {flop} to trigger_out in {path}")
+    block = found[0]
+
+    def values(label):
+        return [float(match.group(1)) for match in re.finditer(r"^\s+(-?\d+\.\d+)\s+-?\d+\.\d+\s+%s" % label, block, re.M)]
+
+    def times(label):
+        return [float(match.group(1)) for match in re.finditer(r"^\s+(-?\d+\.\d+)\s+%s" % label, block, re.M)]
+
+    edges = [float(match.group(1)) for match in re.finditer(r"^\s+-?\d+\.\d+\s+(-?\d+\.\d+)\s+clock \S+ \(rise edge\)", block, re.M)]
+    latencies = values(r"clock network delay \((?:propagated|ideal)\)")
+    uncertainty = values("clock uncertainty")
+    pessimism = values("clock reconvergence pessimism") or [0.0]
+    output_delay = values("output external delay")
+    arrival = times("data arrival time")
+    slack = re.search(r"^\s+(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)", block, re.M)
+    if len(edges) != 2 or len(latencies) != 2 or len(uncertainty) != 1 or len(pessimism) != 1 \
+            or len(output_delay) != 1 or not arrival or not slack:
+        sys.exit(f"polarity_changes: cannot read the path from {flop} to trigger_out in {path}")
+    corner = re.search(r"^Corner: (\S+)", block, re.M)
+    return {
+        "corner": corner.group(1) if corner else "-",
+        "period": edges[1] - edges[0],
+        "uncertainty": -uncertainty[0],
+        "output_delay": -output_delay[0],
+        "launch": edges[0] + latencies[0],
+        "capture": latencies[1],
+        "pessimism": pessimism[0],
+        "arrival": arrival[0],
+        "slack": float(slack.group(1)),
+    }
 
 
 class Layout:
@@ -116,6 +176,8 @@ def main():
     parser.add_argument("--base", required=True, help="routed base layout (DEF)")
     parser.add_argument("--changed", required=True, help="layout of the change (DEF)")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--change", required=True, help="change file of the spare mapping (JSON)")
+    parser.add_argument("--timing", required=True, help="timing report of the changed layout")
     arguments = parser.parse_args()
 
     log(f"reading {arguments.base}")
@@ -191,12 +253,43 @@ def main():
             faults.append(f"{layers[layer]} shapes changed on the frozen layer {layer}")
     lines.append("Frozen layers: " + ", ".join(FROZEN) + (" unchanged" if not any(layers[layer] for layer in FROZEN) else " CHANGED"))
 
+    # Setup slack from the polarity bit to the pin, against what the output delay leaves of the period
+    flop = polarity_flop(arguments.change)
+    log(f"reading the path from {flop} to trigger_out in {arguments.timing}")
+    path = bit_to_pin(arguments.timing, flop)
+    lines.append("")
+    if path is None:
+        faults.append(f"no setup path from {flop} to trigger_out in {arguments.timing}")
+        lines.append(f"Bit to pin: no setup path from {flop} to trigger_out in the timing report")
+    else:
+        budget = path["period"] - path["uncertainty"] - path["output_delay"]
+        data = path["arrival"] - path["launch"]
+        skew = path["capture"] + path["pessimism"] - path["launch"]
+        # Each figure of the report is rounded to 1 ps, so the sum may miss the slack by a few
+        if abs(budget - data + skew - path["slack"]) > 0.003:
+            sys.exit(f"polarity_changes: the path from {flop} to trigger_out does not add up to its slack {path['slack']:.3f}")
+        lines.append(f"Bit to pin: {flop} (ring_controller.trigger_polarity) to trigger_out, setup at the {path['corner']} corner")
+        rows = [
+            ("Left by the output delay", budget, f"(period {path['period']:.3f} - uncertainty {path['uncertainty']:.3f}"
+                                                 f" - output delay {path['output_delay']:.3f})"),
+            ("Flop clock pin to trigger_out", data, ""),
+            ("Clock, capture less launch", skew, f"(capture {path['capture']:.3f} + pessimism {path['pessimism']:.3f}"
+                                                 f" - launch {path['launch']:.3f})"),
+            ("Setup slack", path["slack"], ""),
+        ]
+        for label, value, detail in rows:
+            lines.append(f"  {label:30s} {value:+7.3f} ns  {detail}".rstrip())
+        log(f"bit to pin: {data:.3f} ns of the {budget:.3f} ns budget, slack {path['slack']:+.3f} ns")
+        if path["slack"] < 0:
+            faults.append(f"the path from {flop} to trigger_out misses its budget by {-path['slack']:.3f} ns")
+
     lines.append("")
     if faults:
         lines.append("FAULTS:")
         lines.extend(f"  {fault}" for fault in faults)
     else:
         lines.append("The change is metal-only: no cell added, removed or moved, and only Metal1 to Metal3, Via1 and Via2 changed.")
+        lines.append("The path from the polarity bit to trigger_out meets its budget.")
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     log(f"{len(used)} spares used, {len(rewired)} base pins rewired, {len(rerouted)} nets routed again")

@@ -12,7 +12,7 @@ POLARITY_REACH = 600
 # island, where the write decode of 0x002 and the read-back are local, so only the bit's static output
 # crosses the die.
 POLARITY_MAP_FLAGS = --island 'ring_controller.trigger_polarity*=ring' --island 'ring_controller.polarity_data*=ring' \
-    --island 'capture_host_reset*=ring'
+    --island 'polarity_reset*=ring'
 include eco/polarity/map.mk
 
 .PHONY: polarity-layout polarity-changes polarity-changes-bad polarity-signoff
@@ -36,14 +36,17 @@ $(BUILD)/polarity.odb $(BUILD)/polarity.def $(BUILD)/polarity.v $(BUILD)/polarit
 
 polarity-layout: $(BUILD)/polarity.odb $(BUILD)/polarity.def $(BUILD)/polarity.v $(BUILD)/polarity.gds
 
-# Report the spares used, the nets routed again and the layers changed
-polarity_changes = python3 eco/polarity/change_report.py --base $(BUILD)/final.def --changed $(1) --report $(2)
+# Report the spares used, the nets routed again, the layers changed and the slack from the bit to the pin
+# The layout stage writes every path into trigger_out to polarity_pin_timing.txt with polarity.def.
+polarity_changes = python3 eco/polarity/change_report.py --base $(BUILD)/final.def --changed $(1) --report $(2) \
+    --change $(POLARITY_CHANGE) --timing $(if $(3),$(3),$(BUILD)/polarity_pin_timing.txt)
 
-polarity-changes: $(BUILD)/final.def $(BUILD)/polarity.def eco/polarity/change_report.py
+polarity-changes: $(BUILD)/final.def $(BUILD)/polarity.def $(POLARITY_CHANGE) eco/polarity/change_report.py
 	$(call polarity_changes,$(BUILD)/polarity.def,$(BUILD)/polarity_changes.txt)
 
-# Show that the report refuses a layout with one Metal4 wire shifted by a track, and one with a
-# fill cell moved by a site
+# Show that the report refuses a layout with one Metal4 wire shifted by a track, one with a fill cell
+# moved by a site, a timing report without the path from the bit to the pin, and one in which that
+# path has 0.5 ns more output delay
 POLARITY_BAD = $(BUILD)/polarity_changes_bad
 
 polarity-changes-bad: polarity-changes
@@ -65,7 +68,25 @@ polarity-changes-bad: polarity-changes
 	fi
 	@grep "FAULT" $(POLARITY_BAD)/fill.log
 	@grep -q "^Cells resized or moved: 1$$" $(POLARITY_BAD)/fill.txt
-	@echo "polarity-changes-bad: PASS, both cases are refused"
+	@echo "polarity-changes-bad: the report must refuse a timing report without the path from the bit to the pin"
+	@sed -e 's/^Endpoint: trigger_out (/Endpoint: scan_out[0] (/' $(BUILD)/polarity_pin_timing.txt > $(POLARITY_BAD)/missing_timing.txt
+	@if $(call polarity_changes,$(BUILD)/polarity.def,$(POLARITY_BAD)/missing.txt,$(POLARITY_BAD)/missing_timing.txt) \
+	        > $(POLARITY_BAD)/missing.log 2>&1; then \
+	    echo "polarity-changes-bad: FAIL, the report passed without the path"; exit 1; \
+	fi
+	@grep "FAULT no setup path" $(POLARITY_BAD)/missing.log
+	@echo "polarity-changes-bad: the report must refuse the path from the bit to the pin with 0.5 ns more output delay"
+	@awk '/^Startpoint: /{pin = 0} /^Endpoint: trigger_out \(/{pin = 1} \
+	        pin && / output external delay$$/ { $$0 = sprintf("%32.3f %8.3f   output external delay", $$1 - 0.5, $$2 - 0.5) } \
+	        pin && / data required time$$/ { $$0 = sprintf("%41.3f   data required time", $$1 - 0.5) } \
+	        pin && / slack \(MET\)$$/ { $$0 = sprintf("%41.3f   slack (VIOLATED)", $$1 - 0.5) } { print }' \
+	    $(BUILD)/polarity_pin_timing.txt > $(POLARITY_BAD)/late_timing.txt
+	@if $(call polarity_changes,$(BUILD)/polarity.def,$(POLARITY_BAD)/late.txt,$(POLARITY_BAD)/late_timing.txt) \
+	        > $(POLARITY_BAD)/late.log 2>&1; then \
+	    echo "polarity-changes-bad: FAIL, the report passed the late path"; exit 1; \
+	fi
+	@grep "FAULT the path from .* to trigger_out misses its budget" $(POLARITY_BAD)/late.log
+	@echo "polarity-changes-bad: PASS, all four cases are refused"
 
 # Sign off the polarity revision
 polarity-signoff: polarity-checks views-polarity

@@ -2,40 +2,38 @@ Trigger-polarity revision of the capture engine RTL
 
 --- a/rtl/capture_engine.sv
 +++ b/rtl/capture_engine.sv
-@@ -33,6 +33,8 @@
-     logic stream_reset_raw_n;
-     logic capture_stream_reset_n;
-     logic host_stream_reset_n;
-+    logic capture_host_reset_n;
-+    logic polarity_reset_n;
- 
-     assign stream_reset_raw_n = capture_rst_n & host_rst_n;
- 
-@@ -57,6 +59,23 @@
+@@ -57,6 +57,30 @@
          .synchronized_rst_n(host_stream_reset_n)
      );
  
-+    // Clear the trigger polarity only while both resets are asserted
-+    // The host reset gets two stages of its own in the capture domain. They are scan flops that the
-+    // chains control, so unlike the reset synchronizers they need no test-mode bypass.
-+    logic capture_host_reset_first;
++    // Trigger polarity reset
++    // The bit is cleared only while both reset ports are low. Their overlap is released through two
++    // stages of its own, which stay in their scan chains. The OR with the synchronized capture reset
++    // changes nothing in function, because the overlap lies within the capture reset. In test mode it
++    // keeps the bit's reset inactive while capture_rst_n is high, so a shift cannot clear the bit.
++    logic polarity_reset_raw_n;
++    logic polarity_reset_first;
++    logic polarity_reset_second;
++    logic polarity_reset_n;
 +
-+    always_ff @(posedge capture_clk or negedge host_rst_n) begin
-+        if (!host_rst_n) begin
-+            capture_host_reset_first <= 1'b0;
-+            capture_host_reset_n <= 1'b0;
++    assign polarity_reset_raw_n = capture_rst_n | host_rst_n;
++
++    always_ff @(posedge capture_clk or negedge polarity_reset_raw_n) begin
++        if (!polarity_reset_raw_n) begin
++            polarity_reset_first <= 1'b0;
++            polarity_reset_second <= 1'b0;
 +        end else begin
-+            capture_host_reset_first <= 1'b1;
-+            capture_host_reset_n <= capture_host_reset_first;
++            polarity_reset_first <= 1'b1;
++            polarity_reset_second <= polarity_reset_first;
 +        end
 +    end
 +
-+    assign polarity_reset_n = capture_reset_n | capture_host_reset_n;
++    assign polarity_reset_n = capture_reset_n | polarity_reset_second;
 +
      // Configuration bus
      logic                cfg_write;
      logic                cfg_read;
-@@ -257,13 +276,21 @@
+@@ -257,13 +281,21 @@
          .triggered         (triggered)
      );
  
@@ -58,7 +56,7 @@ Trigger-polarity revision of the capture engine RTL
      // Records and lines
      record_builder record_builder (
          .clk               (capture_clk),
-@@ -339,11 +366,13 @@
+@@ -340,11 +372,13 @@
          .clk                (capture_clk),
          .rst_n              (capture_reset_n),
          .scan_en            (scan_en),
