@@ -27,11 +27,98 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $sram_clocks] SRAM clock pins taken off the tree"
 
+# Split the wide clock gates into copies beside their registers
+# A gate of 64 or 256 registers needs three buffer levels below it, and the tree builder then
+# lengthens every other branch to match, which moves the mean register arrival. A gate of more than
+# one leaf cluster is split into copies of one cluster each, at the middle of its registers, so a
+# gated branch is a leaf with the gate ahead of its buffer. Each copy shares the gate's enable and
+# test enable.
+proc split_sinks {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set groups [expr {([llength $sinks] + $size - 1) / $size}]
+  set half [expr {(($groups + 1) / 2) * [llength $sinks] / $groups}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [split_sinks [lrange $sorted $half end] $size]]
+}
+
+# Put a gate on the register nearest the middle of its group, which lies in a row clear of the macros
+proc place_at_middle {inst members} {
+  set x 0
+  set y 0
+  foreach member $members {
+    set x [expr {$x + [lindex $member 1]}]
+    set y [expr {$y + [lindex $member 2]}]
+  }
+  set count [llength $members]
+  set x [expr {$x / $count}]
+  set y [expr {$y / $count}]
+  set nearest [lindex $members 0]
+  foreach member $members {
+    if {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y) <
+        abs([lindex $nearest 1] - $x) + abs([lindex $nearest 2] - $y)} {
+      set nearest $member
+    }
+  }
+  $inst setLocation [lindex $nearest 1] [lindex $nearest 2]
+  $inst setPlacementStatus PLACED
+}
+
+set gate_copies 0
+set gates_split 0
+foreach gate [$block getInsts] {
+  set master [$gate getMaster]
+  if {[$master getName] ni $clock_gate_cells} continue
+  set output [$gate findITerm GCLK]
+  set gated_net [$output getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {$iterm eq $output} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {[llength $sinks] <= $clock_gate_sinks} continue
+  set groups [split_sinks $sinks $clock_gate_sinks]
+  place_at_middle $gate [lindex $groups 0]
+  set copy 0
+  foreach members [lrange $groups 1 end] {
+    incr copy
+    set name "[$gate getName]_copy$copy"
+    set clone [odb::dbInst_create $block $master $name]
+    foreach pin {CLK GATE SCE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated_net getName]_copy$copy"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at_middle $clone $members
+    if {[$gate getGroup] ne "NULL"} {
+      [$gate getGroup] addInst $clone
+    }
+    incr gate_copies
+  }
+  incr gates_split
+}
+puts "cts: $gates_split clock gates split into $gate_copies more copies of at most $clock_gate_sinks registers"
+detailed_placement
+
 # Build the trees with the fences lifted
 set start [clock seconds]
 set fences [lift_regions cts]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance
+    -sink_clustering_size $cts_cluster_size
 restore_regions cts $fences
 adopt_region_cells cts
 puts "cts: tree synthesis took [expr {[clock seconds] - $start}] s"

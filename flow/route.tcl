@@ -30,10 +30,114 @@ puts "route: extraction took [expr {[clock seconds] - $start}] s"
 report_stage_timing route "Routed timing before repair, slow and fast corners, extracted wires" \
     $build/route_timing_before.txt
 
+# Trim each clock's mean register arrival to release 2.0's
+# The chip balances its trees to the block's insertion delays, so the mean register arrival of each
+# clock stays within 50 ps of release 2.0's at both corners. The gated branches move the tree
+# builder's mean by up to 0.1 ns from one netlist to the next, which only the routed wires show. A
+# clock that comes out early gets the trim cell between its port and its root buffer, or a smaller
+# root buffer, whichever brings the worse corner nearest; each choice is timed as a trial and undone.
+source $project/scripts/clock_report.tcl
+proc corner_means {clock} {
+  set pins [register_clock_pins $clock]
+  set means {}
+  foreach corner {slow fast} {
+    set sum 0.0
+    foreach pin $pins {
+      lassign [edge_arrival $pin $clock $corner] early late
+      set sum [expr {$sum + ($early + $late) / 2.0}]
+    }
+    lappend means [expr {$sum / [llength $pins]}]
+  }
+  return $means
+}
+
+proc mean_deviation {means reference} {
+  return [expr {max(abs([lindex $means 0] - [lindex $reference 0]), abs([lindex $means 1] - [lindex $reference 1]))}]
+}
+
+proc root_arrivals {pin clock} {
+  set arrivals {}
+  foreach corner {slow fast} {
+    lassign [edge_arrival $pin $clock $corner] early late
+    lappend arrivals [expr {($early + $late) / 2.0}]
+  }
+  return $arrivals
+}
+
+set trimmed_nets {}
+foreach clock [dict keys $clock_latency_reference] {
+  set reference [dict get $clock_latency_reference $clock]
+  set means [corner_means $clock]
+  set root [$block findInst "clkbuf_0_$clock"]
+  set root_pin [get_pins clkbuf_0_$clock/X]
+  set root_arrival [root_arrivals $root_pin $clock]
+  set best ""
+  set best_deviation [mean_deviation $means $reference]
+  set root_master [[$root getMaster] getName]
+  foreach choice $clock_trim_choices {
+    lassign $choice kind master
+    begin_trial
+    if {$kind eq "root"} {
+      if {$master eq $root_master} { end_trial -undo; continue }
+      replace_cell clkbuf_0_$clock $master
+    } else {
+      insert_buffer -buffer_cell $master -load_pins [list clkbuf_0_$clock/A] -buffer_name clock_trim_$clock \
+          -net_name clock_trim_$clock
+    }
+    set shift [lmap now [root_arrivals $root_pin $clock] before $root_arrival {expr {$now - $before}}]
+    end_trial -undo
+    set trial_means [lmap mean $means delta $shift {expr {$mean + $delta}}]
+    set deviation [mean_deviation $trial_means $reference]
+    puts [format "route: %s trim %s %s moves the means by %+.3f and %+.3f ns, %.3f ns from release 2.0's at worst" \
+        $clock $kind $master {*}$shift $deviation]
+    if {$deviation < $best_deviation - 0.005} {
+      set best $choice
+      set best_deviation $deviation
+    }
+  }
+  puts [format "route: %s mean arrival %.3f and %.3f ns against %.3f and %.3f ns, %s" $clock {*}$means {*}$reference \
+      [expr {$best eq "" ? "kept" : "trimmed by $best"}]]
+  if {$best eq ""} continue
+  lassign $best kind master
+  if {$kind eq "root"} {
+    replace_cell clkbuf_0_$clock $master
+  } else {
+    insert_buffer -buffer_cell $master -load_pins [list clkbuf_0_$clock/A] -buffer_name clock_trim_$clock \
+        -net_name clock_trim_$clock]
+  }
+  lappend trimmed_nets [[$block findBTerm $clock] getNet] [[$root findITerm X] getNet]
+  foreach iterm [[[$root findITerm A] getNet] getITerms] {
+    foreach pin [[$iterm getInst] getITerms] {
+      if {[$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
+        lappend trimmed_nets [$pin getNet]
+      }
+    }
+  }
+}
+if {[llength $trimmed_nets]} {
+  global_route -start_incremental
+  detailed_placement
+  foreach net [lsort -unique $trimmed_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  set violations [detailed_route_num_drvs]
+  global_connect
+  extract_corner_wires $build/route.spef
+  foreach clock [dict keys $clock_latency_reference] {
+    puts [format "route: %s mean arrival %.3f and %.3f ns after the trim" $clock {*}[corner_means $clock]]
+  }
+}
+
 # Repair what the detailed routes took back
 # Wires round the field come out longer than any estimate, so the failing ends are repaired on the
 # extracted wires and only the nets they touch are routed again, for up to three rounds. Slew and
-# load are not repaired here, because the buffers of such a round sent setup to -6.8 ns.
+# load are not repaired here, because the buffers of such a round sent setup to -6.8 ns. Hold is
+# repaired only where it fails, since global routing gave every class its margin, and a round that a
+# small setup miss starts added 120 hold buffers at those margins on the extracted wires.
 for {set round 1} {$round <= 3} {incr round} {
   if {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0} break
   set start [clock seconds]
@@ -44,7 +148,9 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
   hold_spare_flops 1
   repair_timing -setup -setup_margin 0.0 {*}$repair_options
-  repair_hold_by_class route $hold_margins
+  if {[sta::worst_slack -min] < 0.0} {
+    repair_hold_by_class route $hold_margins
+  }
   hold_spare_flops 0
   adopt_region_cells route
   detailed_placement

@@ -159,11 +159,12 @@ set reset_tree_repeater sg13g2_buf_8
 set reset_tree_spacing 400.0
 
 # Clock trees
-# The kit's fanout limit of 8 binds the trees too, so leaf clusters hold 8 sinks at most.
+# The kit's fanout limit of 8 binds the trees too, so leaf clusters hold 8 sinks at most. The tree
+# builder spaces its own buffers, since a fixed 400 um made the host tree 0.2 ns longer once most of
+# its registers sat behind clock gates (runs/clock-gating.rst).
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
-set cts_buffer_distance 400
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_reach 2.0
 # The SRAMs are clocked ahead of the registers by the advance that the plan derives for the read
@@ -173,6 +174,8 @@ set sram_clock_reach 2.0
 set sram_clock_advance 1.2
 set sram_unshared_penalty 0.15
 set cts_setup_margin 0.1
+# A clock gate drives one leaf cluster at most. The clock tree stage splits a wider one into copies.
+set clock_gate_sinks 8
 # Input and output registers are held within this much of the mean latency, which the port budgets
 # count from.
 set port_latency_tolerance 0.03
@@ -197,6 +200,11 @@ set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
 set route_end_iteration 64
+
+# Release 2.0's mean register arrival, slow and fast corner, by make clock-regions on run REL10
+set clock_latency_reference [dict create capture_clk {2.393 0.999} host_clk {1.385 0.598}]
+set clock_trim_choices {{root sg13g2_buf_8} {root sg13g2_buf_4} {port sg13g2_buf_16} {port sg13g2_buf_8}
+                        {port sg13g2_buf_4} {port sg13g2_buf_2}}
 
 # Metal-only change
 # The change on spare cells wires only Metal1 to Metal3, with Via1 and Via2, so the masks of Metal4
