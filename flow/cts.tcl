@@ -31,8 +31,9 @@ puts "cts: [dict size $sram_clocks] SRAM clock pins taken off the tree"
 # A gate of 64 or 256 registers needs three buffer levels below it, and the tree builder then
 # lengthens every other branch to match, which moves the mean register arrival. A gate of more than
 # one leaf cluster is split into copies of one cluster each, at the middle of its registers, so a
-# gated branch is a leaf with the gate ahead of its buffer. Each copy shares the gate's enable and
-# test enable.
+# gated branch is a leaf with the gate ahead of its buffer. Each copy shares the gate's enable. The
+# gate and its copies take their test enable from the scan enable branch of their own registers,
+# because repair does not see the slew of scan_en, which the constraints hold constant.
 proc split_sinks {sinks size} {
   if {[llength $sinks] <= $size} {
     return [list $sinks]
@@ -71,6 +72,19 @@ proc place_at_middle {inst members} {
   $inst setPlacementStatus PLACED
 }
 
+# Connect a gate's test enable to the scan enable branch of its first register that has one
+proc take_scan_enable {inst members} {
+  foreach member $members {
+    set scan_pin [[[lindex $member 0] getInst] findITerm SCE]
+    if {$scan_pin ne "NULL" && [$scan_pin getNet] ne "NULL"} {
+      set gate_pin [$inst findITerm SCE]
+      $gate_pin disconnect
+      $gate_pin connect [$scan_pin getNet]
+      return
+    }
+  }
+}
+
 set gate_copies 0
 set gates_split 0
 foreach gate [$block getInsts] {
@@ -87,6 +101,7 @@ foreach gate [$block getInsts] {
   if {[llength $sinks] <= $clock_gate_sinks} continue
   set groups [split_sinks $sinks $clock_gate_sinks]
   place_at_middle $gate [lindex $groups 0]
+  take_scan_enable $gate [lindex $groups 0]
   set copy 0
   foreach members [lrange $groups 1 end] {
     incr copy
@@ -95,6 +110,7 @@ foreach gate [$block getInsts] {
     foreach pin {CLK GATE SCE} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
+    take_scan_enable $clone $members
     set net [odb::dbNet_create $block "[$gated_net getName]_copy$copy"]
     $net setSigType CLOCK
     [$clone findITerm GCLK] connect $net
@@ -501,6 +517,31 @@ adopt_region_cells cts
 detailed_placement
 check_placement -verbose
 puts "cts: timing repair took [expr {[clock seconds] - $start}] s"
+
+# Remove tree buffers left without loads
+# Moving the port leaves can leave a buffer of the tree that drives nothing, which the revisions'
+# netlist checks would take for logic on a clock net.
+set removed 1
+set idle_buffers 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    set removed 1
+    incr idle_buffers
+  }
+}
+puts "cts: $idle_buffers tree buffers without loads removed"
 
 # Join the new cells to the supplies
 global_connect
