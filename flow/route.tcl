@@ -139,7 +139,7 @@ if {[llength $trimmed_nets]} {
 # repaired only where it fails, since global routing gave every class its margin, and a round that a
 # small setup miss starts added 120 hold buffers at those margins on the extracted wires.
 for {set round 1} {$round <= 3} {incr round} {
-  if {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0} break
+  if {[sta::worst_slack -max] >= $route_setup_margin && [sta::worst_slack -min] >= 0.0} break
   set start [clock seconds]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -147,7 +147,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   global_route -start_incremental
   hold_spare_flops 1
-  repair_timing -setup -setup_margin 0.0 {*}$repair_options
+  repair_timing -setup -setup_margin $route_setup_margin {*}$repair_options
   if {[sta::worst_slack -min] < 0.0} {
     repair_hold_by_class route $hold_margins
   }

@@ -200,6 +200,9 @@ set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
 set route_end_iteration 64
+# The routed rounds repair setup to this margin, because the skew of the tree's leaves costs a
+# counter path up to 0.25 ns once routed, and sign-off at 150 MHz reads within 0.1 ns of the flow.
+set route_setup_margin 0.1
 
 # Release 2.0's mean register arrival, slow and fast corner, by make clock-regions on run REL10
 set clock_latency_reference [dict create capture_clk {2.393 0.999} host_clk {1.385 0.598}]
