@@ -195,12 +195,15 @@ BASE_CHECKS = $(BUILD)/final.def views-base scan-sim xcheck overflow
 signoff-base: $(BASE_CHECKS)
 	@cat $(BUILD)/route_report.txt $(BUILD)/route_clocks.txt
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory power-report POWER_RUN=build/signoff/capture_engine-base POWER_OUT=$(BUILD)/power_base.rst
 
 # The fast grade signs off the same layout at 150 MHz
 FAST_CHECKS = $(BASE_CHECKS) views-fast $(BUILD)/design_fast.json
 
 signoff-fast: $(FAST_CHECKS)
 	signoff run $(FAST_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory power-report power-report-bad POWER_RUN=build/signoff/capture_engine_fast \
+	    POWER_OUT=$(BUILD)/power_fast.rst
 
 # The release bars of every revision and grade, against the figures of the last recorded run
 # The runs are independent, so make -j4 release runs them side by side.

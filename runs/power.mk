@@ -4,6 +4,7 @@ POWER_RUN ?= build/signoff/capture_engine_fast
 POWER_NETLIST ?=
 POWER_REPORT = python3 scripts/power_report.py
 POWER_REPORT_BAD = $(BUILD)/power_report_bad
+POWER_OUT ?= $(BUILD)/power_report.rst
 
 .PHONY: power-report power-report-bad
 
@@ -11,7 +12,7 @@ POWER_REPORT_BAD = $(BUILD)/power_report_bad
 # The netlist defaults to the run's own layout/final.v, which matches its power table.
 power-report:
 	@mkdir -p $(BUILD)
-	$(POWER_REPORT) $(POWER_RUN) $(if $(POWER_NETLIST),--netlist $(POWER_NETLIST)) -o $(BUILD)/power_report.rst
+	$(POWER_REPORT) $(POWER_RUN) $(if $(POWER_NETLIST),--netlist $(POWER_NETLIST)) -o $(POWER_OUT)
 
 # Show that the breakdown refuses a missing power table, an unparsed row and a register without activity
 # Each case links the run's files and writes its one broken file anew, so the run itself is left alone.
