@@ -298,3 +298,68 @@ failing case and numbered as in that review.
      - the derated change report (limit 250) and the polarity change report
        (metal only) on the 2.0 base; the spare mapping of the polarity
        change; sign-off of both revisions
+
+Release 2.1
+-----------
+
+Release 2.1 gates the clocks of held registers to bring the power of both
+grades under their goals, with nothing changed at the ports. The findings of
+the review of that plan follow, each shown with a failing case and numbered
+as in that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 22
+     - The clock trees move at the chip. Gates are added to both trees and
+       the trees rebuilt, bounded only by "no worse" than release 2.0's
+       insertion delay, so a shorter tree clocks the block's registers
+       earlier than the chip expects, and a longer one eats the hold margin
+       of inputs with no minimum delay. The host tree was not bounded.
+     - serious
+     - The mean register arrival of both clocks at both corners stays
+       within 50 ps of release 2.0's. The gates are split into copies of
+       one leaf cluster (plan, Clock gating), and the routing stage trims
+       each clock at its port to release 2.0's mean.
+     - ``make clock-regions`` against run REL10 at both corners
+       (runs/clock-gating.rst, runs/release-2.1.rst); doc/integration.rst;
+       the views held by sign-off's ``rebuilt`` check
+   * - 23
+     - The polarity bit's path to ``trigger_out`` was budgeted against the
+       period, where the 4.8 ns output delay leaves 8.695 - 0.261 - 4.8 =
+       3.63 ns.
+     - serious
+     - The path is budgeted against the 3.63 ns of the output budget. The
+       polarity change report gives its slack, and fails without the path
+       or with a negative slack.
+     - the polarity change report on the 2.1 base; sign-off timing of the
+       polarity revision; ``make polarity-changes-bad`` (missing path,
+       0.5 ns more output delay)
+   * - 24
+     - The polarity bit clears when one domain's reset follows the other's
+       within two capture cycles, because the two synchronized resets
+       overlap inside the block where the ports do not, and an active-low
+       pad then sees a trigger until the host writes the bit again.
+     - serious
+     - The bit's reset is the overlap of the two reset ports, asserted
+       asynchronously and released through two capture-domain stages of
+       its own on spare flops of the ring controller's island, which
+       keeps one flop to spare.
+     - ``make polarity-reset-bench`` (capture reset released and host reset
+       asserted one and two cycles later, both orders, and a sweep) and
+       ``make polarity-reset-bench-bad`` on release 2.0's change; the same
+       runs in the polarity revision's sign-off
+   * - 25
+     - The plan gave the readout FIFO two depths, 8 and 16 words. At 8 the
+       named gates leave the fast grade at 40.7 mW against 40.0 mW.
+     - minor
+     - The FIFO is 16 words deep as built, and the plan says so once. The
+       packer and write staging gates are built too.
+     - power breakdown by group and unit of the 2.1 base at both grades
+       (runs/release-2.1.rst)

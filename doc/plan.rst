@@ -425,6 +425,80 @@ slow corner, against the 0.300 ns that sign-off allows. The capture tree's
 mean arrival is no longer than release 1.1's (runs/release-2.0.rst gives both
 by region).
 
+Clock gating
+------------
+
+Registers that hold their value for most of the workload are clocked through
+the ``clock_gate`` wrapper (``sg13g2_slgcp_1``, a latch-based gate whose test
+enable opens it during scan shift). The enable of each gate is the load
+condition of its registers, so a gated register holds exactly what the
+ungated one would. Release 2.0's power run of the fast grade, broken down by
+``make power-report`` (runs/power-2.0.rst), gives the rows:
+
+==================================  =====  =====  ==================================  ============================
+Registers                           Gates  Flops  Enable                              Row of the breakdown
+==================================  =====  =====  ==================================  ============================
+readout FIFO words, 16 x 64         16     1,024  accepted write to that word         readout_fifo storage, 5.68 mW
+readout FIFO read register          1      64     head word loaded, or read reset     readout_fifo, 6.39 mW of
+                                                                                      registers in all
+command FIFO words, 8 x 32          8      256    accepted write to that word         command_fifo storage, 1.09 mW
+command FIFO read register          1      32     head word loaded, or read reset     command_fifo, 1.53 mW in all
+SRAM read register, each bank       12     768    read issued, its next cycle, reset  bank read_data, 0.42 to
+                                                                                      0.43 mW each
+packer open line, each 64-bit word  4      256    clear, opening, an append that      record_packer open_line,
+                                                  overlaps the word, or reset         0.83 mW
+packer line data                    1      256    line written, or reset              record_packer line_data,
+                                                                                      1.62 mW
+ring controller write staging       1      256    line or test pattern written, or    ring_controller
+                                                  reset                               request_data, 1.61 mW
+==================================  =====  =====  ==================================  ============================
+
+Gates with an asynchronous reset on their registers are also open while
+their domain is in reset, because a simulator that starts with the reset
+already low gives the gated flops no edge to reset on. The SRAM read
+registers have no reset. They load zero in every cycle that follows no read,
+so their gate is open in the cycle after a read, to clear the word, and
+throughout reset. The packer's staging registers load in every cycle and are
+not gated.
+
+The clock tree stage splits every gate of more than eight registers into
+copies of one leaf cluster each, placed on the register nearest the middle of
+the cluster, so that a gated branch is a leaf of the tree with the gate ahead
+of its buffer (runs/clock-gating.rst).
+
+Enable timing. A gate sits one buffer and its own delay above its registers,
+so its clock arrives before theirs by the gate-to-register delay
+d (0.4 to 0.6 ns at the slow corner). An enable launched at the mean register
+arrival has
+
+    T - d - t_setup - u = 6.666 - 0.6 - 0.43 - 0.20 = 5.4 ns
+
+at 150 MHz at the worst, where t_setup is the gate's setup time at the slew of
+a shared enable net and u the clock uncertainty, against the 6.666 - 0.32 -
+0.20 = 6.1 ns that the same logic has into a register. The enables are one to
+three gates deep, except where the synchronized capture reset enters them:
+the reset tree reaches its pins 2.2 to 3.7 ns after the clock edge (Clock
+trees), and the SRAM read gates, whose enables carry it, have the least
+margin. In run T3 (runs/clock-gating.rst), timed with the flow's extraction
+at 150 MHz:
+
+=====================================  ======  ===============
+Gates                                  Copies  Worst slack (ns)
+=====================================  ======  ===============
+SRAM read register, banks 0 and 1      48      +0.82
+ring controller write staging          32      +1.39
+packer open line words                 32      +1.46
+readout FIFO words                     128     +1.69
+packer line data                       32      +1.79
+SRAM read register, banks 2 and 3      48      +2.02
+command FIFO words (host clock)        32      +2.09
+FIFO read registers                    12      +2.29
+=====================================  ======  ===============
+
+Scan. Every gate opens while ``scan_en`` is high, so shift clocks every flop
+as before, and each copy takes its test enable from the ``scan_en`` branch of
+its own registers.
+
 Hold margins
 ------------
 
