@@ -570,15 +570,13 @@ one domain alone never clears the bit. At power-up you must therefore hold
 ``capture_rst_n`` and ``host_rst_n`` low together, for at least four cycles of
 each clock as for any reset.
 
-Each reset port reaches the bit through a reset synchronizer of the capture
-domain. A capture reset counts as asserted until the second rising edge of
-``capture_clk`` after ``capture_rst_n`` rises. A host reset counts as asserted
-until the second rising edge of ``capture_clk`` after ``host_rst_n`` rises, or
-the third when the rise falls within a setup time of the first edge. When one
-port falls less than four capture cycles after the other has risen, the bit
-may be cleared or kept. To keep the bit through resets of both domains in
-turn, release one reset at least four capture cycles before you assert the
-other.
+The bit's reset is taken from the two reset ports themselves. It is asserted
+as soon as ``capture_rst_n`` and ``host_rst_n`` are both low, and released at
+the second rising edge of ``capture_clk`` after either port rises, through two
+stages of its own. A reset of one domain never clears the bit, however soon
+it follows a reset of the other, as long as the two ports are not low at the
+same time. To clear the bit, hold both ports low together for at least four
+cycles of each clock.
 
 The revision register (0x000) reads as follows in the three revisions. The
 derated revision keeps the value of the base revision.
