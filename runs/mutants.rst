@@ -227,3 +227,45 @@ every configuration. At 6.666 ns the locked bench's random runs happen to
 catch 24 and 106 as well. The locked bench cannot change in release 2.0, so
 this gap stays: the release bar rests on the locked bench, and what catches
 these three is the command order bench.
+
+Release 2.1
+-----------
+
+The gated RTL of release 2.1 (commit 8255a5c) was run with ``signoff run
+signoff/capture_engine.toml --only coverage,mutants``, with the command order
+bench as the base revision's sign-off runs it. It caught 28 of 30 in all
+modules and 20 of 20 in control logic:
+
+========================  =============
+Figure                    2.1
+========================  =============
+Mutants, all modules      28 of 30
+Mutants, control logic    20 of 20
+Lines covered             99.6% (816 of 819)
+Branches covered          97.7% (333 of 341)
+========================  =============
+
+Three of the eight branches not covered are new: the last ``else`` of the
+packer's open line words and line data and of the write staging, which only
+a clock with ``scan_en`` high reaches. The locked bench holds ``scan_en``
+low.
+
+Mutants 4 (the packer's word overlap compare) and 23 (``word_load`` stuck at
+0) in the gated logic were caught by the ``sequencer`` run, and mutant 106
+(``!rst_n`` stuck at 0 in the enable of ``line_data_gate``) was proved
+equivalent. Two survive:
+
+- 6, ``~rst_n`` stuck at 1 in the enable of the SRAM read gate. The gate is
+  then always open, which is the ungated register, so no output can show it
+  and sign-off's proof did not finish within its minute. The clock gate
+  checks catch it in the project's own runs (``make clock-gate-checks-bad``,
+  case ``sram_open``): a shut-when-idle assertion fails in the ``workload``
+  run. Sign-off cannot count that catch, because its mutant runs simulate
+  the flattened design, where the checks' bind has no module to bind to.
+- 10, the memory test's step count, equivalent as argued above.
+
+The checks stand in ``tb/clock_gate_checks.sv``, bound into the gated units.
+Sign-off's design check refuses a bench file that binds into the design
+(``bench/inside``), so the checks run in ``make clock-gate-checks``, which
+takes every run of the locked bench and of the command order bench at both
+grades' periods, and not in sign-off's own bench runs.
