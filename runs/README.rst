@@ -75,6 +75,12 @@ REL10   3705404, derated  eco    +2.085       0.0          +2.053    +0.060    0
 REL10   3705404, derated  sign   +2.062       0.0          both      +0.064    0          0    36,809  -          757,084
 REL10   3705404 polarity  eco    +0.435       0.0          +2.049    +0.062    -          0    -       -          -
 REL10   3705404 polarity  sign   +0.722       0.0          both      +0.064    -          0    36,678  339        755,413
+C2      tree of 8255a5c   final  +0.075       0.0          +1.653    +0.061    0          0    -       -          -
+C11     tree of 8255a5c   final  +0.080       0.0          +1.699    +0.071    0          0    -       -          -
+T5      tree of dce5025   final  +0.007       0.0          +1.637    +0.067    0          0    33,697  390        751,704
+T5      tree of dce5025   sign   +0.071       0.0          both      +0.070    -          -    -       390        -
+T6      tree of 864cfe3   final  +0.073       0.0          +1.637    +0.067    0          0    33,848  390        753,264
+T6      tree of 864cfe3   sign   +0.088       0.0          both      +0.070    -          -    33,848  390        753,264
 ======  ================  =====  ===========  ===========  ========  ========  =========  ===  ======  =========  ==========
 
 Overflow at placement is the placer's congestion estimate, not global
@@ -119,6 +125,10 @@ fast grade, 8.695 ns for the others), and the derated and polarity eco rows
 from the stages' own extraction at 8.695 ns. Runs REL6 to REL9 built the same
 base layout and failed or were stopped for the reasons in that record.
 
+C2 to T6 are the gated RTL of release 2.1 at 6.666 ns (runs/clock-gating.rst),
+with the sign rows from sign-off's ``--only slack,electrical,clocks,power`` of
+the fast grade.
+
 Records
 -------
 
@@ -137,8 +147,8 @@ Records
 - hold-classes.rst: the hold loss by endpoint class and the repair by class
   (REL2, T7)
 - signoff-rel3.rst: the whole sign-off of both revisions in run REL3
-- worst-paths.rst: the three worst setup and hold paths of each clock in
-  run REL3, with what limits each
+- worst-paths.rst: the worst setup and hold paths of release run REL10 at
+  both grades, with what limits each
 - eco-timing.rst: the derated revision's worst path and its repair (ECO1,
   ECO2, REL3)
 - decap.rst: the kit's decap cells against the kit's Metal1 rules, beside
@@ -166,3 +176,10 @@ Records
 - signoff-rel10.rst: the whole sign-off of both grades and all three
   revisions in run REL10, release 2.0, and its release bars, with the four
   release runs before it that failed or were stopped (REL6 to REL9)
+- eco-count.rst: the derated change's 197 added cells against sign-off's
+  196, traced to one antenna diode
+- power-2.0.rst: release 2.0's power at both grades by group, unit and held
+  register, the baseline of release 2.1
+- clock-gating.rst: the clock trees of the gated RTL, the gate copies and
+  the trim at the clock ports (C1 to C12, T1 to T6)
+
