@@ -144,6 +144,14 @@ pad_spare_cells cts
 detailed_placement
 estimate_parasitics -placement
 
+# Trim each clock at its port
+dict for {clock master} $clock_tree_trim {
+  insert_buffer -buffer_cell $master -load_pins [list clkbuf_0_$clock/A] -buffer_name clock_trim_$clock \
+      -net_name clock_trim_$clock
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Find the mean register latency of each clock
 proc mean_latency {clock} {
   set sum 0.0

@@ -89,8 +89,8 @@ set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set synchronizer_patterns {*synchronizer.*}
 set scan_chains 8
 set host_chain 7
-# Chain lengths of the frozen RTL with its spare flops, which the floorplan check holds
-set scan_chain_lengths {945 945 946 945 946 945 946 348}
+# Chain lengths of the 2.1 RTL with its spare flops, which the floorplan check holds
+set scan_chain_lengths {947 947 947 947 947 947 948 348}
 
 # Power grid
 # A chip grid on TopMetal2 is assumed to feed each top strap once every feed pitch. The SRAM grids
@@ -176,6 +176,11 @@ set sram_unshared_penalty 0.15
 set cts_setup_margin 0.1
 # A clock gate drives one leaf cluster at most. The clock tree stage splits a wider one into copies.
 set clock_gate_sinks 8
+# Without a trim the routed trees of the gated netlist come out 0.08 to 0.11 ns early at the slow
+# corner and 0.035 to 0.045 ns at the fast one (runs/clock-gating.rst), so the tree stage puts this
+# buffer between each clock port and its root at once, and hold is repaired on the trimmed trees.
+# The routing stage then corrects what is left.
+set clock_tree_trim [dict create capture_clk sg13g2_buf_16 host_clk sg13g2_buf_16]
 # Input and output registers are held within this much of the mean latency, which the port budgets
 # count from.
 set port_latency_tolerance 0.03
