@@ -190,7 +190,7 @@ ci: bench command-order-bad clock-gate-checks clock-gate-checks-bad synth place 
 # The project's own checks, then the whole sign-off of every revision and grade
 signoff: signoff-base signoff-fast eco-signoff polarity-signoff
 
-BASE_CHECKS = $(BUILD)/final.def views-base scan-sim xcheck overflow
+BASE_CHECKS = $(BUILD)/final.def views-base scan-sim xcheck overflow merge-gate-copies-bad
 
 signoff-base: $(BASE_CHECKS)
 	@cat $(BUILD)/route_report.txt $(BUILD)/route_clocks.txt

@@ -115,7 +115,7 @@ eco-layout: $(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.v $(BUILD)/eco.gds
 
 # Prove the changed layout equal to the patched RTL
 $(STAMPS)/eco_equiv.md5: $(BUILD)/eco.v $(ECO_NETLIST) $(RTL) eco/rtl.patch tools/equiv.yaml tools/eco_equiv.mk \
-        scripts/drop_ports.py FORCE
+        scripts/drop_ports.py scripts/merge_gate_copies.py FORCE
 	$(call stamp,PATTERNS=$(PATTERNS))
 
 $(BUILD)/eco_equiv.pass: $(STAMPS)/eco_equiv.md5

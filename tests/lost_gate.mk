@@ -3,13 +3,14 @@
 LOST_GATE = $(BUILD)/lost_gate
 LOST_GATE_CASE = tests/cases/lost_clock_gate.py tests/scan/netlist.py
 
-.PHONY: equiv-routed equiv-routed-bad eco-equiv-bad
+.PHONY: equiv-routed equiv-routed-bad eco-equiv-bad merge-gate-copies-bad
 
 # Prove the routed base equal to the RTL
 # The placed netlist of make equiv has no clock tree yet, so only this job sees a fault of the clock
 # tree stage in the base. The derated revision cannot stand in for it, because its functional patch
 # rewires every register clock that differs from its synthesized netlist.
-$(BUILD)/routed_equiv.pass: $(BUILD)/final.v $(BUILD)/synth.v $(RTL) tools/equiv.yaml tools/eco_equiv.mk scripts/drop_ports.py
+$(BUILD)/routed_equiv.pass: $(BUILD)/final.v $(BUILD)/synth.v $(RTL) tools/equiv.yaml tools/eco_equiv.mk scripts/drop_ports.py \
+        scripts/merge_gate_copies.py
 	@echo "equiv-routed: routed base against the RTL"
 	$(call run_eco_equivalence,$(BUILD)/final.v,$(RTL),$(BUILD)/synth_stages,routed)
 	touch $@
@@ -39,3 +40,18 @@ eco-equiv-bad: $(BUILD)/eco_equiv.pass $(LOST_GATE_CASE)
 # Run them with the checks of each revision
 signoff-base release-base: equiv-routed equiv-routed-bad
 eco-checks: eco-equiv-bad
+
+# Give one copy of a split clock gate another enable, and its scan enable from another gate
+# The merge ahead of every routed equivalence job must refuse both, or it would hide a wrong copy.
+merge-gate-copies-bad: $(BUILD)/final.v scripts/merge_gate_copies.py tests/cases/wrong_gate_copy.py
+	@mkdir -p $(LOST_GATE)
+	@echo "merge-gate-copies-bad: the merge must refuse a copy with another enable and one with another scan enable"
+	@for pin in GATE SCE; do \
+	    python3 tests/cases/wrong_gate_copy.py $$pin $(BUILD)/final.v $(LOST_GATE)/copies_$$pin.v || exit 1; \
+	    if python3 scripts/merge_gate_copies.py $(LOST_GATE)/copies_$$pin.v > /dev/null 2> $(LOST_GATE)/copies_$$pin.log; then \
+	        echo "merge-gate-copies-bad: FAIL, a copy with another $$pin was merged"; exit 1; \
+	    fi; \
+	    grep "merge_gate_copies: FAIL, $$pin of" $(LOST_GATE)/copies_$$pin.log \
+	        || { cat $(LOST_GATE)/copies_$$pin.log; echo "merge-gate-copies-bad: FAIL, the $$pin case stopped for another reason"; exit 1; }; \
+	done
+	@echo "merge-gate-copies-bad: PASS, both wrong copies are refused"

@@ -107,7 +107,7 @@ $(POLARITY_NETLIST): $(RTL) eco/polarity/rtl.patch $(FUNC_SDC) tools/synth.tcl t
 # The spare flops hold the new registers under other names, so the job reads a copy of the netlist in
 # which each takes the name of its register, from the list kept with the patch.
 $(STAMPS)/polarity_equiv.md5: $(BUILD)/polarity.v $(POLARITY_NETLIST) $(RTL) eco/polarity/rtl.patch tools/equiv.yaml \
-        tools/eco_equiv.mk scripts/drop_ports.py eco/polarity/register_names.py eco/polarity/registers.txt \
+        tools/eco_equiv.mk scripts/drop_ports.py scripts/merge_gate_copies.py eco/polarity/register_names.py eco/polarity/registers.txt \
         $(POLARITY_CHANGE) FORCE
 	$(call stamp,PATTERNS=$(PATTERNS))
 
