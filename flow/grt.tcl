@@ -23,6 +23,19 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Keep the trigger register's output below Metal4
+# The polarity revision cuts this net for its XOR with metal alone, on Metal1 to Metal3.
+set trigger_nets {}
+foreach inst [$block getInsts] {
+  if {[string match $trigger_register [$inst getName]]} {
+    lappend trigger_nets [[$inst findITerm Q] getNet]
+  }
+}
+if {[llength $trigger_nets] != 1} {
+  error "grt: [llength $trigger_nets] registers match $trigger_register"
+}
+set_net_routing -layers $min_signal_layer-$polarity_max_layer [lmap net $trigger_nets {$net getName}]
+
 # Route globally
 set start [clock seconds]
 global_route -allow_congestion -congestion_iterations $congestion_iterations -verbose \

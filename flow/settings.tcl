@@ -219,6 +219,8 @@ set clock_trim_choices {{root sg13g2_buf_8} {root sg13g2_buf_4} {port sg13g2_buf
 # and above stay those of the base.
 set polarity_min_layer Metal2
 set polarity_max_layer Metal3
+# The register ahead of trigger_out, whose output net the polarity change cuts
+set trigger_register {trigger_output.trigger_out*}
 
 # Extraction
 # Layer values follow the kit's extraction correlation, and the pattern rules serve the routed layout.
