@@ -4,9 +4,10 @@ POLARITY_CHANGE = $(BUILD)/polarity_change.json
 POLARITY_LAYOUT_CHECKS = polarity-map-bad polarity-layout polarity-changes polarity-changes-bad
 
 # Map the change onto the spare cells
-# Repeaters stand at most 600 um apart, well inside the slew reach of a spare buffer (plan, Spare
-# cells), so that the crossing of the die stays near its least delay.
-POLARITY_REACH = 600
+# Repeaters stand at most 800 um apart, well inside the slew reach of a spare buffer (plan, Spare
+# cells). On the 2.1 base 72 spares have a pin under another net's Metal2 wire, and at 600 um the
+# bit found no free buffer between the south band's second and fourth islands.
+POLARITY_REACH = 800
 
 # The polarity flop, its data stage and its two reset stages take the flops of the ring controller's
 # island, where the write decode of 0x002 and the read-back are local, so only the bit's static output
@@ -75,11 +76,12 @@ polarity-changes-bad: polarity-changes
 	    echo "polarity-changes-bad: FAIL, the report passed without the path"; exit 1; \
 	fi
 	@grep "FAULT no setup path" $(POLARITY_BAD)/missing.log
-	@echo "polarity-changes-bad: the report must refuse the path from the bit to the pin with 0.5 ns more output delay"
-	@awk '/^Startpoint: /{pin = 0} /^Endpoint: trigger_out \(/{pin = 1} \
-	        pin && / output external delay$$/ { $$0 = sprintf("%32.3f %8.3f   output external delay", $$1 - 0.5, $$2 - 0.5) } \
-	        pin && / data required time$$/ { $$0 = sprintf("%41.3f   data required time", $$1 - 0.5) } \
-	        pin && / slack \(MET\)$$/ { $$0 = sprintf("%41.3f   slack (VIOLATED)", $$1 - 0.5) } { print }' \
+	@echo "polarity-changes-bad: the report must refuse the path from the bit to the pin with its slack and 0.1 ns more output delay"
+	@late=$$(awk '/ slack \(MET\)$$/ && $$1 > worst { worst = $$1 } END { printf "%.3f", worst + 0.1 }' $(BUILD)/polarity_pin_timing.txt); \
+	awk -v late=$$late '/^Startpoint: /{pin = 0} /^Endpoint: trigger_out \(/{pin = 1} \
+	        pin && / output external delay$$/ { $$0 = sprintf("%32.3f %8.3f   output external delay", $$1 - late, $$2 - late) } \
+	        pin && / data required time$$/ { $$0 = sprintf("%41.3f   data required time", $$1 - late) } \
+	        pin && / slack \(MET\)$$/ { $$0 = sprintf("%41.3f   slack (VIOLATED)", $$1 - late) } { print }' \
 	    $(BUILD)/polarity_pin_timing.txt > $(POLARITY_BAD)/late_timing.txt
 	@if $(call polarity_changes,$(BUILD)/polarity.def,$(POLARITY_BAD)/late.txt,$(POLARITY_BAD)/late_timing.txt) \
 	        > $(POLARITY_BAD)/late.log 2>&1; then \
