@@ -682,8 +682,12 @@ beyond the shortest reach.
 
 Slew alone would let a spare buffer drive more than 2 mm, but such a wire
 costs delay that grows with the square of its length. The mapping of a
-change therefore puts a repeater at least every 600 um, one to two south
-pitches, which keeps a crossing of the die near its least delay.
+change therefore puts a repeater at least every 800 um, two south pitches,
+which keeps a crossing of the die near its least delay. Release 2.0 used
+600 um. On the 2.1 base, where 72 spares have a pin under another net's
+Metal2 wire, the polarity change found no free buffer between the second and
+fourth south islands at 600 um, and its bit reaches ``trigger_out`` with
++0.71 ns against the output budget at 800 um.
 
 The 23 islands hold 574 cells in 9,769 um2: 379 gates, 71 flops and 124
 ties. Spares are counted apart from the placed size. In run S1, the first
