@@ -151,27 +151,31 @@ foreach island $islands {
     }
   }
 
-  # Lay the cells out in two rows, left to right from the site
+  # Lay the cells out in rows, left to right from the site
+  # Legalizing adds each cell's padding, so an island whose padded rows would pass 56 um takes a
+  # third row.
   set width 0
   foreach member $members {
     incr width [[lindex $member 0] getWidth]
   }
-  set half [expr {$width / 2}]
+  set padded [expr {$width + [llength $members] * 2 * $spare_padding * $site}]
+  set rows [expr {$padded / 2 > round(56 * $dbu) ? 3 : 2}]
+  set half [expr {($width + $rows - 1) / $rows}]
   set left [expr {(($x - $half / 2 - $core_x) / $site) * $site + $core_x}]
   set bottom [expr {(($y - $core_y) / $row) * $row + $core_y}]
 
   # Clear the island's rows of placed cells
   # The placer packs a unit's centre densely, and legalizing the island into full rows scattered
   # it over 60 um and more, so the cells that lie where the island and its ties go move a row
-  # below or above them. The ties take a third row above the two of the island.
+  # below or above them. The ties take the row above the island's.
   set clear_right [expr {$left + $half + 4 * $site}]
   set cleared 0
   foreach other [$block getInsts] {
     if {[$other isFixed] || [[$other getMaster] isBlock]} continue
     lassign [$other getLocation] other_x other_y
     set other_right [expr {$other_x + [[$other getMaster] getWidth]}]
-    if {$other_right <= $left || $other_x >= $clear_right || $other_y < $bottom || $other_y >= $bottom + 3 * $row} continue
-    $other setLocation $other_x [expr {$other_y < $bottom + $row ? $bottom - $row : $bottom + 3 * $row}]
+    if {$other_right <= $left || $other_x >= $clear_right || $other_y < $bottom || $other_y >= $bottom + ($rows + 1) * $row} continue
+    $other setLocation $other_x [expr {$other_y < $bottom + $row ? $bottom - $row : $bottom + ($rows + 1) * $row}]
     incr cleared
   }
 
@@ -180,9 +184,9 @@ foreach island $islands {
   foreach member $members {
     lassign $member master inst_name
     set inst [odb::dbInst_create $block $master $inst_name]
-    set upper [expr {$cursor >= $half}]
-    set offset [expr {$upper ? $cursor - $half : $cursor}]
-    $inst setLocation [expr {$left + $offset}] [expr {$bottom + $upper * $row}]
+    set level [expr {min($rows - 1, $cursor / $half)}]
+    set offset [expr {$cursor - $level * $half}]
+    $inst setLocation [expr {$left + $offset}] [expr {$bottom + $level * $row}]
     $inst setPlacementStatus PLACED
     incr cursor [$master getWidth]
     if {$group ne "NULL"} {
@@ -206,7 +210,7 @@ foreach island $islands {
         continue
       } else {
         set tie [spare_tie $name [expr {$is_flop && $pin eq "RESET_B"}] $iterm \
-            [expr {$left + $spare_tie_count % 8 * 4 * $site}] [expr {$bottom + 2 * $row}]]
+            [expr {$left + $spare_tie_count % 8 * 4 * $site}] [expr {$bottom + $rows * $row}]]
         dict set island_ties [$tie getName] $tie
       }
     }
