@@ -33,9 +33,10 @@ report_stage_timing route "Routed timing before repair, slow and fast corners, e
 # Trim each clock's mean register arrival to release 2.0's
 # The chip balances its trees to the block's insertion delays, so the mean register arrival of each
 # clock stays within 50 ps of release 2.0's at both corners. The gated branches move the tree
-# builder's mean by up to 0.1 ns from one netlist to the next, which only the routed wires show. A
-# clock that comes out early gets the trim cell between its port and its root buffer, or a smaller
-# root buffer, whichever brings the worse corner nearest; each choice is timed as a trial and undone.
+# builder's mean by up to 0.3 ns from one placement to the next, which only the routed wires show. A
+# clock that comes out early gets a trim cell between its port and its root buffer, or a smaller
+# root buffer, and one that comes out late loses the tree stage's trim cell, whichever brings the
+# worse corner nearest; each choice is timed as a trial and undone.
 source $project/scripts/clock_report.tcl
 proc corner_means {clock} {
   set pins [register_clock_pins $clock]
@@ -74,12 +75,20 @@ foreach clock [dict keys $clock_latency_reference] {
   set best ""
   set best_deviation [mean_deviation $means $reference]
   set root_master [[$root getMaster] getName]
-  foreach choice $clock_trim_choices {
+  set tree_trim ""
+  foreach iterm [[[$root findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match clock_trim_* [[$iterm getInst] getName]]} {
+      set tree_trim [[$iterm getInst] getName]
+    }
+  }
+  foreach choice [concat $clock_trim_choices [expr {$tree_trim eq "" ? {} : {{none {}}}}]] {
     lassign $choice kind master
     begin_trial
     if {$kind eq "root"} {
       if {$master eq $root_master} { end_trial -undo; continue }
       replace_cell clkbuf_0_$clock $master
+    } elseif {$kind eq "none"} {
+      remove_buffers [list $tree_trim]
     } else {
       insert_buffer -buffer_cell $master -load_pins [list clkbuf_0_$clock/A] -buffer_name clock_trim_$clock \
           -net_name clock_trim_$clock
@@ -101,9 +110,11 @@ foreach clock [dict keys $clock_latency_reference] {
   lassign $best kind master
   if {$kind eq "root"} {
     replace_cell clkbuf_0_$clock $master
+  } elseif {$kind eq "none"} {
+    remove_buffers [list $tree_trim]
   } else {
     insert_buffer -buffer_cell $master -load_pins [list clkbuf_0_$clock/A] -buffer_name clock_trim_$clock \
-        -net_name clock_trim_$clock]
+        -net_name clock_trim_$clock
   }
   lappend trimmed_nets [[$block findBTerm $clock] getNet] [[$root findITerm X] getNet]
   foreach iterm [[[$root findITerm A] getNet] getITerms] {
