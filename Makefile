@@ -11,7 +11,9 @@ PATTERNS ?= 6
 # revisions are standard-grade parts, so their layout stages and views time the standard period.
 CAPTURE_PERIOD ?= 6.666
 STANDARD_PERIOD = 8.695
-THREADS ?= 8
+# The layout stages repeat exactly only at one thread count, so every build, CI's and the release
+# runs' alike, takes four unless told otherwise.
+THREADS ?= 4
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 OPENROAD ?= openroad
 SIGNOFF_CONFIG = signoff/capture_engine.toml
