@@ -52,6 +52,10 @@ T3   copies take scan_en from their registers' branch     2.389 1.002  1.399 0.6
 T4   tree buffers without loads removed                   2.415 1.004  1.390 0.597  0.24    see below
 T5   the gate itself takes scan_en as its copies do       2.391 0.999  1.399 0.602  0.26    390 hold buffers
 T6   routed rounds repair setup to a 0.1 ns margin        2.391 0.999  1.399 0.602  0.26    flow +0.073 ns
+T7   trim cell put in by the tree stage, hold on it       2.396 0.999  1.406 0.605  0.25    400 hold buffers
+T8   trigger register's output kept on Metal1 to Metal3   2.400 1.002  1.406 0.605  0.24    island 62.9 um
+T10  spare islands of three rows where two pass 56 um     2.630 1.097  1.413 0.609  0.22    capture late
+T11  T10, the routing stage takes the trim cell out       2.538 1.055  1.413 0.609  0.22    capture late
 ===  ===================================================  ===========  ===========  ======  ===============
 
 C3 and C4 placed each copy at the middle of its registers. Where that fell on
@@ -115,6 +119,39 @@ and T5 at +0.071 ns (``--only slack,electrical,clocks,power``), and gave
 33.8 to 34.2 mW at 150 MHz. T6 has the routed rounds repair setup to 0.1 ns,
 which reached +0.073 ns in the first round and nothing more in two further
 rounds.
+
+The trim cell of T1 to T6 went in after hold repair, and output hold repair
+at global routing had put a buffer on ``trigger_out`` for a tree that was
+still 0.09 ns early. From T7 the tree stage puts a ``sg13g2_buf_16`` between
+each port and its root at once, since every tree of T1 to T6 came out early,
+and the routing stage only corrects it. T8 kept the trigger register's
+output net on Metal1 to Metal3 for the polarity change (runs/revisions-2.1.rst),
+and its trees were within 21 ps of release 2.0's at both corners.
+
+T8 failed the floorplan check: legalizing spread the east decoder's spare
+island over 62.9 um against 60 um. T10 lays an island out in three rows where
+its padded rows would pass 56 um, which passed the check, but the new spare
+flops' places moved the capture tree 0.14 ns later than T8's before any trim
+(and the trim cell of the tree stage made it 0.23 ns). A trial of the east
+islands alone (E13) gave a capture tree 0.33 ns earlier than T10's and a host
+tree 0.10 ns later. The tree builder's mean moves by up to 0.3 ns with small
+changes of placement, in both directions, while a trim can only add delay or
+take the tree stage's cell out again. T11 takes the cell out where a clock
+comes out late, which brought the capture tree to 2.538 and 1.055 ns, 0.145
+and 0.056 ns later than release 2.0's, and left the host tree within 28 ps.
+
+Result
+------
+
+The base layout of release 2.1 is that of T11. Its host tree meets the bound
+of 50 ps at both corners. Its capture tree does not, after three approaches
+(gate copies and buffer spacing, a trim after routing, a trim at the tree
+stage that routing may take out), so release 2.1 gives its capture clock
+arrivals as a change at the ports: in the Liberty views, in the integration
+notes (Release 2.1 at the chip) and in the README. What limits it is the tree
+builder, whose mean moves by more than the 50 ps window between placements
+that differ only in a few spare cells, with nothing in the flow that can
+shorten a routed tree.
 
 Not tried
 ---------
