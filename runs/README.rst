@@ -81,6 +81,8 @@ T5      tree of dce5025   final  +0.007       0.0          +1.637    +0.067    0
 T5      tree of dce5025   sign   +0.071       0.0          both      +0.070    -          -    -       390        -
 T6      tree of 864cfe3   final  +0.073       0.0          +1.637    +0.067    0          0    33,848  390        753,264
 T6      tree of 864cfe3   sign   +0.088       0.0          both      +0.070    -          -    33,848  390        753,264
+T11     tree of c78f752   final  +0.075       0.0          +1.619    +0.071    0          0    -       404        -
+T11     tree of c78f752   sign   +0.090       0.0          both      +0.071    -          -    -       404        -
 ======  ================  =====  ===========  ===========  ========  ========  =========  ===  ======  =========  ==========
 
 Overflow at placement is the placer's congestion estimate, not global
@@ -125,7 +127,7 @@ fast grade, 8.695 ns for the others), and the derated and polarity eco rows
 from the stages' own extraction at 8.695 ns. Runs REL6 to REL9 built the same
 base layout and failed or were stopped for the reasons in that record.
 
-C2 to T6 are the gated RTL of release 2.1 at 6.666 ns (runs/clock-gating.rst),
+C2 to T11 are the gated RTL of release 2.1 at 6.666 ns (runs/clock-gating.rst),
 with the sign rows from sign-off's ``--only slack,electrical,clocks,power`` of
 the fast grade.
 
@@ -181,5 +183,7 @@ Records
 - power-2.0.rst: release 2.0's power at both grades by group, unit and held
   register, the baseline of release 2.1
 - clock-gating.rst: the clock trees of the gated RTL, the gate copies and
-  the trim at the clock ports (C1 to C12, T1 to T6)
+  the trim at the clock ports (C1 to C12, T1 to T11)
+- revisions-2.1.rst: the derated and polarity revisions rebuilt on the gated
+  base, and what broke on the way
 
