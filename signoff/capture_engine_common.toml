@@ -21,7 +21,7 @@ reason = "the read side's out-of-reset flag, through a two-flop synchronizer, op
 
 [[crossing]]
 scheme = "qualified"
-from = ["command_fifo.storage", "readout_fifo.storage"]
+from = ["command_fifo.g_word[*].stored", "readout_fifo.g_word[*].stored"]
 reason = "FIFO words, read only once the synchronized write pointer shows them written"
 
 [[crossing]]
