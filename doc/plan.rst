@@ -408,22 +408,28 @@ each limit in hand, because the tree builder moves clock gates towards their
 registers and can leave an enable net across the west region. Setup is
 repaired next. Hold is left to global routing.
 
-In the routed layout of run REL10 (commit 3705404), with the flow's own
-extraction and each corner's capacitance:
+In the routed layout of release 2.1, with the flow's own extraction and each
+corner's capacitance (``make clock-regions``, registers only; run REL11):
 
-===========  ======  =========  =========  =====  ===============
-Clock        Corner  Mean (ns)  Skew (ns)  Sinks  SRAM advance
-===========  ======  =========  =========  =====  ===============
-capture_clk  slow    2.384      0.335      6,642  1.13 to 1.64 ns
-capture_clk  fast    0.996      0.144      6,642  0.47 to 0.66 ns
-host_clk     slow    1.377      0.095      370
-host_clk     fast    0.595      0.054      370
-===========  ======  =========  =========  =====  ===============
+===========  ======  =========  =========  ===============  =========================
+Clock        Corner  Mean (ns)  Skew (ns)  2.0 mean (ns)    SRAM advance
+===========  ======  =========  =========  ===============  =========================
+capture_clk  slow    2.538      0.224      2.393            1.09 to 1.31 ns (estimate)
+capture_clk  fast    1.055      0.096      0.999
+host_clk     slow    1.413      0.073      1.385
+host_clk     fast    0.609      0.026      0.598
+===========  ======  =========  =========  ===============  =========================
 
-The registers on port paths lie within 0.155 ns of the mean arrival at the
-slow corner, against the 0.300 ns that sign-off allows. The capture tree's
-mean arrival is no longer than release 1.1's (runs/release-2.0.rst gives both
-by region).
+Every gate of more than eight registers is split into copies of one leaf
+cluster, the tree stage puts a ``sg13g2_buf_16`` between each clock port and
+its root, and the routing stage measures both means on the extracted wires
+and adds a trim cell, shrinks the root buffer or takes the tree stage's cell
+out again, whichever brings the worse corner nearest to release 2.0's. The
+host tree lands within 28 ps of release 2.0's. The capture tree lands 0.145
+ns later at the slow corner and 0.056 ns at the fast one, more than the 50 ps
+that the chip allows, because the tree builder's mean moves by up to 0.3 ns
+between placements and a trim cannot shorten a tree; the integration notes
+give the new arrivals as a change at the ports (runs/clock-gating.rst).
 
 Clock gating
 ------------
