@@ -35,7 +35,7 @@ plusargs = ["+test=write_after_write", "+test=read_after_write", "+test=arm_afte
 # The polarity bit across resets of the two domains one and two capture cycles apart
 [[extra_bench]]
 top = "polarity_reset_tb"
-files = ["tb/polarity_reset_tb.sv"]
+files = ["build/polarity/tb/capture_model.sv", "tb/polarity_reset_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=capture_then_host_1", "+test=capture_then_host_2", "+test=host_then_capture_1",
             "+test=host_then_capture_2", "+test=host_alone", "+test=both_together",
