@@ -107,9 +107,10 @@ own share on top of the block's figure in the sign-off report.
 
 The rows of the block are closed with the kit's decap cells
 ``sg13g2_decap_8`` and ``sg13g2_decap_4``, and the gaps of one to three sites
-with ``sg13g2_fill_2`` and ``sg13g2_fill_1``. The base layout holds 143,416
-``decap_8`` and 9,128 ``decap_4``, about 1.89 mm2 of MOS capacitance between
-VDD and VSS inside the block, and every revision keeps them. The kit's DRC
+with ``sg13g2_fill_2`` and ``sg13g2_fill_1``. The base layout of release 2.1
+holds 138,360 ``decap_8`` and 8,830 ``decap_4``, about 1.82 mm2 of MOS
+capacitance between VDD and VSS inside the block, and every revision keeps
+them. The kit's DRC
 deck finds no fault beside any decap cell, as the run record "Decap cells and
 Metal1 rule M1.b" shows. The chip's supply network must still provide the
 decoupling that the rest of the chip needs.
@@ -162,29 +163,29 @@ The clock pins carry the earliest and latest insertion delay from the pin to
 the block's clocked elements. The values below are for a sharp edge at the pin,
 and the Liberty tables give them for slower edges too. The earliest
 ``capture_clk`` arrival is at the SRAMs, which are clocked about 1.2 ns ahead of
-the registers, and up to 1.75 ns at the slow corner.
+the registers (1.09 to 1.31 ns at the slow corner in release 2.1).
 
 ========  ======  ===============  =============  ===========
 Revision  Corner  Clock            Earliest (ns)  Latest (ns)
 ========  ======  ===============  =============  ===========
-base      slow    ``capture_clk``  0.635          2.456
-base      slow    ``host_clk``     1.172          1.285
-base      typ     ``capture_clk``  0.424          1.534
-base      typ     ``host_clk``     0.740          0.824
-base      fast    ``capture_clk``  0.304          1.035
-base      fast    ``host_clk``     0.509          0.577
-eco       slow    ``capture_clk``  0.640          2.561
-eco       slow    ``host_clk``     1.172          1.287
-eco       typ     ``capture_clk``  0.428          1.585
-eco       typ     ``host_clk``     0.740          0.825
-eco       fast    ``capture_clk``  0.307          1.052
-eco       fast    ``host_clk``     0.509          0.577
-polarity  slow    ``capture_clk``  0.635          2.457
-polarity  slow    ``host_clk``     1.172          1.286
-polarity  typ     ``capture_clk``  0.424          1.535
-polarity  typ     ``host_clk``     0.740          0.824
-polarity  fast    ``capture_clk``  0.304          1.035
-polarity  fast    ``host_clk``     0.509          0.577
+base      slow    ``capture_clk``  1.125          2.520
+base      slow    ``host_clk``     1.233          1.342
+base      typ     ``capture_clk``  0.725          1.593
+base      typ     ``host_clk``     0.792          0.866
+base      fast    ``capture_clk``  0.491          1.069
+base      fast    ``host_clk``     0.546          0.595
+eco       slow    ``capture_clk``  1.126          2.563
+eco       slow    ``host_clk``     1.233          1.343
+eco       typ     ``capture_clk``  0.725          1.613
+eco       typ     ``host_clk``     0.792          0.866
+eco       fast    ``capture_clk``  0.491          1.079
+eco       fast    ``host_clk``     0.546          0.595
+polarity  slow    ``capture_clk``  1.126          2.520
+polarity  slow    ``host_clk``     1.233          1.342
+polarity  typ     ``capture_clk``  0.725          1.593
+polarity  typ     ``host_clk``     0.792          0.866
+polarity  fast    ``capture_clk``  0.491          1.069
+polarity  fast    ``host_clk``     0.546          0.595
 ========  ======  ===============  =============  ===========
 
 ``python3 scripts/views.py clocks`` prints this table from the Liberty files.
@@ -256,6 +257,36 @@ A chip built around release 1.1 needs these changes for release 2.0:
   the capture clock at 150 MHz, with the base's Liberty, LEF and GDS.
 - The pins, the outline, the supply straps and the programming model are
   unchanged.
+
+Release 2.1 at the chip
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 gates the clocks of the registers that hold their value, and its
+workload power falls from 52.3 to 33.0 mW in the fast grade and from 41.6 to
+26.7 mW in the standard grade (26.7 mW in the derated revision and 26.7 mW in
+the polarity revision). Budget the block's supply current from these figures.
+
+The pins, the outline, the supply straps, the programming model and the
+trigger latency are unchanged. The clock trees are not: the mean register
+arrival of ``capture_clk`` is later than release 2.0's by more than the 50 ps
+that a drop-in replacement allows, so a chip that takes release 2.1 in place
+of release 2.0 must balance its capture tree to the new arrivals:
+
+=================  ======  ========  ========  ===========
+Clock              Corner  2.0 (ns)  2.1 (ns)  Change (ns)
+=================  ======  ========  ========  ===========
+``capture_clk``    slow    2.393     2.538     +0.145
+``capture_clk``    fast    0.999     1.055     +0.056
+``host_clk``       slow    1.385     1.413     +0.028
+``host_clk``       fast    0.598     0.609     +0.011
+=================  ======  ========  ========  ===========
+
+These are the means over the registers, by ``make clock-regions``, of the
+routed base of each release. The Liberty views above carry the 2.1 arrivals.
+The block's own sign-off cannot see the shift, because its port budgets count
+from the mean arrival, so only the chip's timing shows it. With the chip's
+capture tree balanced to the new arrival, the block's ports keep the budgets
+that it signs off with.
 
 Test
 ----

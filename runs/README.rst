@@ -83,6 +83,16 @@ T6      tree of 864cfe3   final  +0.073       0.0          +1.637    +0.067    0
 T6      tree of 864cfe3   sign   +0.088       0.0          both      +0.070    -          -    33,848  390        753,264
 T11     tree of c78f752   final  +0.075       0.0          +1.619    +0.071    0          0    -       404        -
 T11     tree of c78f752   sign   +0.090       0.0          both      +0.071    -          -    -       404        -
+REL11   e681373, clean    place  -0.796       -631.647     +1.582    ideal     -          -    29,814  -          665,977
+REL11   e681373, clean    cts    -0.597       -101.458     +1.558    -0.142    -          -    -       -          -
+REL11   e681373, clean    grt    +0.019       0.0          +1.515    +0.042    0          -    -       -          -
+REL11   e681373, clean    route  +0.072       0.0          +1.627    +0.071    0          0    -       -          -
+REL11   e681373, clean    final  +0.075       0.0          +1.619    +0.071    0          0    -       404        -
+REL11   e681373, fast     sign   +0.090       0.0          both      +0.071    0          0    33,771  404        751,806
+REL11   e681373, base     sign   +2.058       0.0          both      +0.071    0          0    33,771  404        751,806
+REL11   e681373, derated  eco    +2.040       0.0          +2.097    +0.071    0          0    -       -          -
+REL11   e681373, derated  sign   +2.058       0.0          both      +0.071    0          0    33,867  -          753,063
+REL11   e681373 polarity  eco    +0.872       0.0          +2.086    +0.071    -          0    -       -          -
 ======  ================  =====  ===========  ===========  ========  ========  =========  ===  ======  =========  ==========
 
 Overflow at placement is the placer's congestion estimate, not global
@@ -129,7 +139,10 @@ base layout and failed or were stopped for the reasons in that record.
 
 C2 to T11 are the gated RTL of release 2.1 at 6.666 ns (runs/clock-gating.rst),
 with the sign rows from sign-off's ``--only slack,electrical,clocks,power`` of
-the fast grade.
+the fast grade. REL11 is ``make -j3 signoff THREADS=4`` on a clean checkout of
+commit e681373, release 2.1 (runs/signoff-rel11.rst), with the same layout as
+T11: its base rows come from the flow at 6.666 ns and its sign rows from
+sign-off at each configuration's period.
 
 Records
 -------
@@ -186,4 +199,9 @@ Records
   the trim at the clock ports (C1 to C12, T1 to T11)
 - revisions-2.1.rst: the derated and polarity revisions rebuilt on the gated
   base, and what broke on the way
+- release-2.1.rst: release 2.1 against release 2.0, power by group and unit
+  at both grades, clock arrival and skew by region, size, routing and drop
+- signoff-rel11.rst: the whole sign-off of both grades and all three
+  revisions in run REL11, release 2.1, with the runs before it that were
+  stopped
 
