@@ -93,6 +93,7 @@ REL11   e681373, base     sign   +2.058       0.0          both      +0.071    0
 REL11   e681373, derated  eco    +2.040       0.0          +2.097    +0.071    0          0    -       -          -
 REL11   e681373, derated  sign   +2.058       0.0          both      +0.071    0          0    33,867  -          753,063
 REL11   e681373 polarity  eco    +0.872       0.0          +2.086    +0.071    -          0    -       -          -
+REL11   0c4ed5d polarity  sign   +1.122       0.0          both      +0.071    -          0    33,771  404        751,806
 ======  ================  =====  ===========  ===========  ========  ========  =========  ===  ======  =========  ==========
 
 Overflow at placement is the placer's congestion estimate, not global

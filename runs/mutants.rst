@@ -271,7 +271,7 @@ takes every run of the locked bench and of the command order bench at both
 grades' periods, and not in sign-off's own bench runs.
 
 Sign-off's own mutant runs in run REL11 (release 2.1), with the command order
-bench, drew the same two survivors, 6 and 10, in the fast grade, the base
-and the derated revision: 28 of 30 in all modules and 20 of 20 in control
+bench, drew the same two survivors, 6 and 10, in the fast grade, the base,
+the derated revision and the polarity revision (its second run): 28 of 30 in all modules and 20 of 20 in control
 logic (4 more proved equivalent, 1 set aside), with 99.6% of lines and 97.7%
 of branches covered.
