@@ -106,7 +106,7 @@ are in [tools/README.rst](tools/README.rst).
 | Folder | Contents |
 |---|---|
 | `rtl/`, `tb/` | SystemVerilog; the locked bench and model, and the command order, clock gate and polarity reset benches |
-| `constraints/`, `flow/`, `scripts/` | SDC, layout stages and their helpers |
+| `constraints/`, `flow/`, `scripts/` | SDC, layout stages and the scripts they call |
 | `eco/` | the derated and polarity changes as patches, with their change reports and spare mapping |
 | `views/` | released LEF and Liberty of all three revisions |
 | `signoff/`, `tests/`, `tools/` | sign-off configuration and locked limits, bad-input cases, everything that names the team's tools |
