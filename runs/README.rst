@@ -94,6 +94,10 @@ REL11   e681373, derated  eco    +2.040       0.0          +2.097    +0.071    0
 REL11   e681373, derated  sign   +2.058       0.0          both      +0.071    0          0    33,867  -          753,063
 REL11   e681373 polarity  eco    +0.872       0.0          +2.086    +0.071    -          0    -       -          -
 REL11   0c4ed5d polarity  sign   +1.122       0.0          both      +0.071    -          0    33,771  404        751,806
+REL12   04c865a, fast     sign   +0.090       0.0          both      +0.071    0          0    33,771  404        751,806
+REL12   04c865a, base     sign   +2.058       0.0          both      +0.071    0          0    33,771  404        751,806
+REL12   04c865a, derated  sign   +2.058       0.0          both      +0.071    0          0    33,867  -          753,063
+REL12   04c865a polarity  sign   +1.122       0.0          both      +0.071    -          0    33,771  404        751,806
 ======  ================  =====  ===========  ===========  ========  ========  =========  ===  ======  =========  ==========
 
 Overflow at placement is the placer's congestion estimate, not global
@@ -144,6 +148,10 @@ the fast grade. REL11 is ``make -j3 signoff THREADS=4`` on a clean checkout of
 commit e681373, release 2.1 (runs/signoff-rel11.rst), with the same layout as
 T11: its base rows come from the flow at 6.666 ns and its sign rows from
 sign-off at each configuration's period.
+REL12 is release 2.1: ``make -j3 signoff THREADS=4`` and ``make -j4 release
+THREADS=4`` on a clean checkout of commit 04c865a (runs/signoff-rel12.rst).
+It rebuilt REL11's layouts file for file, so only its sign rows are listed;
+its stage rows are REL11's.
 
 Records
 -------
@@ -205,4 +213,6 @@ Records
 - signoff-rel11.rst: the whole sign-off of both grades and all three
   revisions in run REL11, release 2.1, with the runs before it that were
   stopped
+- signoff-rel12.rst: the whole sign-off and the release bars of both grades
+  and all three revisions in run REL12, release 2.1
 

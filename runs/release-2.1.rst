@@ -4,7 +4,9 @@ Release 2.1 against release 2.0
 Release 2.1 gates the clocks of the registers that hold their value. The
 figures of release 2.1 come from run REL11, ``make -j3 signoff THREADS=4`` on
 a clean checkout of commit e681373, and those of release 2.0 from run REL10 on
-commit 3705404. Power is sign-off's workload power at the typical corner,
+commit 3705404. The release run of 2.1, REL12 on commit 04c865a, rebuilt
+REL11's layouts file for file and gave the same power breakdowns and
+recorded figures (runs/signoff-rel12.rst). Power is sign-off's workload power at the typical corner,
 broken down by ``make power-report``; clock arrivals are sign-off's mean
 register arrival and ``make clock-regions`` by region.
 

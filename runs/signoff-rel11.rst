@@ -73,9 +73,9 @@ cells routed with spares         33,771      33,771      33,867      33,771
 Release bars
 ------------
 
-``make release`` has not been run on release 2.1. The release bars of all
-four configurations stay open, and release 2.0 (run REL10) is the last
-release that passed them.
+``make release`` was not run in REL11. The release bars of release 2.1 were
+passed in run REL12 on commit 04c865a, which rebuilt the same layouts
+(runs/signoff-rel12.rst).
 
 Not run or not passed
 ---------------------

@@ -9,7 +9,11 @@ group in run REL11 (``make -j3 signoff THREADS=4`` on a clean checkout of
 commit e681373), in mode ``func`` with setup at ``slow_1p08V_125C`` and hold
 at ``fast_1p32V_m40C``. Slack and delays are in ns. The paths come from the
 excerpts that ``make worst-paths`` wrote from both sign-off folders, and the
-Limit column was filled in from the reports. Give each grade its own folder:
+Limit column was filled in from the reports. The release run REL12 (commit
+04c865a) rebuilt the same layouts, and its 112 timing reports and tables of
+both grades (``timing/*/*/*.rpt`` and ``*.tsv`` of each sign-off folder) match
+REL11's line for line once the checkout's path is taken out, so these are
+the worst paths of the release run too. Give each grade its own folder:
 
 ::
 
