@@ -208,7 +208,8 @@ signoff-fast: $(FAST_CHECKS)
 	    POWER_OUT=$(BUILD)/power_fast.rst
 
 # The release bars of every revision and grade, against the figures of the last recorded run
-# The runs are independent, so make -j4 release runs them side by side.
+# The runs are independent, so make -j3 release runs three side by side; four at once (-j4)
+# ran out of memory on a machine of 47 GB.
 release: release-base release-fast release-eco release-polarity
 
 release-base: $(BASE_CHECKS)
