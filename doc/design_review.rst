@@ -323,10 +323,14 @@ as in that review.
        earlier than the chip expects, and a longer one eats the hold margin
        of inputs with no minimum delay. The host tree was not bounded.
      - serious
-     - The mean register arrival of both clocks at both corners stays
+     - The mean register arrival of both clocks at both corners is to stay
        within 50 ps of release 2.0's. The gates are split into copies of
        one leaf cluster (plan, Clock gating), and the routing stage trims
-       each clock at its port to release 2.0's mean.
+       each clock at its port to release 2.0's mean. The host clock meets
+       the bound (+28 and +11 ps); the capture clock does not (+145 ps slow,
+       +56 ps fast) after three approaches, so the views and the
+       integration notes give its new arrival as a change at the ports,
+       and the item stays open.
      - ``make clock-regions`` against run REL10 at both corners
        (runs/clock-gating.rst, runs/release-2.1.rst); doc/integration.rst;
        the views held by sign-off's ``rebuilt`` check

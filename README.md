@@ -21,12 +21,15 @@ logic in the west strip, the south band and the east strip
 
 ## Targets and results
 
-Figures of release 2.1 from run REL11, `make -j3 signoff THREADS=4` on a clean
-checkout of commit e681373, which gave SIGNOFF PASS for `capture_engine_fast`,
-`capture_engine-base` and `capture_engine-eco`, and for
-`capture_engine-polarity` once its bench list was mended in commit 0c4ed5d
-(runs/signoff-rel11.rst). The commits after 0c4ed5d change only documents,
-run records and runs/signoff.csv.
+Figures of release 2.1 from run REL12, `make -j3 signoff THREADS=4` and then
+`make -j4 release THREADS=4` on a clean checkout of commit 04c865a, which gave
+SIGNOFF PASS for `capture_engine_fast`, `capture_engine-base`,
+`capture_engine-eco` and `capture_engine-polarity` in both, the second
+against the release bars; the derated revision's release run, ended out of
+memory with four at once, passed when run again alone
+(runs/signoff-rel12.rst). REL12 rebuilt the layouts of the earlier run REL11
+file for file. The commits after 04c865a change only documents, run records
+and a comment in the Makefile.
 
 | Target | Limit | Base, 115 MHz | Fast, 150 MHz | Derated | Polarity |
 |---|---|---|---|---|---|
@@ -47,12 +50,16 @@ drop against release 2.0 are in runs/release-2.1.rst.
 
 ## Releases
 
-- **2.1**, commits e681373 and 0c4ed5d, run REL11 (sign-off; the release bars
-  are still to run): clock gating of held registers (FIFO
+- **2.1**, commit 04c865a, run REL12: clock gating of held registers (FIFO
   words, SRAM read registers, packer line, write staging) brings both grades
   under their power goals; the polarity bit's reset is the overlap of the two
   reset ports. The capture clock's mean arrival moved later, and the Liberty
-  views and doc/integration.rst give it as a change at the ports.
+  views and doc/integration.rst give it as a change at the ports. Closed in
+  2.1: both power goals, sign-off and release bars of all four
+  configurations, review findings 23 to 25 and finding 22 for the host
+  clock (doc/design_review.rst), and the three findings of the review of
+  release 2.0 (worst paths at both grades, this short README, the derated
+  cell count in runs/eco-count.rst).
 - **2.0**, commit 3705404, run REL10: the 150 MHz fast grade on one base layout
   (runs/signoff-rel10.rst, runs/release-2.0.rst).
 - **1.1**, commit a77d449, run REL5: spare cells and the polarity revision
@@ -69,14 +76,13 @@ drop against release 2.0 are in runs/release-2.1.rst.
   register against 0.89 ns in release 2.0 (runs/worst-paths.rst).
 - The derated revision's lost-gate case gets no answer from the equivalence
   job (`make eco-equiv-bad`, exit 2), where the routed base's is refused
-  (runs/revisions-2.1.rst).
+  (runs/revisions-2.1.rst); with both resets held at the start it had no
+  answer after 38 minutes either (runs/signoff-rel12.rst).
 - The clock gate checks bind into the design, which sign-off's bench check
   refuses, so they run in `make clock-gate-checks` on every run of both benches
   and not in sign-off's runs. So mutant 6 (the SRAM read gate held open,
   which no port shows) survives in sign-off, as does the memory test's step
   count (10) everywhere (runs/mutants.rst).
-- `make release` has not been run on release 2.1, so its release bars are
-  open in all four configurations.
 - Carried over: no trunk per region of the capture tree; the kit's extra DRC
   rules and metal density unchecked, SRAMs as black boxes; a decoder that does
   not wait is invisible at the ports; the polarity revision's reset stages sit
@@ -89,8 +95,9 @@ The test command, which CI runs through `.ci/run`, is `make ci`: the lock,
 design, bench, coverage and mutant checks of both grades, the command order and
 clock gate checks with their bad cases, the polarity reset bench, synthesis,
 placement with its equivalence proof, the early sign-off of both grades, the
-floorplan and scan check, and the scan, reset and spare checks. On a clean
-checkout of commit 0c4ed5d with an empty `HOME`, `.ci/run` passed in 5 min 4 s.
+floorplan and scan check, and the scan, reset and spare checks. CI's run of
+`.ci/run` on commit 04c865a, a clean checkout with an empty `HOME`, passed in
+4 min 13 s.
 
 `make signoff` rebuilds every stage of both grades and all three revisions,
 their views and the project's own checks, and runs the whole sign-off of each;
