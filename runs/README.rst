@@ -148,7 +148,7 @@ the fast grade. REL11 is ``make -j3 signoff THREADS=4`` on a clean checkout of
 commit e681373, release 2.1 (runs/signoff-rel11.rst), with the same layout as
 T11: its base rows come from the flow at 6.666 ns and its sign rows from
 sign-off at each configuration's period.
-REL12 is release 2.1: ``make -j3 signoff THREADS=4`` and ``make -j4 release
+REL12 is release 2.1: ``make -j3 signoff THREADS=4`` and ``make -j3 release
 THREADS=4`` on a clean checkout of commit 04c865a (runs/signoff-rel12.rst).
 It rebuilt REL11's layouts file for file, so only its sign rows are listed;
 its stage rows are REL11's.

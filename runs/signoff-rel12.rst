@@ -2,9 +2,10 @@ Sign-off and release bars of release 2.1 (run REL12)
 ====================================================
 
 Run REL12 is release 2.1: ``make -j3 signoff THREADS=4`` and then
-``make -j4 release THREADS=4`` on a clean checkout of commit 04c865a, with an
-empty ``HOME`` and an empty build folder, with the derated revision's release
-run repeated alone (below). The first rebuilt synthesis, the
+``make -j3 release THREADS=4`` on a clean checkout of commit 04c865a, with an
+empty ``HOME`` and an empty build folder. A first release part at ``-j4``
+ran out of memory in one configuration (below), and the whole release part
+was run again at ``-j3`` in the same checkout. The first rebuilt synthesis, the
 base layout, the derated and polarity changes on the routed base with their
 patched syntheses, the views of all three revisions and the fast grade's
 constraints and reports, ran the project's own checks and then the whole
@@ -87,8 +88,19 @@ gate-level runs), rebuilt no layout, and passed::
 
 It ran from 07:38 to 08:17 (38 minutes, its project checks included).
 
-Its ``record`` check, like those of the other three (20, 20 and 22 figures),
-found every figure at the value that the sign-off part had recorded.
+The whole release part was then run again in the same checkout, as
+``make -j3 release THREADS=4`` with an empty ``HOME``, from 08:24 to 09:44
+(79 minutes). It reran every configuration's project checks, rebuilt no
+layout, and passed in one run, with ``make`` ending with exit 0::
+
+    SIGNOFF PASS capture_engine_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS capture_engine-eco: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS capture_engine-base: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS capture_engine-polarity: 32 passed; not applicable: levels, faults
+
+In each of these release runs the ``record`` check found every figure
+(20 of the fast grade, the base and the derated revision, 22 of the polarity
+revision) at the value that the sign-off part had recorded.
 
 Not run or not passed
 ---------------------

@@ -22,14 +22,13 @@ logic in the west strip, the south band and the east strip
 ## Targets and results
 
 Figures of release 2.1 from run REL12, `make -j3 signoff THREADS=4` and then
-`make -j4 release THREADS=4` on a clean checkout of commit 04c865a, which gave
+`make -j3 release THREADS=4` on a clean checkout of commit 04c865a, which gave
 SIGNOFF PASS for `capture_engine_fast`, `capture_engine-base`,
 `capture_engine-eco` and `capture_engine-polarity` in both, the second
-against the release bars; the derated revision's release run, ended out of
-memory with four at once, passed when run again alone
-(runs/signoff-rel12.rst). REL12 rebuilt the layouts of the earlier run REL11
-file for file. The commits after 04c865a change only documents, run records
-and a comment in the Makefile.
+against the release bars (runs/signoff-rel12.rst, with a first release part
+at `-j4` that ran out of memory). REL12 rebuilt the layouts of the earlier
+run REL11 file for file. The commits after 04c865a change only documents,
+run records and a comment in the Makefile.
 
 | Target | Limit | Base, 115 MHz | Fast, 150 MHz | Derated | Polarity |
 |---|---|---|---|---|---|
