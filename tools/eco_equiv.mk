@@ -18,11 +18,11 @@ ECO_EQUIV_THREADS = 6
 # $(call prepare_eco_equivalence,netlist,rtl files,stages folder[,revision])
 define prepare_eco_equivalence
 rm -rf $(ECO_EQUIV_WORK) && mkdir -p $(ECO_EQUIV_WORK)/in $(BUILD)/logs
-$(SYNTH) ref --top capture_engine -G PATTERNS=$(PATTERNS) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+$(SYNTH) ref --top $(LEVEL) -G PATTERNS=$(PATTERNS) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
     --findings $(ECO_EQUIV_WORK)/in/reference.findings -o $(ECO_EQUIV_WORK)/in/reference.v $(2) 2>&1 | tee $(BUILD)/logs/$(ECO_EQUIV_NAME)_reference.log
 python3 scripts/drop_ports.py scan_out < $(1) | python3 scripts/merge_gate_copies.py > $(ECO_EQUIV_WORK)/in/place.v
 cp -r $(3) $(ECO_EQUIV_WORK)/in/stages
-sed -e "s|@SLOW_LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(SLOW_LIBS)))|" tools/equiv.yaml > $(ECO_EQUIV_WORK)/job.yaml
+sed -e "s|@TOP@|$(LEVEL)|" -e "s|@SLOW_LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(SLOW_LIBS)))|" tools/equiv.yaml > $(ECO_EQUIV_WORK)/job.yaml
 echo "threads: $(ECO_EQUIV_THREADS)" >> $(ECO_EQUIV_WORK)/job.yaml
 endef
 

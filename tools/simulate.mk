@@ -8,7 +8,7 @@ SIM ?= poppy
 GATE_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+              $(KIT)/sg13g2_sram/verilog/$(SRAM_MACRO).v
 
 # Run a testbench on a netlist from an all-X start: $(call simulate_gates,sources,top,options)
 simulate_gates = $(SIM) sim -nospecify -DFUNCTIONAL $(GATE_MODELS) $(1) --top $(2) $(3)

@@ -1,9 +1,12 @@
-# Synthesis of capture_engine
+# Synthesis of the capture engine or of its deep-memory derivative
 
 set build $::env(BUILD)
 set project $::env(PROJECT)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+# The level and its rows per bank: capture_engine with 512, capture_engine_deep with 1,024
+set top [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "capture_engine"}]
+set rows [expr {[info exists ::env(ROWS)] ? $::env(ROWS) : 512}]
+set sram RM_IHPSG13_1P_${rows}x64_c2_bm_bist
 
 # Read the slow corner, cells first so that they set the units
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -38,7 +41,7 @@ set_keep_hierarchy sram_bank stripe_select
 
 # Read the design
 set patterns [expr {[info exists ::env(PATTERNS)] ? $::env(PATTERNS) : 6}]
-read_rtl -top capture_engine -parameter PATTERNS=$patterns [lsort [glob $project/rtl/*.sv]]
+read_rtl -top $top -parameter PATTERNS=$patterns [lsort [glob $project/rtl/*.sv]]
 # The constraints source the port budget helper of sign-off from its own folder.
 read_sdc -read_dir /opt/signoff $project/constraints/func.sdc
 
