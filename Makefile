@@ -5,12 +5,26 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
+# The level: the capture engine, or its deep-memory derivative capture_engine_deep, which the same
+# RTL makes with 1,024 SRAM rows per bank (make LEVEL=capture_engine_deep, or the deep-* targets)
+LEVEL ?= capture_engine
+STANDARD_PERIOD = 8.695
+ifeq ($(LEVEL),capture_engine)
 BUILD ?= build/capture_engine
-PATTERNS ?= 6
+ROWS = 512
 # The base layout closes at the fast grade's capture period, 150 MHz. The derated and polarity
 # revisions are standard-grade parts, so their layout stages and views time the standard period.
 CAPTURE_PERIOD ?= 6.666
-STANDARD_PERIOD = 8.695
+else ifeq ($(LEVEL),capture_engine_deep)
+BUILD ?= build/capture_engine_deep
+ROWS = 1024
+# The derivative has one grade, 115 MHz
+CAPTURE_PERIOD ?= $(STANDARD_PERIOD)
+else
+$(error LEVEL is capture_engine or capture_engine_deep, not $(LEVEL))
+endif
+SRAM_MACRO = RM_IHPSG13_1P_$(ROWS)x64_c2_bm_bist
+PATTERNS ?= 6
 # The layout stages repeat exactly only at one thread count, so every build, CI's and the release
 # runs' alike, takes four unless told otherwise.
 THREADS ?= 4
@@ -29,7 +43,7 @@ STAMPS = $(BUILD)/stamps
 FUNC_SDC = constraints/func.sdc
 
 # A stage's inputs are its script and the project files that the script sources.
-sources = $(shell python3 scripts/tcl_sources.py $(1))
+sources = $(shell LEVEL=$(LEVEL) python3 scripts/tcl_sources.py $(1))
 
 .PHONY: all synth floorplan pdn place reset cts grt route finish picture equiv early check-floorplan check-floorplan-bad bench ci signoff signoff-base signoff-fast release release-base release-fast release-eco release-polarity clean FORCE
 
@@ -45,7 +59,7 @@ endef
 
 # Synthesis
 $(STAMPS)/synth.md5: $(RTL) $(FUNC_SDC) tools/synth.tcl tools/cell_counts.py tools/tools.mk FORCE
-	$(call stamp,PATTERNS=$(PATTERNS) CAPTURE_PERIOD=$(CAPTURE_PERIOD))
+	$(call stamp,LEVEL=$(LEVEL) PATTERNS=$(PATTERNS) CAPTURE_PERIOD=$(CAPTURE_PERIOD))
 
 $(BUILD)/synth.v: $(STAMPS)/synth.md5
 	@echo "synth: $(words $(RTL)) sources, PATTERNS=$(PATTERNS)"
@@ -55,13 +69,13 @@ synth: $(BUILD)/synth.v
 
 # Floorplan, power grid and placement
 $(STAMPS)/floorplan.md5: $(BUILD)/synth.v $(call sources,flow/floorplan.tcl) FORCE
-	$(call stamp,CAPTURE_PERIOD=$(CAPTURE_PERIOD))
+	$(call stamp,LEVEL=$(LEVEL) CAPTURE_PERIOD=$(CAPTURE_PERIOD))
 
 $(STAMPS)/pdn.md5: $(BUILD)/floorplan.odb $(call sources,flow/pdn.tcl) FORCE
-	$(call stamp,CAPTURE_PERIOD=$(CAPTURE_PERIOD))
+	$(call stamp,LEVEL=$(LEVEL) CAPTURE_PERIOD=$(CAPTURE_PERIOD))
 
 $(STAMPS)/place.md5: $(BUILD)/pdn.odb $(call sources,flow/place.tcl) $(FUNC_SDC) FORCE
-	$(call stamp,CAPTURE_PERIOD=$(CAPTURE_PERIOD))
+	$(call stamp,LEVEL=$(LEVEL) CAPTURE_PERIOD=$(CAPTURE_PERIOD))
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.md5
 	@echo "floorplan: outline, macros, pins and scan flops"
@@ -81,7 +95,7 @@ place: $(BUILD)/place.odb $(BUILD)/place.def
 
 # Reset tree
 $(STAMPS)/reset.md5: $(BUILD)/place.odb $(call sources,flow/reset_tree.tcl) $(FUNC_SDC) FORCE
-	$(call stamp,CAPTURE_PERIOD=$(CAPTURE_PERIOD))
+	$(call stamp,LEVEL=$(LEVEL) CAPTURE_PERIOD=$(CAPTURE_PERIOD))
 
 $(BUILD)/reset.odb: $(STAMPS)/reset.md5
 	@echo "reset: capture reset tree"
@@ -91,16 +105,16 @@ reset: $(BUILD)/reset.odb
 
 # Clock tree, routing and finish
 $(STAMPS)/cts.md5: $(BUILD)/reset.odb $(call sources,flow/cts.tcl) $(FUNC_SDC) FORCE
-	$(call stamp,CAPTURE_PERIOD=$(CAPTURE_PERIOD))
+	$(call stamp,LEVEL=$(LEVEL) CAPTURE_PERIOD=$(CAPTURE_PERIOD))
 
 $(STAMPS)/grt.md5: $(BUILD)/cts.odb $(call sources,flow/grt.tcl) $(FUNC_SDC) FORCE
-	$(call stamp,CAPTURE_PERIOD=$(CAPTURE_PERIOD))
+	$(call stamp,LEVEL=$(LEVEL) CAPTURE_PERIOD=$(CAPTURE_PERIOD))
 
 $(STAMPS)/route.md5: $(BUILD)/grt.odb $(call sources,flow/route.tcl) $(FUNC_SDC) FORCE
-	$(call stamp,CAPTURE_PERIOD=$(CAPTURE_PERIOD))
+	$(call stamp,LEVEL=$(LEVEL) CAPTURE_PERIOD=$(CAPTURE_PERIOD))
 
 $(STAMPS)/finish.md5: $(BUILD)/route.odb $(call sources,flow/finish.tcl) scripts/def_to_gds.py $(FUNC_SDC) FORCE
-	$(call stamp,CAPTURE_PERIOD=$(CAPTURE_PERIOD))
+	$(call stamp,LEVEL=$(LEVEL) CAPTURE_PERIOD=$(CAPTURE_PERIOD))
 
 $(BUILD)/cts.odb: $(STAMPS)/cts.md5
 	@echo "cts: clock trees"
@@ -140,7 +154,7 @@ $(BUILD)/place.v: $(BUILD)/place.odb scripts/write_netlist.tcl
 	$(call run_pnr,scripts/write_netlist.tcl,write_netlist)
 
 $(STAMPS)/equiv.md5: $(BUILD)/place.v $(RTL) tools/equiv.yaml tools/tools.mk scripts/drop_ports.py FORCE
-	$(call stamp,PATTERNS=$(PATTERNS) CAPTURE_PERIOD=$(CAPTURE_PERIOD))
+	$(call stamp,LEVEL=$(LEVEL) PATTERNS=$(PATTERNS) CAPTURE_PERIOD=$(CAPTURE_PERIOD))
 
 $(BUILD)/equiv.pass: $(STAMPS)/equiv.md5
 	@echo "equiv: placed netlist against the RTL"

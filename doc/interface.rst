@@ -588,3 +588,50 @@ base        0x0001
 derated     0x0001
 polarity    0x0002
 ==========  ========
+
+Deep-memory derivative
+----------------------
+
+``capture_engine_deep`` is the capture engine with twelve 1024x64 SRAMs and a
+ring of 3,072 lines. It has the ports, clocks, resets, scan chains, commands,
+packets, registers and timing of the capture engine as given above, one speed
+grade (``capture_clk`` at 115 MHz), and one revision, made like the base
+revision. It differs only where the depth shows:
+
+=====================================  ==========================  ============================
+Item                                   Capture engine              Derivative
+=====================================  ==========================  ============================
+ring                                   1,536 lines, 0 to 1535      3,072 lines, 0 to 3071
+line address ``a``                     row ``a mod 512`` of        row ``a mod 1024`` of
+                                       stripe ``a / 512``          stripe ``a / 1024``
+line packet (kind 4)                   line address in bits 10:0   line address in bits 11:0
+post-trigger depth ``D``               11 bits: bits 10:0 of       12 bits: bits 10:0 of 0x002,
+                                       0x002, 0 to 2047            and bit 11 of ``D`` in bit 15,
+                                                                   0 to 4095
+full ring after the trigger            bounds ``D`` at 1,535       bounds ``D`` at 3,071
+readout end count (kind 5, 11:0)       up to 1,536                 up to 3,072
+``MEMTEST``                            about 20,000 capture        about 40,000 capture cycles
+                                       cycles
+revision register (0x000)              0x0001 (0x0002 polarity)    0x0003
+=====================================  ==========================  ============================
+
+Ring configuration (0x002) of the derivative:
+
+=====  =======================================================================
+Bits   Field
+=====  =======================================================================
+10:0   bits 10:0 of the post-trigger depth ``D``
+13:11  reserved, read as zero
+14     reserved, read as zero
+15     bit 11 of the post-trigger depth ``D``
+=====  =======================================================================
+
+So bits 13:11 and 14 mean the same in every part, and a host that writes only
+bits 10:0 sets ``D`` below 2048 in both. The register reads back ``D`` in the
+same bits. After line 3071 the next line written is line 0, which marks the
+ring as wrapped; a wrapped ring holds the last 3,072 lines written. A
+``READOUT`` of a full ring sends 3,072 line packets, and the readout end packet
+counts them in bits 11:0. ``MEMTEST`` walks rows 0 to 1023 of each stripe, and
+reports a failing word in any row in the bit of its SRAM, as in the capture
+engine. A reset during a readout or a ``MEMTEST`` of the derivative acts as in
+the capture engine.

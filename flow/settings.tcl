@@ -1,6 +1,8 @@
 # Capture engine flow settings
+# The values below are the capture engine's. A level's own file in flow/levels changes those that
+# differ for it, before the outline is derived.
 
-set design capture_engine
+set design [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "capture_engine"}]
 set build $::env(BUILD)
 set project $::env(PROJECT)
 set func_sdc $project/constraints/func.sdc
@@ -12,14 +14,6 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
-set sram_lef $kit/sg13g2_sram/lef/$sram_master.lef
-set corner_libs [dict create \
-    slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-              $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib] \
-    fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-              $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib] \
-    typ  [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-              $kit/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib]]
 
 # Sites and layers
 # The kit's own tracks miss the cell pins, so every routing layer gets 0.48 um in x and 0.42 um in y.
@@ -43,6 +37,9 @@ set aspect_ratio 2.0
 set core_margin_x 10.08
 set core_margin_y 11.34
 set cell_area_estimate 500000.0
+# The derivation below gave this core for the frozen RTL, and the outline stays so for every later
+# netlist, such as the stripe-disable change, however its area moves.
+set frozen_core {3024.00 1512.00}
 
 # Floorplan: macro field
 # The gap between back-to-back banks holds no cells and is left to wires between the channels.
@@ -241,8 +238,21 @@ set capacitance_factors [dict create slow 1.12 typ 1.00 fast 0.88]
 # fault beside any decap cell (run record, Decap cells and Metal1 rule M1.b). The wider fill cells
 # are left out, or the filler would take them before the decap cells.
 set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-set kit_gds [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds $kit/sg13g2_sram/gds/$sram_master.gds]
 set gds_layer_map $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+# The level's own values
+source $project/flow/levels/$design.tcl
+
+# The SRAM's views
+set sram_lef $kit/sg13g2_sram/lef/$sram_master.lef
+set corner_libs [dict create \
+    slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib] \
+    fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+              $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib] \
+    typ  [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+              $kit/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib]]
+set kit_gds [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds $kit/sg13g2_sram/gds/$sram_master.gds]
 
 # Measure the synthesized cell area and what the scan swap will add
 set cell_sizes [dict create]
@@ -284,9 +294,6 @@ set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $
 set core_width [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
 
 # Hold the outline fixed since RTL freeze
-# The derivation above gave this core for the frozen RTL, and the outline stays so for every later
-# netlist, such as the stripe-disable change, however its area moves.
-set frozen_core {3024.00 1512.00}
 if {[format "%.2f %.2f" $core_width $core_height] ne $frozen_core} {
   puts [format "settings: the area would give a core of %.2f x %.2f um, the frozen outline is kept" \
       $core_width $core_height]

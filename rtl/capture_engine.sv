@@ -1,7 +1,16 @@
 // Capture engine top
+// This file gives two levels of one design: capture_engine, whose twelve banks are 512x64 SRAMs, and
+// capture_engine_deep, which rtl/capture_engine_deep.sv makes from it with 1,024 rows per bank.
+`ifndef CAPTURE_ENGINE_MODULE
+`define CAPTURE_ENGINE_MODULE capture_engine
+`define CAPTURE_ENGINE_ROWS 512
+`endif
 
-module capture_engine #(
-    parameter int PATTERNS = 6
+module `CAPTURE_ENGINE_MODULE #(
+    parameter int PATTERNS = 6,
+    // Rows per bank, 512 or 1,024: sets the line address width, the wrap of the ring, the memory
+    // test's rows and the SRAM macro of each bank
+    parameter int ROWS = `CAPTURE_ENGINE_ROWS
 ) (
     input  logic        capture_clk,
     input  logic        host_clk,
@@ -21,6 +30,10 @@ module capture_engine #(
     input  logic [7:0]  scan_in,
     output logic [7:0]  scan_out
 );
+
+    // A line address is the stripe (0 to 2) above the row
+    localparam int ROW_BITS = $clog2(ROWS);
+    localparam int LINE_BITS = ROW_BITS + 2;
 
     localparam int COMMAND_DEPTH = 8;
 
@@ -137,7 +150,7 @@ module capture_engine #(
     logic                readout_advance;
     logic                readout_request;
     logic [1:0]          readout_bank;
-    logic [10:0]         readout_line;
+    logic [LINE_BITS-1:0] readout_line;
     logic                readout_end;
     logic                memory_test_start;
     logic                memory_test_done;
@@ -145,13 +158,13 @@ module capture_engine #(
     logic                memory_test_request;
     logic                memory_test_write;
     logic                memory_test_all;
-    logic [10:0]         memory_test_line;
+    logic [LINE_BITS-1:0] memory_test_line;
     logic [1:0]          memory_test_bank;
     logic                memory_test_ones;
     logic                request_valid;
     logic                request_write;
     logic                request_all;
-    logic [10:0]         request_line;
+    logic [LINE_BITS-1:0] request_line;
     logic [1:0]          request_bank;
     logic [255:0]        request_data;
     logic [63:0]         read_data;
@@ -336,7 +349,9 @@ module capture_engine #(
     );
 
     // Ring
-    ring_controller ring_controller (
+    ring_controller #(
+        .ROWS(ROWS)
+    ) ring_controller (
         .clk                (capture_clk),
         .rst_n              (capture_reset_n),
         .scan_en            (scan_en),
@@ -388,7 +403,7 @@ module capture_engine #(
         logic [3:0]  memory_enable;
         logic [3:0]  write_enable;
         logic [3:0]  read_enable;
-        logic [8:0]  row;
+        logic [ROW_BITS-1:0] row;
         logic [63:0] chain_a_in;
         logic [63:0] chain_a_middle;
         logic [63:0] chain_a_out;
@@ -405,7 +420,8 @@ module capture_engine #(
         end
 
         stripe_select #(
-            .STRIPE(s)
+            .STRIPE(s),
+            .ROWS  (ROWS)
         ) select (
             .request_valid(request_valid),
             .request_write(request_write),
@@ -418,7 +434,9 @@ module capture_engine #(
             .row          (row)
         );
 
-        sram_bank bank0 (
+        sram_bank #(
+            .ROWS(ROWS)
+        ) bank0 (
             .clk           (capture_clk),
             .rst_n         (capture_reset_n),
             .scan_en       (scan_en),
@@ -431,7 +449,9 @@ module capture_engine #(
             .read_chain_out(chain_a_middle)
         );
 
-        sram_bank bank1 (
+        sram_bank #(
+            .ROWS(ROWS)
+        ) bank1 (
             .clk           (capture_clk),
             .rst_n         (capture_reset_n),
             .scan_en       (scan_en),
@@ -444,7 +464,9 @@ module capture_engine #(
             .read_chain_out(chain_a_out)
         );
 
-        sram_bank bank2 (
+        sram_bank #(
+            .ROWS(ROWS)
+        ) bank2 (
             .clk           (capture_clk),
             .rst_n         (capture_reset_n),
             .scan_en       (scan_en),
@@ -457,7 +479,9 @@ module capture_engine #(
             .read_chain_out(chain_b_middle)
         );
 
-        sram_bank bank3 (
+        sram_bank #(
+            .ROWS(ROWS)
+        ) bank3 (
             .clk           (capture_clk),
             .rst_n         (capture_reset_n),
             .scan_en       (scan_en),
@@ -491,7 +515,8 @@ module capture_engine #(
     );
 
     command_decoder #(
-        .PATTERNS(PATTERNS)
+        .PATTERNS(PATTERNS),
+        .ROWS    (ROWS)
     ) command_decoder (
         .clk              (capture_clk),
         .rst_n            (capture_stream_reset_n),
@@ -519,7 +544,9 @@ module capture_engine #(
         .failing_banks    (failing_banks)
     );
 
-    memory_test memory_test (
+    memory_test #(
+        .ROWS(ROWS)
+    ) memory_test (
         .clk          (capture_clk),
         .rst_n        (capture_stream_reset_n),
         .start        (memory_test_start),
@@ -536,7 +563,8 @@ module capture_engine #(
 
     // Readout side
     readout_engine #(
-        .DEPTH(READOUT_DEPTH)
+        .DEPTH(READOUT_DEPTH),
+        .ROWS (ROWS)
     ) readout_engine (
         .clk            (capture_clk),
         .rst_n          (capture_stream_reset_n),
@@ -579,3 +607,6 @@ module capture_engine #(
     );
 
 endmodule
+
+`undef CAPTURE_ENGINE_MODULE
+`undef CAPTURE_ENGINE_ROWS

@@ -1,7 +1,8 @@
 // Command decoder
 
 module command_decoder #(
-    parameter int PATTERNS = 8
+    parameter int PATTERNS = 8,
+    parameter int ROWS = 512
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -61,7 +62,8 @@ module command_decoder #(
     localparam logic [15:0] NO_REGISTER = 16'd2;
     localparam logic [15:0] ENGINE_ARMED = 16'd3;
 
-    localparam logic [15:0] REVISION = 16'h0001;
+    // Revision register: 0x0001 for the capture engine, 0x0003 for the deep-memory derivative
+    localparam logic [15:0] REVISION = ROWS == 1024 ? 16'h0003 : 16'h0001;
 
     localparam int STAGE_DEPTH = 1;
     localparam int UNIT_DEPTH = 1;

@@ -1,6 +1,10 @@
 // Memory test
 
-module memory_test (
+module memory_test #(
+    parameter int ROWS = 512,
+    localparam int ROW_BITS = $clog2(ROWS),
+    localparam int LINE_BITS = ROW_BITS + 2
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        start,
@@ -10,7 +14,7 @@ module memory_test (
     output logic        request,
     output logic        request_write,
     output logic        request_all,
-    output logic [10:0] request_line,
+    output logic [LINE_BITS-1:0] request_line,
     output logic [1:0]  request_bank,
     output logic        request_ones,
     input  logic [63:0] read_data
@@ -29,7 +33,7 @@ module memory_test (
 
     phase_t                  phase;
     logic [1:0]              stripe;
-    logic [8:0]              row;
+    logic [ROW_BITS-1:0]     row;
     logic [2:0]              step;
     logic                    last_row;
     logic                    last_line;
@@ -55,7 +59,7 @@ module memory_test (
     end
 
     // Walk rows, then stripes, reading banks in steps 0 to 3 and writing the line in step 4
-    assign last_row = row == 9'd511;
+    assign last_row = row == ROW_BITS'(ROWS - 1);
     assign last_line = last_row & (stripe == 2'd2);
     assign expect_ones = phase == READ_ONE_WRITE_ZERO;
     assign last_step = phase == READ_ZERO ? step == 3'd3 : step == 3'd4;
@@ -105,7 +109,7 @@ module memory_test (
                         step <= '0;
                     end else if (phase == WRITE_ZERO || last_step) begin
                         step <= '0;
-                        row <= row + 9'd1;
+                        row <= row + ROW_BITS'(1);
                         if (last_row) begin
                             stripe <= stripe + 2'd1;
                         end

@@ -1,7 +1,9 @@
 // Readout engine
 
 module readout_engine #(
-    parameter int DEPTH = 8
+    parameter int DEPTH = 8,
+    parameter int ROWS = 512,
+    localparam int LINE_BITS = $clog2(ROWS) + 2
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
@@ -19,7 +21,7 @@ module readout_engine #(
     output logic                   readout_advance,
     output logic                   read_request,
     output logic [1:0]             read_bank,
-    input  logic [10:0]            readout_line,
+    input  logic [LINE_BITS-1:0]   readout_line,
     input  logic                   readout_end,
     input  logic [63:0]            read_data,
 
@@ -158,7 +160,7 @@ module readout_engine #(
                 header_kind <= KIND_LINE;
                 header_opcode <= '0;
                 header_address <= '0;
-                header_payload <= {5'd0, readout_line};
+                header_payload <= 16'(readout_line);
             end
         end
     end

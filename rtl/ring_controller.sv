@@ -1,6 +1,9 @@
 // Ring controller
 
-module ring_controller (
+module ring_controller #(
+    parameter int ROWS = 512,
+    localparam int LINE_BITS = $clog2(ROWS) + 2
+) (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
@@ -32,21 +35,21 @@ module ring_controller (
     input  logic         readout_advance,
     input  logic         readout_request,
     input  logic [1:0]   readout_bank,
-    output logic [10:0]  readout_line,
+    output logic [LINE_BITS-1:0] readout_line,
     output logic         readout_end,
 
     input  logic         memory_test_start,
     input  logic         memory_test_request,
     input  logic         memory_test_write,
     input  logic         memory_test_all,
-    input  logic [10:0]  memory_test_line,
+    input  logic [LINE_BITS-1:0] memory_test_line,
     input  logic [1:0]   memory_test_bank,
     input  logic         memory_test_ones,
 
     output logic         request_valid,
     output logic         request_write,
     output logic         request_all,
-    output logic [10:0]  request_line,
+    output logic [LINE_BITS-1:0] request_line,
     output logic [1:0]   request_bank,
     output logic [255:0] request_data,
     input  logic [63:0]  read_chain,
@@ -66,22 +69,22 @@ module ring_controller (
     capture_state_t state;
 
     logic           config_write;
-    logic [10:0]    config_data;
-    logic [10:0]    post_depth;
+    logic [LINE_BITS-1:0] config_data;
+    logic [LINE_BITS-1:0] post_depth;
     logic           config_clk;
 
-    logic [10:0]    write_pointer;
-    logic [10:0]    write_first;
-    logic [10:0]    write_next;
+    logic [LINE_BITS-1:0] write_pointer;
+    logic [LINE_BITS-1:0] write_first;
+    logic [LINE_BITS-1:0] write_next;
     logic           write_last;
     logic           wrapped;
     logic           trigger_seen;
-    logic [10:0]    trigger_line;
-    logic [10:0]    lines_remaining;
+    logic [LINE_BITS-1:0] trigger_line;
+    logic [LINE_BITS-1:0] lines_remaining;
 
-    logic [10:0]    read_pointer;
-    logic [10:0]    read_first_line;
-    logic [10:0]    read_next;
+    logic [LINE_BITS-1:0] read_pointer;
+    logic [LINE_BITS-1:0] read_first_line;
+    logic [LINE_BITS-1:0] read_next;
     logic           read_first;
 
     logic           capture_write;
@@ -90,6 +93,13 @@ module ring_controller (
     logic           full_ring_end;
     logic           capture_end;
     logic [15:0]    status;
+    logic [LINE_BITS-1:0] depth_write;
+    logic [11:0]    depth_read;
+
+    // The post-trigger depth is bits 10:0 of the register, and in a ring of 3,072 lines its bit 11
+    // is bit 15, so that bits 13:11 and 14 mean the same in every part
+    assign depth_write = LINE_BITS'({cfg_write_data[15], cfg_write_data[10:0]});
+    assign depth_read = 12'(post_depth);
 
     assign armed = state != IDLE;
 
@@ -101,7 +111,7 @@ module ring_controller (
         end else begin
             config_write <= cfg_write && cfg_address == CONFIG_ADDRESS;
             if (cfg_write && cfg_address == CONFIG_ADDRESS) begin
-                config_data <= cfg_write_data[10:0];
+                config_data <= depth_write;
             end
         end
     end
@@ -121,7 +131,7 @@ module ring_controller (
             close_trigger_line <= 1'b1;
         end else begin
             post_depth <= config_data;
-            close_trigger_line <= config_data == 11'd0;
+            close_trigger_line <= config_data == '0;
         end
     end
 
@@ -134,21 +144,25 @@ module ring_controller (
         end else if (cfg_read && cfg_address == STATUS_ADDRESS) begin
             cfg_read_data <= status;
         end else if (cfg_read && cfg_address == CONFIG_ADDRESS) begin
-            cfg_read_data <= {5'd0, post_depth};
+            cfg_read_data <= {depth_read[11], 4'd0, depth_read[10:0]};
         end else begin
             cfg_read_data <= '0;
         end
     end
 
     // Line pointers
-    line_sequence write_sequence (
+    line_sequence #(
+        .ROWS(ROWS)
+    ) write_sequence (
         .line      (write_pointer),
         .first_line(write_first),
         .next_line (write_next),
         .last_line (write_last)
     );
 
-    line_sequence read_sequence (
+    line_sequence #(
+        .ROWS(ROWS)
+    ) read_sequence (
         .line      (read_pointer),
         .first_line(read_first_line),
         .next_line (read_next),
@@ -158,7 +172,7 @@ module ring_controller (
     // End conditions of a capture
     assign capture_write = line_write & armed;
     assign trigger_line_write = capture_write & line_has_trigger & ~trigger_seen;
-    assign post_count_end = trigger_line_write ? close_trigger_line : capture_write & trigger_seen & (lines_remaining == 11'd1);
+    assign post_count_end = trigger_line_write ? close_trigger_line : capture_write & trigger_seen & (lines_remaining == LINE_BITS'(1));
     assign full_ring_end = capture_write & trigger_seen & (write_next == trigger_line);
     assign capture_end = post_count_end | full_ring_end;
 
@@ -231,7 +245,7 @@ module ring_controller (
                 trigger_line <= write_pointer;
                 lines_remaining <= post_depth;
             end else if (trigger_seen) begin
-                lines_remaining <= lines_remaining - 11'd1;
+                lines_remaining <= lines_remaining - LINE_BITS'(1);
             end
         end
     end

@@ -1,13 +1,16 @@
 // SRAM bank
 
-module sram_bank (
+module sram_bank #(
+    parameter int ROWS = 512,
+    localparam int ROW_BITS = $clog2(ROWS)
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
     input  logic        memory_enable,
     input  logic        write_enable,
     input  logic        read_enable,
-    input  logic [8:0]  row,
+    input  logic [ROW_BITS-1:0] row,
     input  logic [63:0] write_data,
     input  logic [63:0] read_chain_in,
     output logic [63:0] read_chain_out
@@ -19,25 +22,48 @@ module sram_bank (
     logic        read_clk;
     logic [63:0] read_data;
 
-    RM_IHPSG13_1P_512x64_c2_bm_bist macro (
-        .A_CLK      (clk),
-        .A_MEN      (memory_enable),
-        .A_WEN      (write_enable),
-        .A_REN      (read_enable),
-        .A_ADDR     (row),
-        .A_DIN      (write_data),
-        .A_DLY      (1'b1),
-        .A_DOUT     (macro_data),
-        .A_BM       ({64{1'b1}}),
-        .A_BIST_CLK (1'b0),
-        .A_BIST_EN  (1'b0),
-        .A_BIST_MEN (1'b0),
-        .A_BIST_WEN (1'b0),
-        .A_BIST_REN (1'b0),
-        .A_BIST_ADDR(9'd0),
-        .A_BIST_DIN (64'd0),
-        .A_BIST_BM  (64'd0)
-    );
+    // The macro of the bank's depth, in a block of one name for both, so its instance is memory.macro
+    if (ROWS == 1024) begin : memory
+        RM_IHPSG13_1P_1024x64_c2_bm_bist macro (
+            .A_CLK      (clk),
+            .A_MEN      (memory_enable),
+            .A_WEN      (write_enable),
+            .A_REN      (read_enable),
+            .A_ADDR     (row),
+            .A_DIN      (write_data),
+            .A_DLY      (1'b1),
+            .A_DOUT     (macro_data),
+            .A_BM       ({64{1'b1}}),
+            .A_BIST_CLK (1'b0),
+            .A_BIST_EN  (1'b0),
+            .A_BIST_MEN (1'b0),
+            .A_BIST_WEN (1'b0),
+            .A_BIST_REN (1'b0),
+            .A_BIST_ADDR('0),
+            .A_BIST_DIN (64'd0),
+            .A_BIST_BM  (64'd0)
+        );
+    end else begin : memory
+        RM_IHPSG13_1P_512x64_c2_bm_bist macro (
+            .A_CLK      (clk),
+            .A_MEN      (memory_enable),
+            .A_WEN      (write_enable),
+            .A_REN      (read_enable),
+            .A_ADDR     (row),
+            .A_DIN      (write_data),
+            .A_DLY      (1'b1),
+            .A_DOUT     (macro_data),
+            .A_BM       ({64{1'b1}}),
+            .A_BIST_CLK (1'b0),
+            .A_BIST_EN  (1'b0),
+            .A_BIST_MEN (1'b0),
+            .A_BIST_WEN (1'b0),
+            .A_BIST_REN (1'b0),
+            .A_BIST_ADDR('0),
+            .A_BIST_DIN (64'd0),
+            .A_BIST_BM  (64'd0)
+        );
+    end
 
     // Track a read issued at this edge, and the word it loaded
     always_ff @(posedge clk or negedge rst_n) begin

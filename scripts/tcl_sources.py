@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
-"""List a flow script and every project file that it sources, for make's content stamps."""
+"""List a flow script and every project file that it sources, for make's content stamps.
 
+A path may hold $design, the level that the environment's LEVEL names (capture_engine by default)."""
+
+import os
 import re
 import sys
 
@@ -18,7 +21,8 @@ def main():
             text = open(path).read()
         except OSError:
             continue
-        pending += SOURCE.findall(text)
+        level = os.environ.get("LEVEL", "capture_engine")
+        pending += [name.replace("$design", level) for name in SOURCE.findall(text)]
     print(" ".join(found))
 
 

@@ -1,0 +1,1 @@
+# Capture engine: the values of flow/settings.tcl stand as they are
