@@ -2,7 +2,7 @@ Trigger-polarity revision of the capture engine RTL
 
 --- a/rtl/capture_engine.sv
 +++ b/rtl/capture_engine.sv
-@@ -57,6 +57,30 @@
+@@ -70,6 +70,30 @@
          .synchronized_rst_n(host_stream_reset_n)
      );
  
@@ -33,7 +33,7 @@ Trigger-polarity revision of the capture engine RTL
      // Configuration bus
      logic                cfg_write;
      logic                cfg_read;
-@@ -257,13 +281,21 @@
+@@ -270,13 +294,21 @@
          .triggered         (triggered)
      );
  
@@ -56,7 +56,7 @@ Trigger-polarity revision of the capture engine RTL
      // Records and lines
      record_builder record_builder (
          .clk               (capture_clk),
-@@ -340,11 +372,13 @@
+@@ -355,11 +387,13 @@
          .clk                (capture_clk),
          .rst_n              (capture_reset_n),
          .scan_en            (scan_en),
@@ -72,18 +72,20 @@ Trigger-polarity revision of the capture engine RTL
          .armed              (armed),
 --- a/rtl/command_decoder.sv
 +++ b/rtl/command_decoder.sv
-@@ -61,7 +61,7 @@
+@@ -62,8 +62,8 @@
      localparam logic [15:0] NO_REGISTER = 16'd2;
      localparam logic [15:0] ENGINE_ARMED = 16'd3;
  
--    localparam logic [15:0] REVISION = 16'h0001;
+-    // Revision register: 0x0001 for the capture engine, 0x0003 for the deep-memory derivative
+-    localparam logic [15:0] REVISION = ROWS == 1024 ? 16'h0003 : 16'h0001;
++    // Revision register of the polarity revision
 +    localparam logic [15:0] REVISION = 16'h0002;
  
      localparam int STAGE_DEPTH = 1;
      localparam int UNIT_DEPTH = 1;
 --- a/rtl/ring_controller.sv
 +++ b/rtl/ring_controller.sv
-@@ -4,12 +4,14 @@
+@@ -7,12 +7,14 @@
      input  logic         clk,
      input  logic         rst_n,
      input  logic         scan_en,
@@ -98,7 +100,7 @@ Trigger-polarity revision of the capture engine RTL
  
      input  logic         arm_request,
      input  logic         stop_request,
-@@ -125,6 +127,28 @@
+@@ -135,6 +137,28 @@
          end
      end
  
@@ -127,12 +129,12 @@ Trigger-polarity revision of the capture engine RTL
      // Register reads
      assign status = {5'd0, sequencer_level, 5'd0, wrapped, triggered, armed};
  
-@@ -134,7 +158,7 @@
+@@ -144,7 +168,7 @@
          end else if (cfg_read && cfg_address == STATUS_ADDRESS) begin
              cfg_read_data <= status;
          end else if (cfg_read && cfg_address == CONFIG_ADDRESS) begin
--            cfg_read_data <= {5'd0, post_depth};
-+            cfg_read_data <= {1'b0, trigger_polarity, 3'd0, post_depth};
+-            cfg_read_data <= {depth_read[11], 4'd0, depth_read[10:0]};
++            cfg_read_data <= {depth_read[11], trigger_polarity, 3'd0, depth_read[10:0]};
          end else begin
              cfg_read_data <= '0;
          end
