@@ -236,11 +236,19 @@ proc pick_tap {taps x y target correction shared} {
   return $best
 }
 
+# Find a bank's instance path from its macro's (stripes[s].bank{b}.memory.macro)
+proc bank_path {macro_name} {
+  if {![regexp {^(.*\.bank\d+\.)} $macro_name - prefix]} {
+    error "cts: no bank in the path of $macro_name"
+  }
+  return $prefix
+}
+
 # List the clock nets above a bank's read registers
 # A tap on this path shares its clock with the read registers, and the derate then charges only the
 # branch and the leaves below the tap on the read path.
 proc read_clock_path {macro_name} {
-  set prefix [string range $macro_name 0 [string last . $macro_name]]
+  set prefix [bank_path $macro_name]
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string first $prefix [$inst getName]] != 0 || ![string match *read_data* [$inst getName]]} continue
@@ -572,7 +580,7 @@ puts $handle [format "%-28s %9s %9s %9s %9s" macro "A_CLK ns" "mean adv" "read a
 set mean [mean_latency capture_clk]
 foreach name [lsort -dictionary [dict keys $sram_clocks]] {
   set arrival [get_property [get_pins "$name/A_CLK"] arrival_max_rise]
-  set prefix [string range $name 0 [string last . $name]]
+  set prefix [bank_path $name]
   set sum 0.0
   set count 0
   foreach inst [$block getInsts] {

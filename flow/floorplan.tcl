@@ -31,7 +31,7 @@ foreach layer $routing_layers {
 make_tracks $grid_layer
 
 # Find the macros and sort them by stripe and bank
-# Each instance path names its stripe first and its bank second (stripes[s].bank{b}.macro).
+# Each instance path names its stripe first and its bank second (stripes[s].bank{b}.memory.macro).
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
@@ -118,7 +118,7 @@ proc path_pattern {path} {
 }
 
 # Fence the bank logic into its channels
-# Each bank's read register and OR chain share the macro's instance path, and join the channel
+# Each bank's read register and OR chain share the bank's instance path, and join the channel
 # that the bank's pins face (banks 0 and 1 channel A, banks 2 and 3 channel B), so that the read
 # data never crosses a macro. The stripe's decoder joins channel A of its own column. The
 # channels get no soft blockage, because the placer then shuts out the fenced cells too.
@@ -126,7 +126,9 @@ set members [dict create]
 foreach entry $macros {
   lassign $entry stripe bank inst
   set channel [expr {$bank < 2 ? "A" : "B"}]
-  set prefix [string range [$inst getName] 0 [string last . [$inst getName]]]
+  if {![regexp {^(.*\.bank\d+\.)} [$inst getName] - prefix]} {
+    error "floorplan: no bank in the path of [$inst getName]"
+  }
   dict lappend members $stripe,$channel "[string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $prefix]*"
 }
 for {set stripe 0} {$stripe < $stripes} {incr stripe} {

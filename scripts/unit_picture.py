@@ -203,7 +203,7 @@ def main():
     label_height = die_box.height() / 60
     for name, box in macros:
         top.shapes(outline).insert(box)
-        top.shapes(labels).insert(text_at(re.sub(r"\.macro$", "", name), label_height,
+        top.shapes(labels).insert(text_at(re.sub(r"(\.memory)?\.macro$", "", name), label_height,
                                           box.left + label_height, box.bottom + label_height))
 
     # Place the legend
