@@ -1,0 +1,19 @@
+# Deep-memory derivative of the capture engine, twelve 1024x64 SRAMs, 115 MHz
+
+include = ["signoff/capture_engine_deep.limits.toml", "signoff/capture_engine_deep_common.toml"]
+name = "capture_engine_deep"
+patience = 3
+design = "design_deep.json"
+
+[files]
+synth = "build/capture_engine_deep/synth.v"
+def = "build/capture_engine_deep/final.def"
+gds = "build/capture_engine_deep/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
