@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work, from the requirements and the
 plan alone, by working concrete cases through it. A second reading of the plan
 added cases 15 to 19. Cases 20 and 21 came from changes to the plan that the
-first layouts called for, and were reviewed the same way. Each finding below was shown with a failing case. The
+first layouts called for, and were reviewed the same way. Cases 26 to 28 come
+from one reading of the plan for the deep-memory derivative. Each finding below was shown with a failing case. The
 table gives the fix, or the reason for none, and the bench run (``+test=NAME``)
 or flow run that covers it.
 
@@ -367,3 +368,44 @@ as in that review.
        packer and write staging gates are built too.
      - power breakdown by group and unit of the 2.1 base at both grades
        (runs/release-2.1.rst)
+   * - 26
+     - A capture tree with a trunk for each region, as the first plan for
+       the derivative had it. Release 2.0's run T3 built that and reached
+       0.99 ns of skew against 0.18 ns for one tree, with -0.79 ns setup
+       and -0.55 ns hold at the tree stage, because the tree builder does
+       not balance a region's gated branches against the rest of the
+       region. The derivative has about 650 gate copies and a die 25% wider.
+     - serious
+     - One tree from the port as in release 2.1, with gate copies beside
+       their registers and each macro pair on a tap of its own. Skew is
+       measured against 0.30 ns from the first tree on.
+     - ``make clock-regions LEVEL=capture_engine_deep`` on the trial and
+       final layouts at both corners (runs/deep-layout.rst); sign-off's
+       clock figures of ``capture_engine_deep``
+   * - 27
+     - Parameterizing the shared RTL breaks the released revisions. The
+       derated and polarity patches apply without fuzz, and their context
+       lines hold the widths and constants that the parameter replaces, so
+       the patch steps stop and neither revision can be built.
+     - serious
+     - Both RTL patches and the bench patch are rebased onto the
+       parameterized RTL, hunk for hunk. The capture engine's netlist is
+       compared with release 2.1's; it differs only in the twelve macro
+       instance names, so the base is rebuilt, and the rebuilt layouts
+       equal release 2.1's once the names are mapped back. All four
+       configurations are signed off again with their methods and limits
+       unchanged.
+     - ``make eco-rtl``, ``make polarity-rtl``, ``make eco-tb`` and
+       ``make polarity-tb`` (no fuzz, no offset); the netlist and DEF
+       comparison in runs/deep-rtl.rst; sign-off of all four
+       configurations of the capture engine
+   * - 28
+     - The read window of the 1024x64 at 115 MHz was overstated as about
+       0.7 ns before the clock advance, leaving out the read enable
+       (0.14 ns) and the read register's setup (0.32 ns).
+     - minor
+     - The plan gives 8.695 - 0.261 - 7.68 - 0.14 - 0.32 = +0.29 ns before
+       the advance (Deep-memory derivative, SRAM timing), and the advance
+       is sized for that margin and the macros' hold windows.
+     - worst paths of the derivative's sign-off at the slow corner, SRAM
+       read group

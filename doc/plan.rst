@@ -717,3 +717,77 @@ die      3,044.16    1,534.68     4.6718
 =======  ==========  ===========  ==========
 
 The block is one flat level, so the sign-off timing is its flat timing.
+
+Deep-memory derivative
+----------------------
+
+``capture_engine_deep`` is the same RTL with 1,024 rows per bank: twelve
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros and a ring of 3,072 lines. The
+parameter ``ROWS`` of ``capture_engine`` sets the line address width (12 bits),
+the wrap, the memory test's rows and the macro of each ``sram_bank``. The level
+has its own outline, floorplan, grid, clock trees and sign-off at 115 MHz, and
+one revision with the base's spare-cell plan. Its ports, clocks, modes, scan
+chains and port budgets are those of the capture engine.
+
+Outline. The rule is the capture engine's: twice as wide as tall, at 52%
+utilization over standard cells and macros, with the capture engine's
+standard-cell figure at RTL freeze (575,522 um2 with scan), because the logic
+differs by a few address bits. The twelve 784.48 by 336.46 um macros take
+3,167,354 um2, so
+
+    (3,167,354 + 575,522) / 0.52 = 7,197,838 um2,
+
+which snaps to 502 rows and 7,906 sites, a core of 3,794.88 by 1,897.56 um.
+With the capture engine's margins the die is 3,815.04 by 1,920.24 um
+(7,325,792 um2), and the outline is fixed as the capture engine's is.
+
+Floorplan. The field keeps its three columns and four rows against the north
+edge, with the pins of each facing pair across its channel:
+
+============  =========  ===============================================
+Dimension     Size (um)  Derivation
+============  =========  ===============================================
+field width   2,434.08   3 x 784.48, two column gaps of 40.32
+field height  1,585.79   4 x 336.46, two channels of 110, pair gap 19.95
+west and      1,360.80   core width less field
+east strips
+east strip    200.16     as in the capture engine
+south band    311.77     core height less field
+============  =========  ===============================================
+
+The south band is too shallow to hold the comparators as the capture engine's
+does, so the west strip takes the comparators, counters, sequencer, record
+builder, packer and ring controller. Its width is set from the trial's placed
+density and the congestion at the channel mouths (runs/deep-trial.rst), and the
+width left over is the price of the 52% rule with tall macros. Channels A and B
+are 692.87 um apart (402.63 um in the capture engine), and every channel is as
+long as the capture engine's. Pins keep their edges and order. The trigger's
+output register stays in the middle of the south band, so each of its two
+wires, from the sequencer and to the east edge, is about 1.9 mm long.
+
+Power grid. The layers and rules are those of the capture engine, with the
+Metal5 straps over each macro's pin band and array band and the vertical
+TopMetal1 straps across the block. The static drop is held to 3% on each rail.
+
+Clock trees. The capture tree is built as in release 2.1: one tree from the
+port, each gate split into copies of one leaf cluster beside its registers,
+and each facing pair of macros clocked from a tap of its own ahead of its read
+registers. A trunk for each region is not used, because in release 2.0's run T3
+it left the gated branches unbalanced against the rest of their region, with
+0.99 ns of skew. The capture register skew is held to 0.30 ns at the slow
+corner from the first tree on.
+
+SRAM timing. The 1024x64 read takes 7.31 ns at the slow corner at the macro's
+clock slew and load, and 7.68 ns with the 5% late derate, against 6.42 ns for
+the 512x64. At 115 MHz, after the 0.261 ns uncertainty, the 0.14 ns read
+enable and the read register's 0.32 ns setup,
+
+    8.695 - 0.261 - 7.68 - 0.14 - 0.32 = +0.29 ns
+
+are left before the macros' clock advance, so the read stays registered at the
+macro as in the capture engine and the advance gives it its margin. The
+advance is sized from the derivative's first tree, for that margin and for the
+macros' hold windows on ``A_DIN`` and ``A_ADDR``, with the late derate on the
+parts of the two clock paths that are not shared. At 150 MHz the read cannot
+close in one cycle, so the derivative has no fast grade. The 2048x64 takes
+9.0 ns and does not fit one 115 MHz cycle.

@@ -2,7 +2,7 @@
 
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PICTURE_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-               $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+               $(KIT)/sg13g2_sram/lef/$(SRAM_MACRO).lef
 SIGNOFF_RUN ?= build/signoff/capture_engine-base
 WORST_PATHS_BAD = $(BUILD)/worst_paths_bad
 
