@@ -11,7 +11,8 @@ GATE_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(KIT)/sg13g2_sram/verilog/$(SRAM_MACRO).v
 
 # Run a testbench on a netlist from an all-X start: $(call simulate_gates,sources,top,options)
-simulate_gates = $(SIM) sim -nospecify -DFUNCTIONAL $(GATE_MODELS) $(1) --top $(2) $(3)
+# SIM_DEFINES names the level's defines, such as the one that makes a bench test the derivative.
+simulate_gates = $(SIM) sim -nospecify -DFUNCTIONAL $(addprefix -D,$(SIM_DEFINES)) $(GATE_MODELS) $(1) --top $(2) $(3)
 
 # Run a testbench on the RTL with the same models: $(call simulate_rtl,sources,top,options)
-simulate_rtl = $(SIM) sim -nospecify -DFUNCTIONAL $(GATE_MODELS) $(1) --top $(2) $(3)
+simulate_rtl = $(SIM) sim -nospecify -DFUNCTIONAL $(addprefix -D,$(SIM_DEFINES)) $(GATE_MODELS) $(1) --top $(2) $(3)
