@@ -24,6 +24,8 @@ else
 $(error LEVEL is capture_engine or capture_engine_deep, not $(LEVEL))
 endif
 SRAM_MACRO = RM_IHPSG13_1P_$(ROWS)x64_c2_bm_bist
+# The benches test the derivative when CAPTURE_ENGINE_DEEP is defined
+SIM_DEFINES = $(if $(filter capture_engine_deep,$(LEVEL)),CAPTURE_ENGINE_DEEP)
 PATTERNS ?= 6
 # The layout stages repeat exactly only at one thread count, so every build, CI's and the release
 # runs' alike, takes four unless told otherwise.

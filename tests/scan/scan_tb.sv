@@ -26,7 +26,11 @@ module scan_tb;
     logic [7:0]  scan_in = '0;
     wire  [7:0]  scan_out;
 
+`ifdef CAPTURE_ENGINE_DEEP
+    capture_engine_deep dut (.*);
+`else
     capture_engine dut (.*);
+`endif
 
     // Run both clocks in phase
     always #(PERIOD / 2) begin

@@ -28,7 +28,11 @@ module xcheck_tb;
     logic [7:0]  scan_in = '0;
     wire  [7:0]  scan_out;
 
+`ifdef CAPTURE_ENGINE_DEEP
+    capture_engine_deep dut (.*);
+`else
     capture_engine dut (.*);
+`endif
 
     always #(CAPTURE_PERIOD / 2) capture_clk = ~capture_clk;
     always #(HOST_PERIOD / 2) host_clk = ~host_clk;
