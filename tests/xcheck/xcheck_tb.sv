@@ -138,7 +138,11 @@ module xcheck_tb;
         send_command({4'd5, 12'h000, 16'h0000});
         repeat (RUN_CYCLES) @(posedge host_clk);
 
+`ifdef CAPTURE_ENGINE_DEEP
+        expect_reply(0, {4'd2, 4'd2, 12'h000, 12'h000, 32'h0000_0003}, "READ of the revision");
+`else
         expect_reply(0, {4'd2, 4'd2, 12'h000, 12'h000, 32'h0000_0001}, "READ of the revision");
+`endif
         expect_reply(1, {4'd5, 4'd5, 12'h000, 12'h000, 32'h0000_0000}, "READOUT of the empty ring");
         if (replies.size() > 2) begin
             faults++;
