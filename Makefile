@@ -12,12 +12,16 @@ STANDARD_PERIOD = 8.695
 ifeq ($(LEVEL),capture_engine)
 BUILD ?= build/capture_engine
 ROWS = 512
+SIGNOFF_CONFIG = signoff/capture_engine.toml
+SIGNOFF_NAME = capture_engine-base
 # The base layout closes at the fast grade's capture period, 150 MHz. The derated and polarity
 # revisions are standard-grade parts, so their layout stages and views time the standard period.
 CAPTURE_PERIOD ?= 6.666
 else ifeq ($(LEVEL),capture_engine_deep)
 BUILD ?= build/capture_engine_deep
 ROWS = 1024
+SIGNOFF_CONFIG = signoff/capture_engine_deep.toml
+SIGNOFF_NAME = capture_engine_deep
 # The derivative has one grade, 115 MHz
 CAPTURE_PERIOD ?= $(STANDARD_PERIOD)
 else
@@ -32,7 +36,6 @@ PATTERNS ?= 6
 THREADS ?= 4
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 OPENROAD ?= openroad
-SIGNOFF_CONFIG = signoff/capture_engine.toml
 # A whole run records its figures in runs/signoff.csv, for the record check of later runs
 SIGNOFF_FLAGS ?= --record
 BENCH_CHECKS = lock,design,bench,coverage,mutants
@@ -47,7 +50,7 @@ FUNC_SDC = constraints/func.sdc
 # A stage's inputs are its script and the project files that the script sources.
 sources = $(shell LEVEL=$(LEVEL) python3 scripts/tcl_sources.py $(1))
 
-.PHONY: all synth floorplan pdn place reset cts grt route finish picture equiv early check-floorplan check-floorplan-bad bench ci signoff signoff-base signoff-fast release release-base release-fast release-eco release-polarity clean FORCE
+.PHONY: all synth floorplan pdn place reset cts grt route finish picture equiv early check-floorplan check-floorplan-bad bench ci ci-level signoff signoff-base signoff-fast release release-base release-fast release-eco release-polarity clean FORCE
 
 all: place
 
@@ -168,9 +171,14 @@ equiv: $(BUILD)/equiv.pass
 # Sign-off
 FAST_CONFIG = signoff/capture_engine_fast.toml
 
+ifeq ($(LEVEL),capture_engine)
 early: $(BUILD)/place.def $(BUILD)/design_fast.json
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff-early
 	signoff run $(FAST_CONFIG) --early $(BUILD)/place.def --out build/signoff-early-fast
+else
+early: $(BUILD)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff-early-deep
+endif
 
 # Design description of the fast grade
 # The bench runs at the first clock's period, so the fast grade's copy sets the capture clock to 6.666 ns.
@@ -199,21 +207,34 @@ check-floorplan-bad: $(BUILD)/place.odb $(call sources,flow/check_floorplan.tcl)
 	done
 	@echo "check-floorplan-bad: PASS, every bad case is refused"
 
+ifeq ($(LEVEL),capture_engine)
 bench: $(BUILD)/design_fast.json
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench
 	signoff run $(FAST_CONFIG) --only lock,design,bench,coverage --out build/signoff-bench-fast
+else
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench-deep
+endif
 
-ci: bench command-order-bad clock-gate-checks clock-gate-checks-bad synth place equiv early check-floorplan check-floorplan-bad scan-sim xcheck spare-reach spare-reach-bad polarity-bench polarity-reset-bench polarity-reset-bench-bad
+# The derivative's checks in CI, as make deep-ci-level
+ci-level: bench synth place equiv early check-floorplan scan-sim xcheck
 
-# The project's own checks, then the whole sign-off of every revision and grade
-signoff: signoff-base signoff-fast eco-signoff polarity-signoff
+ci: bench command-order-bad clock-gate-checks clock-gate-checks-bad synth place equiv early check-floorplan check-floorplan-bad scan-sim xcheck spare-reach spare-reach-bad polarity-bench polarity-reset-bench polarity-reset-bench-bad deep-ci-level
+
+# The deep-memory derivative
+# make deep-TARGET makes TARGET at the derivative's level, in its own build folder.
+deep-%:
+	$(MAKE) --no-print-directory LEVEL=capture_engine_deep $*
+
+# The project's own checks, then the whole sign-off of every level, revision and grade
+signoff: signoff-base signoff-fast eco-signoff polarity-signoff deep-signoff-base
 
 BASE_CHECKS = $(BUILD)/final.def views-base scan-sim xcheck overflow merge-gate-copies-bad
 
 signoff-base: $(BASE_CHECKS)
 	@cat $(BUILD)/route_report.txt $(BUILD)/route_clocks.txt
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory power-report POWER_RUN=build/signoff/capture_engine-base POWER_OUT=$(BUILD)/power_base.rst
+	$(MAKE) --no-print-directory power-report POWER_RUN=build/signoff/$(SIGNOFF_NAME) POWER_OUT=$(BUILD)/power_base.rst
 
 # The fast grade signs off the same layout at 150 MHz
 FAST_CHECKS = $(BASE_CHECKS) views-fast $(BUILD)/design_fast.json
@@ -226,7 +247,7 @@ signoff-fast: $(FAST_CHECKS)
 # The release bars of every revision and grade, against the figures of the last recorded run
 # The runs are independent, so make -j3 release runs three side by side; four at once (-j4)
 # ran out of memory on a machine of 47 GB.
-release: release-base release-fast release-eco release-polarity
+release: release-base release-fast release-eco release-polarity deep-release-base
 
 release-base: $(BASE_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release

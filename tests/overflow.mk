@@ -1,6 +1,6 @@
 # Long delta-overflow run
 
-OVERFLOW_DIR = build/overflow
+OVERFLOW_DIR = build/overflow$(if $(SIM_DEFINES),_deep)
 BENCH_SOURCES = tb/capture_model.sv tb/capture_engine_tb.sv
 
 .PHONY: overflow
