@@ -39,6 +39,25 @@ synthesize to release 2.1's netlists of the two revisions, again with the
 macro names mapped back (``make eco-synth`` and ``make polarity-synth`` in
 their own build folders).
 
+Run P2 rebuilt the base, the derated change and the polarity change in the
+default build folder (``make eco-layout polarity-layout THREADS=4`` at commit
+57d51bc, with the floorplan stage's west region written for a level without a
+south band extension). With the macro names mapped back, its files equal
+release 2.1's:
+
+============  ===========================  =================
+File          MD5 with names mapped back   MD5 of REL12
+============  ===========================  =================
+final.def     453608c2                     453608c2
+eco.def       c7842c78                     c7842c78
+eco.v         5b7244a1                     5b7244a1
+polarity.def  f1f09010                     f1f09010
+polarity.v    79515be3                     79515be3
+============  ===========================  =================
+
+The polarity change was mapped again onto the rebuilt base's spares and came
+out as in release 2.1.
+
 So the base is rebuilt with the new names, and the derated change, the
 polarity change's spare mapping and all four sign-off configurations are run
 again on it, with their methods and limits unchanged. The full sign-off of the
