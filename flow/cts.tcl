@@ -511,6 +511,14 @@ foreach clock_object [all_clocks] {
 estimate_parasitics -placement
 puts "cts: $moved_leaves leaves of port registers hung nearer the mean"
 
+# Gather each leaf's flops in their scan chains
+# A shift path between two leaves bears the derate on both unshared branches, and the hold buffers
+# of shift paths sat on such paths alone, so a level that sets scan_leaf_order stitches its chains
+# again once the leaves stand.
+if {[info exists scan_leaf_order] && $scan_leaf_order} {
+  source $project/flow/scan_leaf_order.tcl
+}
+
 # Time the trees
 # Port delays follow the built tree, so the constraints are read again now that it stands.
 set ::clock_tree_built 1

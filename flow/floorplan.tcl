@@ -140,9 +140,11 @@ for {set stripe 0} {$stripe < $stripes} {incr stripe} {
 }
 
 # Fence the west and east units
-set region_boxes(west) [list \
-    [list $core_left $core_bottom $field_left $core_top] \
-    [list $field_left $core_bottom [expr {$field_left + $west_band_extension}] $field_bottom]]
+# A level without a south band extension gets the west strip alone.
+set region_boxes(west) [list [list $core_left $core_bottom $field_left $core_top]]
+if {$west_band_extension > 0} {
+  lappend region_boxes(west) [list $field_left $core_bottom [expr {$field_left + $west_band_extension}] $field_bottom]
+}
 set region_patterns(west) [dict get $unit_regions west]
 set region_boxes(east) [list [list $field_right $core_bottom $core_right $core_top]]
 set region_patterns(east) [dict get $unit_regions east]
