@@ -6,7 +6,8 @@ PICTURE_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 SIGNOFF_RUN ?= build/signoff/capture_engine-base
 WORST_PATHS_BAD = $(BUILD)/worst_paths_bad
 
-.PHONY: unit-picture unit-picture-final worst-paths worst-paths-bad hold-classes cell-table setup-by-unit clock-regions
+.PHONY: unit-picture unit-picture-final worst-paths worst-paths-bad hold-classes cell-table setup-by-unit clock-regions \
+        trial-route scan-hold-trace sram-advance
 
 # Cells coloured by unit
 $(BUILD)/%_units.png: $(BUILD)/%.def scripts/unit_picture.py
@@ -80,3 +81,22 @@ $(BUILD)/clock_regions.txt: $(BUILD)/final.odb scripts/clock_regions.tcl scripts
 	@cat $@
 
 clock-regions: $(BUILD)/clock_regions.txt
+
+# Trial global route of the placed layout, with its congestion map
+$(BUILD)/trial_route.txt $(BUILD)/trial_gcells.csv &: $(BUILD)/place.odb $(call sources,scripts/trial_route.tcl)
+	$(call run_pnr,scripts/trial_route.tcl,trial_route)
+
+$(BUILD)/trial_congestion.png: $(BUILD)/trial_gcells.csv scripts/congestion_map.py
+	python3 scripts/congestion_map.py $< $@
+
+trial-route: $(BUILD)/trial_route.txt $(BUILD)/trial_congestion.png
+
+# Hold buffers on the scan chains, step by step, on the routed layout
+scan-hold-trace: $(BUILD)/final.odb $(call sources,scripts/scan_hold_trace.tcl)
+	TRACE_DB=$(BUILD)/final.odb TRACE_OUT=$(BUILD)/scan_hold_trace.csv \
+	    $(call run_pnr,scripts/scan_hold_trace.tcl,scan_hold_trace)
+
+# Clock advance of every SRAM on the extracted wires of the finished layout
+sram-advance: $(BUILD)/final.odb $(call sources,scripts/sram_advance.tcl)
+	ADVANCE_DB=$(BUILD)/final.odb ADVANCE_SPEF=$(BUILD)/sram_advance.spef ADVANCE_OUT=$(BUILD)/sram_advance_final.txt \
+	    $(call run_pnr,scripts/sram_advance.tcl,sram_advance)
