@@ -1,6 +1,6 @@
 # Deep-memory derivative of the capture engine, twelve 1024x64 SRAMs, 115 MHz
 
-include = ["signoff/capture_engine_deep.limits.toml", "signoff/capture_engine_deep_common.toml"]
+include = ["signoff/capture_engine_deep.limits.toml", "signoff/capture_engine_deep_common.toml", "signoff/supply_sources_deep.toml"]
 name = "capture_engine_deep"
 patience = 3
 design = "design_deep.json"
