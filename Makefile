@@ -229,7 +229,7 @@ deep-%:
 # The project's own checks, then the whole sign-off of every level, revision and grade
 signoff: signoff-base signoff-fast eco-signoff polarity-signoff deep-signoff-base
 
-BASE_CHECKS = $(BUILD)/final.def views-base scan-sim xcheck overflow merge-gate-copies-bad
+BASE_CHECKS = $(BUILD)/final.def views-base scan-sim scan-sim-final xcheck overflow merge-gate-copies-bad
 
 signoff-base: $(BASE_CHECKS)
 	@cat $(BUILD)/route_report.txt $(BUILD)/route_clocks.txt

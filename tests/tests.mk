@@ -9,7 +9,7 @@ SCAN_FAULTS = cut:2:400 bypass:5:17 invert:7:100
 # Flops whose reset is tied off in the netlist that the reset check must refuse
 XCHECK_FAULT = command_fifo.write_*
 
-.PHONY: scan-sim scan-faults xcheck xcheck-faults
+.PHONY: scan-sim scan-sim-final scan-faults xcheck xcheck-faults
 
 need_simulator = $(if $(value simulate_gates),,$(error $@: no simulate_gates recipe is defined in tools/))
 
@@ -26,6 +26,13 @@ endef
 scan-sim: $(BUILD)/place.v
 	$(need_simulator)
 	$(call scan_shift,$(BUILD)/place.v,$(SCAN_WORK))
+
+# Shift through the chains of the finished layout too
+# The derivative stitches its chains again by clock leaf at the tree stage, so its placed chains are not
+# those it ships with.
+scan-sim-final: $(BUILD)/final.v
+	$(need_simulator)
+	$(call scan_shift,$(BUILD)/final.v,$(SCAN_WORK)_final)
 
 # Break one chain at a time and see both checks fail
 # Each broken netlist is shifted with the lengths of the good one, so the simulation judges it alone.

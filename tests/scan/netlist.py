@@ -101,14 +101,17 @@ class Netlist:
         return self.aliases.get(net, net)
 
     def buffered_from(self, net):
-        """Follow a net back through buffers, which repair may put on test_mode, to its source net."""
+        """Follow a net back through buffers and inverter pairs, which repair may put on test_mode,
+        to its source net. A net behind an odd number of inverters has no source here."""
         net = self.resolve(net)
+        inverted = False
         for _ in range(32):
             driver = self.drivers.get(net)
-            if driver is None or not driver[0].master.startswith("sg13g2_buf_"):
-                return net
+            if driver is None or not driver[0].master.startswith(("sg13g2_buf_", "sg13g2_inv_")):
+                break
+            inverted = inverted != driver[0].master.startswith("sg13g2_inv_")
             net = self.resolve(driver[0].net("A") or "")
-        return net
+        return None if inverted else net
 
     def scan_flops(self):
         return [instance for instance in self.instances.values() if "SCD" in instance.connections]
