@@ -17,3 +17,12 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Released views, held to the ones rebuilt from this layout by make views
+[[rebuilt]]
+committed = "views/deep/*.lef"
+built = "build/capture_engine_deep/views/base/*.lef"
+
+[[rebuilt]]
+committed = "views/deep/*.lib"
+built = "build/capture_engine_deep/views/base/*.lib"
