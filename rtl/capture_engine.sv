@@ -1,12 +1,12 @@
 // Capture engine top
 // This file gives two levels of one design: capture_engine, whose twelve banks are 512x64 SRAMs, and
-// capture_engine_deep, which rtl/capture_engine_deep.sv makes from it with 1,024 rows per bank.
-`ifndef CAPTURE_ENGINE_MODULE
-`define CAPTURE_ENGINE_MODULE capture_engine
+// capture_engine_deep, whose module line in rtl/capture_engine_deep.sv takes the rest of this file
+// with 1,024 rows per bank.
+`ifndef CAPTURE_ENGINE_ROWS
 `define CAPTURE_ENGINE_ROWS 512
+module capture_engine
 `endif
-
-module `CAPTURE_ENGINE_MODULE #(
+#(
     parameter int PATTERNS = 6,
     // Rows per bank, 512 or 1,024: sets the line address width, the wrap of the ring, the memory
     // test's rows and the SRAM macro of each bank
@@ -608,5 +608,4 @@ module `CAPTURE_ENGINE_MODULE #(
 
 endmodule
 
-`undef CAPTURE_ENGINE_MODULE
 `undef CAPTURE_ENGINE_ROWS
