@@ -450,6 +450,87 @@ derated            0x0001
 polarity           0x0002
 =================  ========
 
+Deep-memory derivative
+----------------------
+
+``capture_engine_deep`` is delivered as a hard block of its own, beside the
+capture engine. It has the capture engine's ports, clocks, resets, modes,
+scan chains and port budgets, one speed grade (``capture_clk`` at 115 MHz) and
+one revision, and its programming model differs only where the depth of 3,072
+lines shows (interface description, section "Deep-memory derivative"). Its
+views are built by ``make deep-views-base`` into
+``build/capture_engine_deep/views/base`` and released in ``views/deep``
+(``capture_engine_deep.lef`` and ``capture_engine_deep_{slow,typ,fast}.lib``).
+
+The die is 3,815.04 x 1,920.24 um. Pins keep the capture engine's edges,
+layers and order, spread over the longer edges:
+
+======================  =====  ======  ==========================  ================
+Port                    Edge   Layer   Position (um), bit 0 first  Spacing (um)
+======================  =====  ======  ==========================  ================
+``sample_valid``        West   Metal3  26.04
+``sample_data[63:0]``   West   Metal3  55.02 to 1894.20            28.98 to 29.40
+``scan_in[7:0]``        South  Metal4  96.48 to 1303.68            172.32 to 172.80
+``scan_en``             South  Metal4  1476.48
+``test_mode``           South  Metal4  1648.80
+``capture_rst_n``       South  Metal4  1821.12
+``capture_clk``         South  Metal4  1993.92
+``host_clk``            South  Metal4  2166.24
+``host_rst_n``          South  Metal4  2338.56
+``scan_out[7:0]``       South  Metal4  2511.36 to 3718.56          172.32 to 172.80
+``trigger_out``         East   Metal3  20.58
+``command_valid``       East   Metal3  39.48
+``command_ready``       East   Metal3  58.38
+``command_data[31:0]``  East   Metal3  77.28 to 659.40             18.48 to 18.90
+``readout_valid``       East   Metal3  678.30
+``readout_ready``       East   Metal3  697.20
+``readout_data[63:0]``  East   Metal3  715.68 to 1899.66           18.48 to 18.90
+======================  =====  ======  ==========================  ================
+
+=======  =========  ======  ==========  ============================  ==========
+Pin      Layer      Straps  Width (um)  First and last centre x (um)  Pitch (um)
+=======  =========  ======  ==========  ============================  ==========
+``VDD``  TopMetal1  50      5           68.03, 3787.13                75.9
+``VSS``  TopMetal1  50      5           30.08, 3749.18                75.9
+=======  =========  ======  ==========  ============================  ==========
+
+``python3 scripts/views.py pins views/deep/capture_engine_deep.lef`` prints
+both tables. Static drop is judged as for the capture engine, from feed points
+on every strap every 100 um, at y = 61.34 + 100k um (k = 0 to 18), 950 points
+on each rail.
+
+The derivative's clock trees are its own, and no trim cell sits at its clock
+ports, because no earlier release of it sets an insertion delay to keep. The
+timing views give its arrivals (``python3 scripts/views.py clocks`` on
+``views/deep/*.lib``):
+
+======  ===============  =============  ===========
+Corner  Clock            Earliest (ns)  Latest (ns)
+======  ===============  =============  ===========
+slow    ``capture_clk``  1.290          2.896
+slow    ``host_clk``     1.361          1.529
+typ     ``capture_clk``  0.831          1.798
+typ     ``host_clk``     0.870          0.988
+fast    ``capture_clk``  0.574          1.206
+fast    ``host_clk``     0.601          0.685
+======  ===============  =============  ===========
+
+The mean register arrival of ``capture_clk`` is 2.866 ns at the slow corner
+and 1.184 ns at the fast corner, and that of ``host_clk`` 1.583 ns and
+0.690 ns (layout run D3, runs/deep-layout.rst). The port budgets count from
+these means as in the capture engine.
+
+At the chip the derivative differs from the capture engine as follows:
+
+- The outline, the pin positions and the supply straps are those above.
+- ``capture_clk`` runs at 115 MHz only. There is no fast grade, no derated
+  revision and no polarity revision.
+- The revision register reads 0x0003, and the ring configuration holds bit 11
+  of the post-trigger depth in bit 15.
+- A ``MEMTEST`` takes about 40,000 capture cycles, twice the capture engine's.
+- The layout carries 25 spare-cell islands with the capture engine's mix, nine
+  of them in a row across the south band.
+
 Producing the views
 -------------------
 
