@@ -98,6 +98,12 @@ REL12   04c865a, fast     sign   +0.090       0.0          both      +0.071    0
 REL12   04c865a, base     sign   +2.058       0.0          both      +0.071    0          0    33,771  404        751,806
 REL12   04c865a, derated  sign   +2.058       0.0          both      +0.071    0          0    33,867  -          753,063
 REL12   04c865a polarity  sign   +1.122       0.0          both      +0.071    -          0    33,771  404        751,806
+RB1     tree of 41e087e  final  +0.090       0.0          both      +0.071    0          0    33,771  404        751,806
+RB2     57d51bc, derated  eco    +2.058       0.0          both      +0.071    0          0    33,867  -          753,063
+D1      tree of 3d51824   place  +0.281       0.0          +2.419    ideal     0          -    29,988  9          670,958
+D2      tree of 3d51824   final  +1.013       0.0          +1.985    +0.064    0          0    33,679  397        758,933
+D3      tree of 3d51824   final  +0.820       0.0          +2.209    +0.049    0          0    33,656  191        754,613
+D3      tree of 3d51824   sign   +1.044       0.0          both      +0.068    -          -    33,656  191        754,613
 ======  ================  =====  ===========  ===========  ========  ========  =========  ===  ======  =========  ==========
 
 Overflow at placement is the placer's congestion estimate, not global
@@ -152,6 +158,15 @@ REL12 is release 2.1: ``make -j3 signoff THREADS=4`` and ``make -j3 release
 THREADS=4`` on a clean checkout of commit 04c865a (runs/signoff-rel12.rst).
 It rebuilt REL11's layouts file for file, so only its sign rows are listed;
 its stage rows are REL11's.
+
+RB1 and RB2 rebuilt the capture engine from the RTL with the rows per bank as
+a parameter (runs/deep-rtl.rst). Their layouts equal REL12's once the macro
+instance names are mapped back, so their rows repeat REL12's figures. D1 to
+D3 are the deep-memory derivative ``capture_engine_deep`` at 8.695 ns, its
+only grade: D1 the trial placement (runs/deep-trial.rst), D2 and D3 the flow
+to the finished layout, D3 with the chains stitched again by clock leaf
+(runs/deep-layout.rst). Their working trees held the derivative's flow
+settings before they were committed in f262f04.
 
 Records
 -------
@@ -215,4 +230,9 @@ Records
   stopped
 - signoff-rel12.rst: the whole sign-off and the release bars of both grades
   and all three revisions in run REL12, release 2.1
-
+- deep-rtl.rst: the parameterized RTL's netlists and layouts against release
+  2.1's (RB1, RB2)
+- deep-trial.rst: the derivative's trial floorplan and the west strip's
+  width (D1)
+- deep-layout.rst: the derivative's layout runs, hold buffers by class, scan
+  hold buffers by chain step and SRAM clock advance by pair (D2, D3)

@@ -2,7 +2,7 @@ Parameterized RTL against release 2.1
 =====================================
 
 The rows per bank became a parameter of the capture engine (``ROWS``, 512 or
-1,024) so that the same RTL builds ``capture_engine_deep``. Run P1 rebuilt the
+1,024) so that the same RTL builds ``capture_engine_deep``. Run RB1 rebuilt the
 capture engine's base from synthesis to the finished layout and its base views
 at commit 41e087e (``make finish views-base BUILD=build/p1 THREADS=4``), and
 compared every file with release 2.1's build of run REL12 (commit 04c865a).
@@ -15,7 +15,7 @@ its macro's by dropping the last name, and the floorplan's channel fences and
 the clock tree's read-register taps then found no cells. Both now take the
 path up to the bank (commit 41e087e).
 
-With the macro names mapped back, every layout file of run P1 equals release
+With the macro names mapped back, every layout file of run RB1 equals release
 2.1's:
 
 ==========  ====================  ==========================  =================
@@ -30,7 +30,7 @@ final.v     12                    207c1e98                    207c1e98
 ==========  ====================  ==========================  =================
 
 The DEF lines that differ are the macro components and the pins of the nets
-that reach them. The base views that run P1 built (LEF and Liberty at the
+that reach them. The base views that run RB1 built (LEF and Liberty at the
 slow, typical and fast corners) equal the committed views/base byte for byte.
 
 The derated and polarity RTL patches were rebased onto the parameterized RTL
@@ -39,7 +39,7 @@ synthesize to release 2.1's netlists of the two revisions, again with the
 macro names mapped back (``make eco-synth`` and ``make polarity-synth`` in
 their own build folders).
 
-Run P2 rebuilt the base, the derated change and the polarity change in the
+Run RB2 rebuilt the base, the derated change and the polarity change in the
 default build folder (``make eco-layout polarity-layout THREADS=4`` at commit
 57d51bc, with the floorplan stage's west region written for a level without a
 south band extension). With the macro names mapped back, its files equal
