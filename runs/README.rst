@@ -98,8 +98,6 @@ REL12   04c865a, fast     sign   +0.090       0.0          both      +0.071    0
 REL12   04c865a, base     sign   +2.058       0.0          both      +0.071    0          0    33,771  404        751,806
 REL12   04c865a, derated  sign   +2.058       0.0          both      +0.071    0          0    33,867  -          753,063
 REL12   04c865a polarity  sign   +1.122       0.0          both      +0.071    -          0    33,771  404        751,806
-RB1     tree of 41e087e  final  +0.090       0.0          both      +0.071    0          0    33,771  404        751,806
-RB2     57d51bc, derated  eco    +2.058       0.0          both      +0.071    0          0    33,867  -          753,063
 D1      tree of 3d51824   place  +0.281       0.0          +2.419    ideal     0          -    29,988  9          670,958
 D2      tree of 3d51824   final  +1.013       0.0          +1.985    +0.064    0          0    33,679  397        758,933
 D3      tree of 3d51824   final  +0.820       0.0          +2.209    +0.049    0          0    33,656  191        754,613
@@ -161,7 +159,7 @@ its stage rows are REL11's.
 
 RB1 and RB2 rebuilt the capture engine from the RTL with the rows per bank as
 a parameter (runs/deep-rtl.rst). Their layouts equal REL12's once the macro
-instance names are mapped back, so their rows repeat REL12's figures. D1 to
+instance names are mapped back, so they have no rows of their own. D1 to
 D3 are the deep-memory derivative ``capture_engine_deep`` at 8.695 ns, its
 only grade: D1 the trial placement (runs/deep-trial.rst), D2 and D3 the flow
 to the finished layout, D3 with the chains stitched again by clock leaf
