@@ -1,24 +1,24 @@
 --- a/tb/capture_model.sv
 +++ b/tb/capture_model.sv
-@@ -6,6 +6,7 @@
- 
-   localparam int PATTERNS = 6;
-   localparam int LINES = 1536;
+@@ -15,6 +15,7 @@
+   localparam logic [15:0] REVISION = 16'h0001;
+ `endif
+   localparam int LINES = 3 * ROWS;
 +  localparam int STRIPE_LINES = 512;
-   localparam longint DELTA_LIMIT = 64'hff_ffff;
  
-   localparam logic [3:0] OP_WRITE = 4'd1;
-@@ -109,7 +110,7 @@
+   // The post-trigger depth takes 11 bits, or 12 in the derivative, whose bit 11 is register bit 15
+   localparam int DEPTH_BITS = $clog2(LINES);
+@@ -126,7 +127,7 @@
      endfunction
  
      function logic [15:0] write_mask(logic [11:0] address);
--      if (address == 12'h002) return 16'h07ff;
+-      if (address == 12'h002) return DEPTH_MASK;
 +      if (address == 12'h002) return 16'h3fff;
        if (address >= 12'h200 && address < 12'h210 && address[1:0] == 2'd0) return 16'h0003;
        if (address >= 12'h300 && address < 12'h380) begin
          case (address[3:0])
-@@ -168,6 +169,28 @@
-       return registers[12'h002][10:0];
+@@ -185,6 +186,28 @@
+       return DEPTH_BITS'({registers[12'h002][15], registers[12'h002][10:0]});
      endfunction
  
 +    // Ring of the enabled stripes
@@ -46,7 +46,7 @@
      // Flags of one sample
  
      function logic [7:0] pattern_flags(logic [63:0] sample);
-@@ -204,7 +227,7 @@
+@@ -221,7 +244,7 @@
      function void write_line();
        logic [255:0] line = '0;
        for (int h = 0; h < fill; h++) line[16*h +: 16] = open_line[h];
@@ -55,7 +55,7 @@
  
        // Track the post-trigger count
        if (open_has_trigger) begin
-@@ -216,7 +239,7 @@
+@@ -233,7 +256,7 @@
        end
  
        // Advance the write position
@@ -64,7 +64,7 @@
        if (write_position == 0) wrapped = 1;
        fill = 0;
        open_has_trigger = 0;
-@@ -372,7 +395,7 @@
+@@ -389,7 +412,7 @@
      endfunction
  
      function int lines_held();
@@ -73,7 +73,7 @@
      endfunction
  
      function void capture_reset();
-@@ -420,7 +443,11 @@
+@@ -437,7 +460,11 @@
            if (access(address) != READ_WRITE) replies.push_back(header(KIND_ERROR, word, 32'd2));
            else if (armed) replies.push_back(header(KIND_ERROR, word, 32'd3));
            else begin
@@ -86,7 +86,7 @@
              decode();
              replies.push_back(header(KIND_ACK, word, 32'd0));
            end
-@@ -431,6 +458,7 @@
+@@ -448,6 +475,7 @@
          end
          OP_ARM: begin
            if (armed) replies.push_back(header(KIND_ERROR, word, 32'd3));
@@ -94,12 +94,12 @@
            else begin
              arm();
              replies.push_back(header(KIND_ACK, word, 32'd0));
-@@ -446,9 +474,9 @@
+@@ -463,9 +491,9 @@
              int first = wrapped ? write_position : 0;
              int total = lines_held();
              for (int i = 0; i < total; i++) begin
 -              int line_address = (first + i) % LINES;
--              replies.push_back({KIND_LINE, 49'd0, 11'(line_address)});
+-              replies.push_back({KIND_LINE, 60'(line_address)});
 -              for (int b = 0; b < 4; b++) replies.push_back(ring[line_address][64*b +: 64]);
 +              int address = line_address((first + i) % ring_lines());
 +              replies.push_back({KIND_LINE, 49'd0, 11'(address)});
@@ -148,16 +148,17 @@
        note($sformatf("readout of %0d lines, %0d words in %0d host cycles", received_lines.size(), words_received,
                       last_word_cycle - first_word_cycle + 1));
        // Hold readouts of 100 lines or more to one word per host cycle. The rate is specified but the
-@@ -493,8 +506,18 @@
+@@ -493,9 +506,18 @@
        write_register('h308 + 16 * level, store_control);
      endfunction
  
+-    // Give bit 11 of the depth in bit 15, where the derivative takes it
 +    // Write the depth and the stripe-disable field together, keeping the one not named
 +    logic [2:0] stripes_off = '0;
 +    int depth_setting = 0;
 +
      function void set_depth(int depth);
--      write_register('h002, depth);
+-      write_register('h002, {depth[11], 4'd0, depth[10:0]});
 +      depth_setting = depth;
 +      write_register('h002, {2'b00, stripes_off, 11'(depth)});
 +    endfunction
@@ -168,7 +169,7 @@
      endfunction
  
      // Samples
-@@ -528,6 +551,8 @@
+@@ -529,6 +551,8 @@
  
      task capture_reset(int cycles = 6);
        idle_valid = 1'b0;
@@ -177,7 +178,7 @@
        capture_reset_active = 1'b1;
        capture_cycles(cycles + 1);
        capture_reset_active = 1'b0;
-@@ -1493,6 +1518,254 @@
+@@ -1494,6 +1518,254 @@
               "overflow record decoded");
      endtask
  
@@ -432,20 +433,20 @@
      // Random programs and stimulus against the model
  
      function void random_configuration();
-@@ -1574,7 +1847,8 @@
+@@ -1719,7 +1991,8 @@
      endfunction
  
      task watchdog();
 -      real limit_ns = test_name == "overflow" ? 160.0e6 : test_name == "registers" ? 3.0e6 : 2.0e6;
 +      real limit_ns = test_name == "overflow" ? 160.0e6 :
 +                      test_name == "registers" || test_name == "derated_wrap" || test_name == "derated_random" ? 3.0e6 : 2.0e6;
-       #(limit_ns);
-       fail($sformatf("watchdog after %0.0f ns", limit_ns));
-       finish_run();
-@@ -1601,6 +1875,9 @@
-         "resets": test_resets();
-         "overflow": test_overflow();
-         "random": test_random();
+ 
+       // Allow the derivative's twice as deep ring twice the time
+       limit_ns *= real'(ROWS) / 512.0;
+@@ -1752,6 +2025,9 @@
+ `ifdef CAPTURE_ENGINE_DEEP
+         "deep": test_deep();
+ `endif
 +        "derated": test_derated();
 +        "derated_wrap": test_derated_wrap();
 +        "derated_random": test_derated_random();

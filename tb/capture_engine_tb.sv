@@ -493,8 +493,9 @@ package capture_bench_pkg;
       write_register('h308 + 16 * level, store_control);
     endfunction
 
+    // Give bit 11 of the depth in bit 15, where the derivative takes it
     function void set_depth(int depth);
-      write_register('h002, depth);
+      write_register('h002, {depth[11], 4'd0, depth[10:0]});
     endfunction
 
     // Samples
@@ -943,7 +944,7 @@ package capture_bench_pkg;
       set_branch(0, 0, 8'h01, 8'h00, control(0, 1, 1));
 
       note("wrap after the trigger until the full ring stops the capture");
-      set_depth(2047);
+      set_depth(DEPTH_MAX);
       arm();
       current_sample = 64'h0;
       while (model.armed) begin
@@ -1049,13 +1050,13 @@ package capture_bench_pkg;
       intend(refusals != 0, "ARM refused while the capture was ending");
     endtask
 
-    // Post-trigger counts of 1,535 and 1,534 lines with a change in every cycle
+    // Post-trigger counts of one and two lines less than the ring with a change in every cycle
 
     task test_depth();
       set_pattern(0, 64'h5a << 56, 64'hff << 56);
       set_branch(0, 0, 8'h01, 8'h00, control(0, 1, 1));
       current_sample = 64'h0;
-      for (int depth = 1535; depth >= 1534; depth--) begin
+      for (int depth = LINES - 1; depth >= LINES - 2; depth--) begin
         note($sformatf("post-trigger depth %0d", depth));
         set_depth(depth);
         arm();
@@ -1065,7 +1066,7 @@ package capture_bench_pkg;
         drive_changes(50);
         wait_capture_end();
         intend(model.post_index == depth, "post-trigger count reached");
-        intend(depth != 1535 || model.write_position == model.trigger_address, "trigger line kept as the oldest line");
+        intend(depth != LINES - 1 || model.write_position == model.trigger_address, "trigger line kept as the oldest line");
         read_status();
         readout();
       end
@@ -1559,6 +1560,150 @@ package capture_bench_pkg;
       end
     endtask
 
+`ifdef CAPTURE_ENGINE_DEEP
+    // Deep-memory derivative: the 12-bit depth, the full ring of 3,072 lines, rows above 511
+
+    // Change every group, so that two records fill a line
+    function logic [63:0] full_change();
+      logic [63:0] next;
+      do begin
+        next = current_sample;
+        for (int g = 0; g < 4; g++) next[16*g +: 16] ^= 16'(1 + random_below(65535));
+      end while (next[63:56] == 8'h5a);
+      return next;
+    endfunction
+
+    // Ends of the last deep capture, by its count and by the full ring
+    int ends_by_count = 0;
+    int ends_by_full_ring = 0;
+
+    // Capture with the trigger in the given line, and let the capture end
+    task deep_capture(int depth, int trigger_line);
+      note($sformatf("post-trigger depth %0d with the trigger at line %0d", depth, trigger_line));
+      ends_by_count = model.captures_ended_by_count;
+      ends_by_full_ring = model.captures_ended_by_full_ring;
+      set_depth(depth);
+      read_register('h002);
+      arm();
+      while (model.write_position != trigger_line) drive(1'b1, full_change());
+      drive(1'b1, (full_change() & ~(64'hff << 56)) | (64'h5a << 56));
+      for (int i = 0; i < 4 * LINES && model.armed; i++) drive(1'b1, full_change());
+      drive_changes(20);
+      wait_capture_end();
+      ends_by_count = model.captures_ended_by_count - ends_by_count;
+      ends_by_full_ring = model.captures_ended_by_full_ring - ends_by_full_ring;
+      note($sformatf("trigger line %0d, %0d post-trigger lines, next line %0d", model.trigger_address, model.post_index,
+                     model.write_position));
+      read_status();
+    endtask
+
+    task test_deep();
+      set_pattern(0, 64'h5a << 56, 64'hff << 56);
+      set_branch(0, 0, 8'h01, 8'h00, control(0, 1, 1));
+
+      note("bit 15 of the ring configuration is bit 11 of the depth");
+      write_register('h002, 16'h8000);
+      read_register('h002);
+      write_register('h002, 16'hffff);
+      read_register('h002);
+      write_register('h002, 16'h7800);
+      read_register('h002);
+      write_register('h002, 16'h0fff);
+      read_register('h002);
+      wait_replies();
+
+      note("depth 2,047 across the wrap from line 3071 to line 0");
+      current_sample = 64'h0;
+      deep_capture(2047, 1500);
+      intend(ends_by_count == 1 && model.post_index == 2047 && model.wrapped && model.write_position < model.trigger_address,
+             "count of 2,047 lines ended after the wrap");
+      readout();
+      intend(received_lines.size() == LINES, "wrapped ring read back");
+
+      note("depth 2,048, which only bit 15 gives");
+      deep_capture(2048, 200);
+      intend(ends_by_count == 1 && model.post_index == 2048 && !model.wrapped, "count of 2,048 lines");
+      readout();
+      intend(received_lines.size() == model.trigger_address + 2049, "lines up to post-trigger line 2,048");
+
+      note("depth 4,095, bounded by the full ring after the trigger");
+      deep_capture(DEPTH_MAX, 100);
+      intend(ends_by_full_ring == 1 && model.post_index == LINES - 1
+             && model.write_position == model.trigger_address, "full ring after the trigger");
+      readout_policy = 1;
+      readout();
+      readout_policy = 0;
+      intend(received_lines.size() == LINES, "3,072 lines and their end count");
+
+      note("host reset in mid-readout of the full ring, then a command in the first host cycle after it");
+      received_lines.delete();
+      words_received = 0;
+      send_command(OP_READOUT);
+      while (words_received < 5 * 2000) next_host();
+      host_reset();
+      read_register('h002);
+      wait_replies();
+      readout();
+      intend(received_lines.size() == LINES, "full ring kept across the host reset");
+
+      note("capture reset in mid-readout of the full ring, then a command in the first host cycle after it");
+      received_lines.delete();
+      words_received = 0;
+      send_command(OP_READOUT);
+      while (words_received < 5 * 2500) next_host();
+      capture_reset();
+      read_register('h002);
+      wait_replies();
+      capture_cycles(10);
+      readout();
+      intend(received_lines.size() == 0, "ring empty after the capture reset");
+
+      // Interrupt the march in its first read pass, at row 700 of stripe 1
+      note("host reset in mid-memory test, then a command in the first host cycle after it");
+      set_depth(3071);
+      wait_replies();
+      send_command(OP_MEMTEST);
+      wait_taken();
+      capture_cycles(LINES + 5 * (ROWS + 700));
+      host_reset();
+      read_register('h002);
+      wait_replies();
+      readout();
+      intend(received_lines.size() == 0 && model.post_depth() == 3071, "ring empty and depth kept");
+
+      note("capture reset in mid-memory test, then a command in the first host cycle after it");
+      send_command(OP_MEMTEST);
+      wait_taken();
+      capture_cycles(LINES + 5 * (ROWS + 700));
+      capture_reset();
+      read_register('h002);
+      wait_replies();
+      capture_cycles(10);
+      readout();
+      intend(received_lines.size() == 0 && model.post_depth() == 0, "ring empty and depth cleared");
+
+      // The SRAM model of the bench holds the bit at one while the fault is enabled
+      note("memory test with bit 37 of row 700 stuck at one in bank 2 of stripe 1");
+      intend(sram_fault_pkg::models == 12, "twelve SRAM models that take a stuck bit");
+      sram_fault_pkg::stripe = 1;
+      sram_fault_pkg::bank = 2;
+      sram_fault_pkg::row = 700;
+      sram_fault_pkg::bit_index = 37;
+      sram_fault_pkg::stuck = 1'b1;
+      sram_fault_pkg::hits = 0;
+      sram_fault_pkg::enabled = 1'b1;
+      model.failing_srams = 12'(1 << (4 * 1 + 2));
+      send_command(OP_MEMTEST);
+      wait_replies();
+      sram_fault_pkg::enabled = 1'b0;
+      model.failing_srams = '0;
+      intend(sram_fault_pkg::hits != 0, "stuck bit read by the memory test");
+      note($sformatf("stuck bit read %0d times", sram_fault_pkg::hits));
+      readout();
+      intend(received_lines.size() == 0, "ring empty after the memory test");
+    endtask
+`endif
+
 
     function new(virtual capture_pins pins, real capture_period);
       this.pins = pins;
@@ -1575,6 +1720,9 @@ package capture_bench_pkg;
 
     task watchdog();
       real limit_ns = test_name == "overflow" ? 160.0e6 : test_name == "registers" ? 3.0e6 : 2.0e6;
+
+      // Allow the derivative's twice as deep ring twice the time
+      limit_ns *= real'(ROWS) / 512.0;
       #(limit_ns);
       fail($sformatf("watchdog after %0.0f ns", limit_ns));
       finish_run();
@@ -1601,6 +1749,9 @@ package capture_bench_pkg;
         "resets": test_resets();
         "overflow": test_overflow();
         "random": test_random();
+`ifdef CAPTURE_ENGINE_DEEP
+        "deep": test_deep();
+`endif
         default: fail({"unknown test ", test_name});
       endcase
       wait_replies();
@@ -1622,7 +1773,11 @@ module capture_engine_tb;
   real capture_period = 8.695;
   real host_period = 10.0;
 
+`ifdef CAPTURE_ENGINE_DEEP
+  capture_engine_deep dut (
+`else
   capture_engine dut (
+`endif
     .capture_clk   (pins.capture_clk),
     .capture_rst_n (pins.capture_rst_n),
     .host_clk      (pins.host_clk),

@@ -5,7 +5,21 @@
 package capture_model_pkg;
 
   localparam int PATTERNS = 6;
-  localparam int LINES = 1536;
+
+  // Rows per stripe and revision of the level, the capture engine or its deep-memory derivative
+`ifdef CAPTURE_ENGINE_DEEP
+  localparam int ROWS = 1024;
+  localparam logic [15:0] REVISION = 16'h0003;
+`else
+  localparam int ROWS = 512;
+  localparam logic [15:0] REVISION = 16'h0001;
+`endif
+  localparam int LINES = 3 * ROWS;
+
+  // The post-trigger depth takes 11 bits, or 12 in the derivative, whose bit 11 is register bit 15
+  localparam int DEPTH_BITS = $clog2(LINES);
+  localparam logic [15:0] DEPTH_MASK = ROWS == 1024 ? 16'h87ff : 16'h07ff;
+  localparam int DEPTH_MAX = (1 << DEPTH_BITS) - 1;
   localparam longint DELTA_LIMIT = 64'hff_ffff;
 
   localparam logic [3:0] OP_WRITE = 4'd1;
@@ -72,6 +86,9 @@ package capture_model_pkg;
     int trigger_address;
     int post_index;
 
+    // SRAMs that the memory test finds failing, as bit 4*stripe+bank
+    logic [11:0] failing_srams = '0;
+
     // statistics for the testbench
     int records;
     int overflow_records;
@@ -109,7 +126,7 @@ package capture_model_pkg;
     endfunction
 
     function logic [15:0] write_mask(logic [11:0] address);
-      if (address == 12'h002) return 16'h07ff;
+      if (address == 12'h002) return DEPTH_MASK;
       if (address >= 12'h200 && address < 12'h210 && address[1:0] == 2'd0) return 16'h0003;
       if (address >= 12'h300 && address < 12'h380) begin
         case (address[3:0])
@@ -128,7 +145,7 @@ package capture_model_pkg;
 
     function logic [15:0] read_value(logic [11:0] address);
       int c;
-      if (address == 12'h000) return 16'h0001;
+      if (address == 12'h000) return REVISION;
       if (address == 12'h001) return status();
       if (address >= 12'h280 && address < 12'h290 && address[1]) begin
         c = int'(address[3:2]);
@@ -164,8 +181,8 @@ package capture_model_pkg;
         counter_limit[c] = {registers['h281 + 4 * c], registers['h280 + 4 * c]};
     endfunction
 
-    function logic [10:0] post_depth();
-      return registers[12'h002][10:0];
+    function logic [DEPTH_BITS-1:0] post_depth();
+      return DEPTH_BITS'({registers[12'h002][15], registers[12'h002][10:0]});
     endfunction
 
     // Flags of one sample
@@ -447,7 +464,7 @@ package capture_model_pkg;
             int total = lines_held();
             for (int i = 0; i < total; i++) begin
               int line_address = (first + i) % LINES;
-              replies.push_back({KIND_LINE, 49'd0, 11'(line_address)});
+              replies.push_back({KIND_LINE, 60'(line_address)});
               for (int b = 0; b < 4; b++) replies.push_back(ring[line_address][64*b +: 64]);
             end
             replies.push_back(header(KIND_END, word, 32'(total)));
@@ -457,7 +474,7 @@ package capture_model_pkg;
           if (armed) replies.push_back(header(KIND_ERROR, word, 32'd3));
           else begin
             empty_ring();
-            replies.push_back(header(KIND_MEMTEST, word, 32'd0));
+            replies.push_back(header(KIND_MEMTEST, word, 32'(failing_srams)));
           end
         end
         default: replies.push_back(header(KIND_ERROR, word, 32'd1));

@@ -192,7 +192,10 @@ module record_packer_gate_checks (
 endmodule
 
 // Ring controller write data and configuration register
-module ring_controller_gate_checks (
+// The depth takes the width of the bound controller: 11 bits, or 12 in the deep-memory derivative.
+module ring_controller_gate_checks #(
+    parameter int DEPTH_BITS = 11
+) (
     input logic         clk,
     input logic         rst_n,
     input logic         scan_en,
@@ -203,8 +206,8 @@ module ring_controller_gate_checks (
     input logic [255:0] line_data,
     input logic [255:0] request_data,
     input logic         config_write,
-    input logic [10:0]  config_data,
-    input logic [10:0]  post_depth,
+    input logic [DEPTH_BITS-1:0] config_data,
+    input logic [DEPTH_BITS-1:0] post_depth,
     input logic         close_trigger_line
 );
 
@@ -235,12 +238,12 @@ module ring_controller_gate_checks (
             else $error("clock gate check failed in %m: request_data_gate is open with nothing to load");
 
     // Load the configuration on its registered write strobe
-    logic [11:0] configuration;
-    logic [11:0] next_configuration;
+    logic [DEPTH_BITS:0] configuration;
+    logic [DEPTH_BITS:0] next_configuration;
 
     assign configuration = {post_depth, close_trigger_line};
-    assign next_configuration = rst_n !== 1'b1 ? 12'h001
-                              : config_write ? {config_data, config_data == 11'd0} : configuration;
+    assign next_configuration = rst_n !== 1'b1 ? (DEPTH_BITS + 1)'(1)
+                              : config_write ? {config_data, config_data == '0} : configuration;
 
     always @(posedge clk)
         if (scan_en === 1'b0 && ring_controller.config_gate.enable !== 1'b1
@@ -300,7 +303,9 @@ bind record_packer record_packer_gate_checks clock_gate_checks (
     .line_data      (line_data)
 );
 
-bind ring_controller ring_controller_gate_checks clock_gate_checks (
+bind ring_controller ring_controller_gate_checks #(
+    .DEPTH_BITS($bits(post_depth))
+) clock_gate_checks (
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
@@ -311,7 +316,7 @@ bind ring_controller ring_controller_gate_checks clock_gate_checks (
     .line_data          (line_data),
     .request_data       (request_data),
     .config_write       (config_write),
-    .config_data        (config_data[10:0]),
+    .config_data        (config_data),
     .post_depth         (post_depth),
     .close_trigger_line (close_trigger_line)
 );

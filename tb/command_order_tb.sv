@@ -25,7 +25,11 @@ module command_order_tb;
   logic trigger_out;
   logic [7:0] scan_out;
 
+`ifdef CAPTURE_ENGINE_DEEP
+  capture_engine_deep dut (
+`else
   capture_engine dut (
+`endif
     .capture_clk   (capture_clk),
     .capture_rst_n (capture_rst_n),
     .host_clk      (host_clk),

@@ -1,10 +1,21 @@
 # Clock gate checks
 
-CLOCK_GATE_DIR ?= build/clock_gate
 CLOCK_GATE_CHECKS = tb/clock_gate_checks.sv
 CLOCK_GATE_BENCH = tb/capture_model.sv tb/capture_engine_tb.sv $(CLOCK_GATE_CHECKS)
 CLOCK_GATE_ORDER_BENCH = tb/capture_model.sv tb/command_order_tb.sv $(CLOCK_GATE_CHECKS)
+
+# The level's runs, periods and SRAM model (make clock-gate-checks LEVEL=capture_engine_deep)
+ifeq ($(LEVEL),capture_engine_deep)
+CLOCK_GATE_DIR ?= build/clock_gate_deep
+CLOCK_GATE_DESIGN = design_deep.json
+CLOCK_GATE_EXTRA ?= signoff/capture_engine_deep.toml
+CLOCK_GATE_PERIODS = 8.695
+else
+CLOCK_GATE_DIR ?= build/clock_gate
+CLOCK_GATE_DESIGN = design.json
+CLOCK_GATE_EXTRA ?= signoff/revision_base.toml
 CLOCK_GATE_PERIODS = 8.695 6.666
+endif
 
 # Broken copies as patch:run:group, where the run of the bench must stop on the group's check
 # The bench alone passes the registers run of packer_overlap, and every run of sram_open, whose gate is
@@ -26,14 +37,14 @@ $(call simulate_rtl,$(1),$(2),$(3)) > $(4) 2>&1 \
     && tail -n 1 $(4) | grep -qx 'BENCH PASS' && ! grep -q 'clock gate check failed' $(4)
 endef
 
-# Every run of both benches on rtl/, at both grades' periods
-# The runs are read from the design description and the base revision's sign-off file, so they stay those of sign-off.
-clock-gate-checks: $(RTL) $(CLOCK_GATE_BENCH) tb/command_order_tb.sv design.json signoff/revision_base.toml
+# Every run of both benches on rtl/, at the periods of the level's grades
+# The runs are read from the level's design description and sign-off file, so they stay those of sign-off.
+clock-gate-checks: $(RTL) $(CLOCK_GATE_BENCH) tb/command_order_tb.sv $(CLOCK_GATE_DESIGN) $(CLOCK_GATE_EXTRA)
 	$(need_simulate_rtl)
 	@mkdir -p $(CLOCK_GATE_DIR)/rtl
 	@python3 -c 'import json, tomllib; \
-	    bench = json.load(open("design.json"))["bench"]; \
-	    extra = tomllib.load(open("signoff/revision_base.toml", "rb"))["extra_bench"]; \
+	    bench = json.load(open("$(CLOCK_GATE_DESIGN)"))["bench"]; \
+	    extra = tomllib.load(open("$(CLOCK_GATE_EXTRA)", "rb")).get("extra_bench", []); \
 	    order = [entry for entry in extra if entry["top"] == "command_order_tb"]; \
 	    assert bench["top"] == "capture_engine_tb" and len(order) == 1, "the benches have changed"; \
 	    print("\n".join("capture_engine_tb " + run for run in bench["plusargs"])); \

@@ -1,8 +1,15 @@
 # Command order bench on broken copies of the RTL
 
-COMMAND_ORDER_DIR = build/command_order
 COMMAND_ORDER_BENCH = tb/capture_model.sv tb/command_order_tb.sv
+
+# The level's folder and the periods of its grades (make command-order-bad LEVEL=capture_engine_deep)
+ifeq ($(LEVEL),capture_engine_deep)
+COMMAND_ORDER_DIR = build/command_order_deep
+COMMAND_ORDER_PERIODS = 8.695
+else
+COMMAND_ORDER_DIR = build/command_order
 COMMAND_ORDER_PERIODS = 8.695 6.666
+endif
 
 # Broken copies as patch:run, where the run must fail on the copy and pass on rtl/
 # The patches edit the pattern comparator and the command decoder, so a rework of either can leave one unable to apply, and the target then fails.

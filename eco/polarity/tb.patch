@@ -2,17 +2,17 @@ Trigger-polarity revision of the capture engine testbench
 
 --- a/tb/capture_model.sv
 +++ b/tb/capture_model.sv
-@@ -72,6 +72,9 @@
+@@ -86,6 +86,9 @@
      int trigger_address;
      int post_index;
  
 +    // polarity that trigger_out shows, which follows bit 14 once a write reaches the pin
 +    bit pin_polarity;
 +
-     // statistics for the testbench
-     int records;
-     int overflow_records;
-@@ -90,6 +93,7 @@
+     // SRAMs that the memory test finds failing, as bit 4*stripe+bank
+     logic [11:0] failing_srams = '0;
+ 
+@@ -107,6 +110,7 @@
        post_index = 0;
        trigger_address = 0;
        capture_reset();
@@ -20,26 +20,26 @@ Trigger-polarity revision of the capture engine testbench
      endfunction
  
      // Register map
-@@ -109,7 +113,7 @@
+@@ -126,7 +130,7 @@
      endfunction
  
      function logic [15:0] write_mask(logic [11:0] address);
--      if (address == 12'h002) return 16'h07ff;
+-      if (address == 12'h002) return DEPTH_MASK;
 +      if (address == 12'h002) return 16'h47ff;
        if (address >= 12'h200 && address < 12'h210 && address[1:0] == 2'd0) return 16'h0003;
        if (address >= 12'h300 && address < 12'h380) begin
          case (address[3:0])
-@@ -128,7 +132,7 @@
+@@ -145,7 +149,7 @@
  
      function logic [15:0] read_value(logic [11:0] address);
        int c;
--      if (address == 12'h000) return 16'h0001;
+-      if (address == 12'h000) return REVISION;
 +      if (address == 12'h000) return 16'h0002;
        if (address == 12'h001) return status();
        if (address >= 12'h280 && address < 12'h290 && address[1]) begin
          c = int'(address[3:2]);
-@@ -168,6 +172,14 @@
-       return registers[12'h002][10:0];
+@@ -185,6 +189,14 @@
+       return DEPTH_BITS'({registers[12'h002][15], registers[12'h002][10:0]});
      endfunction
  
 +    function bit trigger_polarity();
@@ -53,7 +53,7 @@ Trigger-polarity revision of the capture engine testbench
      // Flags of one sample
  
      function logic [7:0] pattern_flags(logic [63:0] sample);
-@@ -375,8 +387,11 @@
+@@ -392,8 +404,11 @@
        return wrapped ? LINES : write_position;
      endfunction
  
@@ -65,7 +65,7 @@ Trigger-polarity revision of the capture engine testbench
        for (int L = 0; L < 8; L++) registers['h308 + 16 * L] = 16'h0001;
        decode();
        level = 0;
-@@ -392,6 +407,11 @@
+@@ -409,6 +424,11 @@
        empty_ring();
      endfunction
  
@@ -256,7 +256,7 @@ Trigger-polarity revision of the capture engine testbench
          // Check that an offered word waits unchanged
          if (valid_before && !pins.readout_ready && (valid_now !== 1'b1 || data_now !== data_before))
            fail($sformatf("readout word %h withdrawn or changed to %h before it was taken", data_before, data_now));
-@@ -538,11 +633,23 @@
+@@ -539,11 +634,23 @@
      int resets_during_trigger = 0;
  
      function void check_capture_reset();
@@ -282,7 +282,7 @@ Trigger-polarity revision of the capture engine testbench
      task host_reset(int cycles = 6);
        host_reset_active = 1'b1;
        host_cycles(cycles + 1);
-@@ -668,7 +775,7 @@
+@@ -669,7 +776,7 @@
  
      // Workload: a change in every cycle, several triggers, a wrapped ring
  
@@ -291,7 +291,7 @@ Trigger-polarity revision of the capture engine testbench
        longint first_trigger;
        int planted;
        int span;
-@@ -678,8 +785,9 @@
+@@ -679,8 +786,9 @@
        note("configure a trigger on channels 63:56 = a5");
        set_pattern(0, 64'ha5 << 56, 64'hff << 56);
        set_branch(0, 0, 8'h01, 8'h00, control(0, 0, 1));
@@ -302,7 +302,7 @@ Trigger-polarity revision of the capture engine testbench
  
        note("drive a change in every cycle, with triggers once the ring has wrapped");
        current_sample = 64'h0123_4567_89ab_cdef;
-@@ -719,10 +827,15 @@
+@@ -720,10 +828,15 @@
        span = 0;
        for (int i = 1; i < decoded.size(); i++) span += decoded[i].delta;
        rate = span > 0 ? real'(decoded.size() - 1) / real'(span) : 0.0;
@@ -322,7 +322,7 @@ Trigger-polarity revision of the capture engine testbench
        intend(trigger_pulses == 5, "five trigger pulses measured");
      endtask
  
-@@ -1493,6 +1606,241 @@
+@@ -1494,6 +1607,241 @@
               "overflow record decoded");
      endtask
  
@@ -564,17 +564,17 @@ Trigger-polarity revision of the capture engine testbench
      // Random programs and stimulus against the model
  
      function void random_configuration();
-@@ -1601,6 +1949,9 @@
-         "resets": test_resets();
-         "overflow": test_overflow();
-         "random": test_random();
+@@ -1752,6 +2100,9 @@
+ `ifdef CAPTURE_ENGINE_DEEP
+         "deep": test_deep();
+ `endif
 +        "polarity_resets": test_polarity_resets();
 +        "polarity_write": test_polarity_write();
 +        "polarity_workload": test_workload(1'b1);
          default: fail({"unknown test ", test_name});
        endcase
        wait_replies();
-@@ -1720,6 +2071,19 @@
+@@ -1875,6 +2226,19 @@
      end
    end
  
@@ -596,7 +596,7 @@ Trigger-polarity revision of the capture engine testbench
      #0.5;
 --- a/tb/command_order_tb.sv
 +++ b/tb/command_order_tb.sv
-@@ -260,6 +260,9 @@
+@@ -264,6 +264,9 @@
    endfunction
  
    function void write_register(int address, logic [15:0] data);
