@@ -28,8 +28,12 @@ else
 $(error LEVEL is capture_engine or capture_engine_deep, not $(LEVEL))
 endif
 SRAM_MACRO = RM_IHPSG13_1P_$(ROWS)x64_c2_bm_bist
-# The benches test the derivative when CAPTURE_ENGINE_DEEP is defined
+# The benches test the derivative when CAPTURE_ENGINE_DEEP is defined, with the derivative's own SRAM
+# model, in which its bench can make one word fail (as in its sign-off configuration)
 SIM_DEFINES = $(if $(filter capture_engine_deep,$(LEVEL)),CAPTURE_ENGINE_DEEP)
+ifeq ($(LEVEL),capture_engine_deep)
+SRAM_MODEL_FILE = tb/sram_1024x64_model.sv
+endif
 PATTERNS ?= 6
 # The layout stages repeat exactly only at one thread count, so every build, CI's and the release
 # runs' alike, takes four unless told otherwise.
@@ -217,7 +221,7 @@ bench:
 endif
 
 # The derivative's checks in CI, as make deep-ci-level
-ci-level: bench synth place equiv early check-floorplan scan-sim xcheck
+ci-level: bench synth place equiv early check-floorplan scan-sim xcheck clock-gate-checks sram-model-compare sram-model-compare-bad
 
 ci: bench command-order-bad clock-gate-checks clock-gate-checks-bad synth place equiv early check-floorplan check-floorplan-bad scan-sim xcheck spare-reach spare-reach-bad polarity-bench polarity-reset-bench polarity-reset-bench-bad deep-ci-level
 
@@ -230,6 +234,9 @@ deep-%:
 signoff: signoff-base signoff-fast eco-signoff polarity-signoff deep-signoff-base
 
 BASE_CHECKS = $(BUILD)/final.def views-base scan-sim scan-sim-final xcheck overflow merge-gate-copies-bad
+ifeq ($(LEVEL),capture_engine_deep)
+BASE_CHECKS += sram-model-compare sram-model-compare-bad clock-gate-checks
+endif
 
 signoff-base: $(BASE_CHECKS)
 	@cat $(BUILD)/route_report.txt $(BUILD)/route_clocks.txt
@@ -267,6 +274,7 @@ clean:
 include tests/tests.mk
 include tests/command_order.mk
 include tests/clock_gate.mk
+include tests/sram_model.mk
 include tests/overflow.mk
 include tests/lost_gate.mk
 include eco/eco.mk

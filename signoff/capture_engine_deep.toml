@@ -26,3 +26,13 @@ built = "build/capture_engine_deep/views/base/*.lef"
 [[rebuilt]]
 committed = "views/deep/*.lib"
 built = "build/capture_engine_deep/views/base/*.lib"
+
+# Back-to-back commands at the port, at the derivative's capture period
+[[extra_bench]]
+top = "command_order_tb"
+files = ["tb/capture_model.sv", "tb/command_order_tb.sv"]
+defines = ["CAPTURE_ENGINE_DEEP"]
+timescale = "1ns/1ps"
+plusargs = ["+test=write_after_write", "+test=read_after_write", "+test=arm_after_write",
+            "+test=write_while_draining", "+test=readout_held", "+test=idle_samples",
+            "+test=reads_repeated"]

@@ -1,7 +1,10 @@
 # Sign-off settings of the deep-memory derivative, as for the capture engine
 
+# The SRAM's simulation model is the project's own, equal cycle for cycle to the kit's (make
+# sram-model-compare), because the derivative's bench must make one word fail for the memory test.
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = "tb/sram_1024x64_model.sv"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
