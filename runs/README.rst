@@ -234,3 +234,5 @@ Records
   width (D1)
 - deep-layout.rst: the derivative's layout runs, hold buffers by class, scan
   hold buffers by chain step and SRAM clock advance by pair (D2, D3)
+- deep-bench.rst: the parameterized model and bench, the derivative's own
+  cases and its SRAM model, against release 2.1's bench
