@@ -84,11 +84,12 @@ and mutants are caught 28 of 30 and 20 of 20.
 Misses and limits
 -----------------
 
-- Two mutants survive on both levels, within the bars: the read gate's enable
-  with ``~rst_n`` stuck at 1 in ``sram_bank`` (the register then loads zero in
-  every cycle of reset, which it would load anyway), and the match of
-  ``check_valid == '0`` in ``memory_test`` stuck at 0, which changes only the
-  step count of the memory test's last phase.
+- Two mutants survive on both levels, within the bars, as in release 2.1:
+  mutant 6, the SRAM read gate held open (``~rst_n`` stuck at 1 in its
+  enable), which no port shows and which ``make clock-gate-checks-bad``
+  catches outside sign-off, and mutant 10, the case match of
+  ``check_valid == '0`` stuck at 0 in the logic of the memory test's step
+  count.
 - The stuck bit is tried at one place only: stuck at one, stripe 1, bank 2,
   row 700.
 - The derivative's SRAM model is compared with the kit's core model, not with
