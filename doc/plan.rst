@@ -757,17 +757,22 @@ south band    311.77     core height less field
 
 The south band is too shallow to hold the comparators as the capture engine's
 does, so the west strip takes the comparators, counters, sequencer, record
-builder, packer and ring controller. Its width is set from the trial's placed
-density and the congestion at the channel mouths (runs/deep-trial.rst), and the
-width left over is the price of the 52% rule with tall macros. Channels A and B
+builder, packer and ring controller. Its width was set from the trial's placed
+density and the congestion at the channel mouths (runs/deep-trial.rst). The
+logic fills the full 1,160.64 um strip at 19%, and strips of 600 and 480 um
+gained no timing and saved 3 to 6% of wire, while Metal4 at channel B's west
+mouth rose from 62% to 82%. So the west strip keeps the whole 1,160.64 um, and
+its empty north part is the price of the 52% rule with tall macros. Channels A and B
 are 692.87 um apart (402.63 um in the capture engine), and every channel is as
 long as the capture engine's. Pins keep their edges and order. The trigger's
 output register stays in the middle of the south band, so each of its two
 wires, from the sequencer and to the east edge, is about 1.9 mm long.
 
 Power grid. The layers and rules are those of the capture engine, with the
-Metal5 straps over each macro's pin band and array band and the vertical
-TopMetal1 straps across the block. The static drop is held to 3% on each rail.
+Metal5 straps over each macro's pin band (0 to 38.8 um) and array band
+(45.5 to 336.46 um) and the vertical TopMetal1 straps across the block, 50
+pairs at a pitch of 75.9 um where the capture engine has 40 at 75.6 um. The
+static drop is held to 3% on each rail.
 
 Clock trees. The capture tree is built as in release 2.1: one tree from the
 port, each gate split into copies of one leaf cluster beside its registers,
@@ -788,6 +793,13 @@ are left before the macros' clock advance, so the read stays registered at the
 macro as in the capture engine and the advance gives it its margin. The
 advance is sized from the derivative's first tree, for that margin and for the
 macros' hold windows on ``A_DIN`` and ``A_ADDR``, with the late derate on the
-parts of the two clock paths that are not shared. At 150 MHz the read cannot
+parts of the two clock paths that are not shared. On the first tree an
+advance of 1.2 ns left the reads and the write and address setup from the west
+strip within 0.15 ns of each other, and the hold on ``A_DIN`` and ``A_ADDR`` at
+the fast corner at +0.22 ns without a buffer, so the advance stays at 1.2 ns.
+After routing the pairs come out 1.12 to 1.53 ns ahead of their read
+registers, because the tree stage times each long branch with the placement's
+clock wire resistance where the router puts it on Metal4 and Metal5
+(runs/deep-layout.rst). At 150 MHz the read cannot
 close in one cycle, so the derivative has no fast grade. The 2048x64 takes
 9.0 ns and does not fit one 115 MHz cycle.
