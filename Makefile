@@ -235,7 +235,7 @@ signoff: signoff-base signoff-fast eco-signoff polarity-signoff deep-signoff-bas
 
 BASE_CHECKS = $(BUILD)/final.def views-base scan-sim scan-sim-final xcheck overflow merge-gate-copies-bad
 ifeq ($(LEVEL),capture_engine_deep)
-BASE_CHECKS += sram-model-compare sram-model-compare-bad clock-gate-checks
+BASE_CHECKS += sram-model-compare sram-model-compare-bad clock-gate-checks clock-skew clock-skew-bad
 endif
 
 signoff-base: $(BASE_CHECKS)

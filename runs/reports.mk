@@ -7,7 +7,7 @@ SIGNOFF_RUN ?= build/signoff/capture_engine-base
 WORST_PATHS_BAD = $(BUILD)/worst_paths_bad
 
 .PHONY: unit-picture unit-picture-final worst-paths worst-paths-bad hold-classes cell-table setup-by-unit clock-regions \
-        trial-route scan-hold-trace sram-advance
+        trial-route scan-hold-trace sram-advance clock-skew clock-skew-bad
 
 # Cells coloured by unit
 $(BUILD)/%_units.png: $(BUILD)/%.def scripts/unit_picture.py
@@ -81,6 +81,23 @@ $(BUILD)/clock_regions.txt: $(BUILD)/final.odb scripts/clock_regions.tcl scripts
 	@cat $@
 
 clock-regions: $(BUILD)/clock_regions.txt
+
+# Capture register skew of the finished layout at the slow corner, against the specification's 0.30 ns
+clock-skew: $(BUILD)/clock_regions.txt scripts/clock_skew.py
+	python3 scripts/clock_skew.py $< --clock capture_clk --corner slow --limit 0.30 | tee $(BUILD)/clock_skew.txt
+
+# Show that the skew check refuses a table whose latest register is 0.1 ns later, and one without its rows
+clock-skew-bad: $(BUILD)/clock_regions.txt scripts/clock_skew.py
+	@mkdir -p $(BUILD)/clock_skew_bad
+	awk '$$1 == "capture_clk" && $$2 == "slow" && $$3 == "west" { $$7 = sprintf("%.3f", $$7 + 0.1) } 1' $< > $(BUILD)/clock_skew_bad/late.txt
+	grep -v '^capture_clk' $< > $(BUILD)/clock_skew_bad/missing.txt
+	@for case in late missing; do \
+	    if python3 scripts/clock_skew.py $(BUILD)/clock_skew_bad/$$case.txt --limit 0.30 > $(BUILD)/clock_skew_bad/$$case.log 2>&1; then \
+	        echo "clock-skew-bad: FAIL, the $$case table passed"; exit 1; \
+	    fi; \
+	    echo "clock-skew-bad: $$case: $$(grep 'clock_skew: FAIL' $(BUILD)/clock_skew_bad/$$case.log)"; \
+	done
+	@echo "clock-skew-bad: PASS, both broken tables are refused"
 
 # Trial global route of the placed layout, with its congestion map
 $(BUILD)/trial_route.txt $(BUILD)/trial_gcells.csv &: $(BUILD)/place.odb $(call sources,scripts/trial_route.tcl)
