@@ -102,6 +102,11 @@ D1      tree of 3d51824   place  +0.281       0.0          +2.419    ideal     0
 D2      tree of 3d51824   final  +1.013       0.0          +1.985    +0.064    0          0    33,679  397        758,933
 D3      tree of 3d51824   final  +0.820       0.0          +2.209    +0.049    0          0    33,656  191        754,613
 D3      tree of 3d51824   sign   +1.044       0.0          both      +0.068    -          -    33,656  191        754,613
+REL13   bd664d1, fast     sign   +0.090       0.0          both      +0.071    0          0    33,771  404        751,806
+REL13   bd664d1, base     sign   +2.058       0.0          both      +0.071    0          0    33,771  404        751,806
+REL13   bd664d1, derated  sign   +2.058       0.0          both      +0.071    0          0    33,867  -          753,063
+REL13   bd664d1 polarity  sign   +1.122       0.0          both      +0.071    -          0    33,771  404        751,806
+REL13   bd664d1, deep     sign   +1.044       0.0          both      +0.068    0          0    33,656  191        754,613
 ======  ================  =====  ===========  ===========  ========  ========  =========  ===  ======  =========  ==========
 
 Overflow at placement is the placer's congestion estimate, not global
@@ -163,7 +168,9 @@ instance names are mapped back, so they have no rows of their own. D1 to
 D3 are the deep-memory derivative ``capture_engine_deep`` at 8.695 ns, its
 only grade: D1 the trial placement (runs/deep-trial.rst), D2 and D3 the flow
 to the finished layout, D3 with the chains stitched again by clock leaf
-(runs/deep-layout.rst). Their working trees held the derivative's flow
+(runs/deep-layout.rst). REL13 is release 3.0, ``make -j3 signoff THREADS=4`` and
+``make -j3 release THREADS=4`` on a clean checkout of commit bd664d1
+(runs/signoff-rel13.rst), whose layouts are RB1's, RB2's and D3's. Their working trees held the derivative's flow
 settings before they were committed in f262f04.
 
 Records
@@ -236,3 +243,5 @@ Records
   hold buffers by chain step and SRAM clock advance by pair (D2, D3)
 - deep-bench.rst: the parameterized model and bench, the derivative's own
   cases and its SRAM model, against release 2.1's bench
+- signoff-rel13.rst: the whole sign-off and the release bars of both levels,
+  both grades and all three revisions in run REL13, release 3.0

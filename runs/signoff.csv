@@ -55,6 +55,24 @@ capture_engine-polarity,synth_cells,23002
 capture_engine-polarity,timed_endpoints,36028
 capture_engine-polarity,trigger_latency_spread,0
 capture_engine-polarity,wire_length_um,4.24974e+06
+capture_engine_deep,bench_cycles,37046
+capture_engine_deep,bench_records_per_cycle,1
+capture_engine_deep,bench_trigger_latency_max,4
+capture_engine_deep,bench_trigger_latency_min,4
+capture_engine_deep,cell_area_um2,754613
+capture_engine_deep,core_area_um2,7.20101e+06
+capture_engine_deep,die_area_um2,7.32579e+06
+capture_engine_deep,excepted_endpoints,475
+capture_engine_deep,exceptions,15
+capture_engine_deep,hold_slack_ns,0.067971
+capture_engine_deep,max_delays_ns,4.35
+capture_engine_deep,period_ns,8.695
+capture_engine_deep,power_mw,29.7816
+capture_engine_deep,setup_slack_ns,1.04387
+capture_engine_deep,synth_cells,22919
+capture_engine_deep,timed_endpoints,36094
+capture_engine_deep,trigger_latency_spread,0
+capture_engine_deep,wire_length_um,5.1299e+06
 capture_engine_fast,bench_cycles,23625
 capture_engine_fast,bench_records_per_cycle,1
 capture_engine_fast,bench_trigger_latency_max,4
