@@ -78,5 +78,5 @@ Fill, decap, antenna and tie cells  267,844    0.00      0.00       0.19     0.1
 Total                               300,792    21.05     8.52       0.21     29.78  100.0%
 ==================================  =========  ========  =========  =======  =====  ======
 
-Against the capture engine's 26.7 mW at the same clock, most of the 3.1 mW
-more is clock tree power over a die 57% larger.
+Against the capture engine's 26.7 mW at the same clock, 2.5 of the 3.1 mW
+more is clock tree power (11.17 against 8.65 mW), over a die 57% larger.
