@@ -80,3 +80,32 @@ Total                               300,792    21.05     8.52       0.21     29.
 
 Against the capture engine's 26.7 mW at the same clock, 2.5 of the 3.1 mW
 more is clock tree power (11.17 against 8.65 mW), over a die 57% larger.
+
+Release bars
+------------
+
+The release part ran in the same checkout from 17:07 to 18:30 (83 minutes),
+with at most three sign-offs at once, and all five configurations passed the
+release bars, their ``record`` check against the figures just recorded
+included::
+
+    SIGNOFF PASS capture_engine_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS capture_engine-base: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS capture_engine_deep: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS capture_engine-eco: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS capture_engine-polarity: 32 passed; not applicable: levels, faults
+
+The project's own checks ran again before each release run and passed. The
+release part left runs/signoff.csv as the sign-off part wrote it.
+
+Capture register skew
+---------------------
+
+The derivative's skew check (``make clock-skew``, commit 2dee1d0) came after
+commit bd664d1, so neither part of REL13 ran it. Run on REL13's finished
+derivative after the run (``make deep-clock-skew deep-clock-skew-bad`` with
+``BUILD`` set to REL13's folder, from the main checkout), it passed::
+
+    clock_skew: capture_clk slow, 6668 registers in 4 regions, 2.745 to 3.004 ns, skew 0.259 ns against 0.300 ns
+    clock_skew: PASS
+    clock-skew-bad: PASS, both broken tables are refused

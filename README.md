@@ -27,10 +27,11 @@ logic in the west strip, the south band and the east strip
 
 ## Targets and results
 
-Figures of release 3.0 from run REL13, `make -j3 signoff THREADS=4` on a
-clean checkout of commit bd664d1, which gave SIGNOFF PASS for
-`capture_engine_deep`, `capture_engine_fast`, `capture_engine-base`,
-`capture_engine-eco` and `capture_engine-polarity` (runs/signoff-rel13.rst).
+Figures of release 3.0 from run REL13, `make -j3 signoff THREADS=4` and then
+`make -j3 release THREADS=4` on a clean checkout of commit bd664d1, which
+gave SIGNOFF PASS for `capture_engine_deep`, `capture_engine_fast`,
+`capture_engine-base`, `capture_engine-eco` and `capture_engine-polarity` in
+both, the second against the release bars (runs/signoff-rel13.rst).
 The capture engine's layouts are release 2.1's, rebuilt from the
 parameterized RTL with only the macro instance names changed
 (runs/deep-rtl.rst), and its figures are REL12's. The commits after bd664d1
@@ -64,7 +65,7 @@ runs/deep-bench.rst.
   floorplan, grid, clock trees, bench cases, SRAM model, views and sign-off;
   the capture engine's base rebuilt with the new macro instance names and the
   derated and polarity patches rebased, all four configurations signed off
-  again. Closed in 3.0: review findings 26 to 28 (doc/design_review.rst),
+  again, and the release bars of all five configurations passed. Closed in 3.0: review findings 26 to 28 (doc/design_review.rst),
   and the two findings of the review of release 2.1 for the derivative, its
   hold buffers by class with the scan-path ones traced to chain steps between
   two clock leaves and removed by stitching the chains by leaf (308 to 56),
@@ -88,12 +89,9 @@ runs/deep-bench.rst.
 
 ## Open
 
-- The release bars of REL13 (`make -j3 release THREADS=4` on the same
-  checkout) are not recorded yet, so release 3.0 is signed off but not yet
-  released.
 - The derivative's capture register skew check (`make clock-skew`, 0.30 ns)
   was added after commit bd664d1, so run REL13's `make signoff` did not run
-  it; it passes on REL13's layout (0.259 ns).
+  it; run on REL13's layout afterwards it passes (0.259 ns).
 - The derivative's memory test case finds a stuck bit at one place only
   (stripe 1, bank 2, row 700), in the derivative's own SRAM model, which
   sign-off uses in place of the kit's and which `make sram-model-compare`
