@@ -65,8 +65,8 @@ runs/deep-bench.rst.
   floorplan, grid, clock trees, bench cases, SRAM model, views and sign-off;
   the capture engine's base rebuilt with the new macro instance names and the
   derated and polarity patches rebased, all four configurations signed off
-  again, and the release bars of all five configurations passed. Closed in 3.0: review findings 26 to 28 (doc/design_review.rst),
-  and the two findings of the review of release 2.1 for the derivative, its
+  again, and the release bars of all five configurations passed. Closed in
+  3.0: review findings 26 to 28 (doc/design_review.rst), and the two findings of the review of release 2.1 for the derivative, its
   hold buffers by class with the scan-path ones traced to chain steps between
   two clock leaves and removed by stitching the chains by leaf (308 to 56),
   and the routed clock advance of every macro pair against the plan
