@@ -2,7 +2,7 @@ Stripe-disable revision of the capture engine RTL
 
 --- a/rtl/capture_engine.sv
 +++ b/rtl/capture_engine.sv
-@@ -126,6 +126,7 @@
+@@ -133,6 +133,7 @@
      logic [255:0]        line_data;
      logic                line_has_trigger;
      logic                armed;
@@ -10,7 +10,7 @@ Stripe-disable revision of the capture engine RTL
      logic                arm_request;
      logic                stop_request;
  
-@@ -153,6 +154,7 @@
+@@ -160,6 +161,7 @@
      logic [LINE_BITS-1:0] readout_line;
      logic                readout_end;
      logic                memory_test_start;
@@ -18,7 +18,7 @@ Stripe-disable revision of the capture engine RTL
      logic                memory_test_done;
      logic [11:0]         failing_banks;
      logic                memory_test_request;
-@@ -363,6 +365,7 @@
+@@ -371,6 +373,7 @@
          .arm_request        (staged_arm_request),
          .stop_request       (staged_stop_request),
          .armed              (armed),
@@ -26,7 +26,7 @@ Stripe-disable revision of the capture engine RTL
          .arm                (arm),
          .capture_open       (capture_open),
          .pack_enable        (pack_enable),
-@@ -423,15 +426,17 @@
+@@ -431,15 +434,17 @@
              .STRIPE(s),
              .ROWS  (ROWS)
          ) select (
@@ -53,7 +53,7 @@ Stripe-disable revision of the capture engine RTL
          );
  
          sram_bank #(
-@@ -529,6 +534,7 @@
+@@ -538,6 +543,7 @@
          .cfg_write_data   (cfg_write_data),
          .cfg_read_data    (cfg_read_data),
          .armed            (armed),
@@ -61,7 +61,7 @@ Stripe-disable revision of the capture engine RTL
          .arm_request      (arm_request),
          .stop_request     (stop_request),
          .reply_valid      (reply_valid),
-@@ -540,6 +546,7 @@
+@@ -549,6 +555,7 @@
          .readout_start    (readout_start),
          .readout_done     (readout_done),
          .memory_test_start(memory_test_start),
@@ -71,7 +71,7 @@ Stripe-disable revision of the capture engine RTL
      );
 --- a/rtl/command_decoder.sv
 +++ b/rtl/command_decoder.sv
-@@ -18,6 +18,7 @@
+@@ -19,6 +19,7 @@
      input  logic [15:0] cfg_read_data,
  
      input  logic        armed,
@@ -79,7 +79,7 @@ Stripe-disable revision of the capture engine RTL
      output logic        arm_request,
      output logic        stop_request,
  
-@@ -31,6 +32,7 @@
+@@ -32,6 +33,7 @@
      input  logic        readout_done,
  
      output logic        memory_test_start,
@@ -87,7 +87,7 @@ Stripe-disable revision of the capture engine RTL
      input  logic        memory_test_done,
      input  logic [11:0] failing_banks
  );
-@@ -61,6 +63,7 @@
+@@ -62,6 +64,7 @@
      localparam logic [15:0] UNKNOWN_OPCODE = 16'd1;
      localparam logic [15:0] NO_REGISTER = 16'd2;
      localparam logic [15:0] ENGINE_ARMED = 16'd3;
@@ -95,7 +95,7 @@ Stripe-disable revision of the capture engine RTL
  
      // Revision register: 0x0001 for the capture engine, 0x0003 for the deep-memory derivative
      localparam logic [15:0] REVISION = ROWS == 1024 ? 16'h0003 : 16'h0001;
-@@ -96,6 +99,10 @@
+@@ -97,6 +100,10 @@
      assign reply_opcode = opcode;
      assign reply_address = address;
  
@@ -106,7 +106,7 @@ Stripe-disable revision of the capture engine RTL
      // Classify the address
      assign pattern_register = address[11:8] == 4'h1 && 32'(address[7:4]) < PATTERNS && address[3:0] < 4'd12;
      assign range_register = address[11:4] == 8'h20 && address[1:0] != 2'd3;
-@@ -165,6 +172,9 @@
+@@ -166,6 +173,9 @@
                              if (armed) begin
                                  reply_kind <= KIND_ERROR;
                                  reply_payload <= ENGINE_ARMED;

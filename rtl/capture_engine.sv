@@ -53,21 +53,28 @@ module capture_engine
         .clk               (capture_clk),
         .rst_n             (capture_rst_n),
         .test_mode         (test_mode),
-        .synchronized_rst_n(capture_reset_n)
+        .synchronized_rst_n(capture_reset_n),
+        .synchronous_rst_n ()
     );
 
+    // Reset the capture side of the streams at a clock edge
+    // The host reset clears this logic but not the units that take the staged bus, the memory test's
+    // requests and the readout's pointer moves, so an asynchronous clear could reach those units part
+    // way through a write, an ARM or a STOP.
     reset_synchronizer capture_stream_reset_synchronizer (
         .clk               (capture_clk),
         .rst_n             (stream_reset_raw_n),
         .test_mode         (test_mode),
-        .synchronized_rst_n(capture_stream_reset_n)
+        .synchronized_rst_n(),
+        .synchronous_rst_n (capture_stream_reset_n)
     );
 
     reset_synchronizer host_stream_reset_synchronizer (
         .clk               (host_clk),
         .rst_n             (stream_reset_raw_n),
         .test_mode         (test_mode),
-        .synchronized_rst_n(host_stream_reset_n)
+        .synchronized_rst_n(host_stream_reset_n),
+        .synchronous_rst_n ()
     );
 
     // Configuration bus
@@ -253,6 +260,7 @@ module capture_engine
         .cfg_write_data    (staged_write_data),
         .cfg_read_data     (sequencer_read_data),
         .arm               (arm),
+        .armed             (armed),
         .e1_pattern_match  (e1_pattern_match),
         .e1_range_match    (e1_range_match),
         .e1_sample         (e1_sample),
@@ -497,8 +505,9 @@ module capture_engine
 
     // Command side
     stream_fifo #(
-        .WIDTH(32),
-        .DEPTH(COMMAND_DEPTH)
+        .WIDTH     (32),
+        .DEPTH     (COMMAND_DEPTH),
+        .READ_SYNC (1'b1)
     ) command_fifo (
         .scan_en    (scan_en),
         .write_clk  (host_clk),
@@ -589,8 +598,9 @@ module capture_engine
     );
 
     stream_fifo #(
-        .WIDTH(64),
-        .DEPTH(READOUT_DEPTH)
+        .WIDTH     (64),
+        .DEPTH     (READOUT_DEPTH),
+        .WRITE_SYNC(1'b1)
     ) readout_fifo (
         .scan_en    (scan_en),
         .write_clk  (capture_clk),

@@ -5,6 +5,7 @@ module command_decoder #(
     parameter int ROWS = 512
 ) (
     input  logic        clk,
+    // Synchronous reset
     input  logic        rst_n,
 
     input  logic        command_valid,
@@ -105,7 +106,7 @@ module command_decoder #(
     assign writable = address == 12'h002 || pattern_register || range_register || (counter_register && !address[1]) || level_register;
     assign readable = address == 12'h000 || address == 12'h001 || writable || counter_read_only;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             state <= IDLE;
             wait_count <= '0;

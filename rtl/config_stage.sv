@@ -2,6 +2,7 @@
 
 module config_stage (
     input  logic        clk,
+    // Synchronous reset
     input  logic        rst_n,
 
     input  logic        cfg_write,
@@ -24,7 +25,7 @@ module config_stage (
 );
 
     // Register the bus word from the decoder
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             staged_write <= 1'b0;
             staged_read <= 1'b0;
@@ -45,7 +46,7 @@ module config_stage (
     end
 
     // Register the read data on its way back
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             cfg_read_data <= '0;
         end else begin

@@ -6,6 +6,7 @@ module memory_test #(
     localparam int LINE_BITS = ROW_BITS + 2
 ) (
     input  logic        clk,
+    // Synchronous reset
     input  logic        rst_n,
     input  logic        start,
     output logic        done,
@@ -50,7 +51,7 @@ module memory_test #(
     logic                    mismatch;
 
     // Register the start beside the test, one stage deep like the copy that goes west to the ring
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             start_registered <= 1'b0;
         end else begin
@@ -77,7 +78,7 @@ module memory_test #(
     end
 
     // Step through the march
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             phase <= IDLE;
             stripe <= '0;
@@ -122,7 +123,7 @@ module memory_test #(
     end
 
     // Follow each read to its data
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             check_valid <= '0;
             check_ones <= '0;
@@ -145,7 +146,7 @@ module memory_test #(
     // Compare and collect failing banks
     assign mismatch = check_ones[READ_LATENCY-1] ? ~&read_data : |read_data;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             failing_banks <= '0;
         end else if (phase == IDLE && start_registered) begin

@@ -6,6 +6,7 @@ module readout_engine #(
     localparam int LINE_BITS = $clog2(ROWS) + 2
 ) (
     input  logic                   clk,
+    // Synchronous reset
     input  logic                   rst_n,
 
     input  logic                   reply_valid,
@@ -96,7 +97,7 @@ module readout_engine #(
     assign read_request = issue_read;
 
     // Step through lines and banks
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             state <= IDLE;
             read_bank <= '0;
@@ -139,7 +140,7 @@ module readout_engine #(
     end
 
     // Hold the header until it leaves the pipeline
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             header_kind <= '0;
             header_opcode <= '0;
@@ -166,7 +167,7 @@ module readout_engine #(
     end
 
     // Match the read latency of the ring
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             stage_valid <= '0;
             stage_header <= '0;

@@ -1,8 +1,11 @@
 // Stream FIFO
 
 module stream_fifo #(
-    parameter int WIDTH = 32,
-    parameter int DEPTH = 8
+    parameter int WIDTH      = 32,
+    parameter int DEPTH      = 8,
+    // Reset a side at its clock edge rather than at once
+    parameter bit WRITE_SYNC = 1'b0,
+    parameter bit READ_SYNC  = 1'b0
 ) (
     input  logic                     scan_en,
     input  logic                     write_clk,
@@ -41,8 +44,21 @@ module stream_fifo #(
     logic                    read_available;
     logic                    read_load;
 
+    logic                    write_clear_n;
+    logic                    write_reset_n;
+    logic                    read_clear_n;
+    logic                    read_reset_n;
+
+    // Split each side's reset into a clear and a synchronous reset
+    assign write_clear_n = WRITE_SYNC ? 1'b1 : write_rst_n;
+    assign write_reset_n = WRITE_SYNC ? write_rst_n : 1'b1;
+    assign read_clear_n = READ_SYNC ? 1'b1 : read_rst_n;
+    assign read_reset_n = READ_SYNC ? read_rst_n : 1'b1;
+
     // Synchronize the state of the read side
-    bit_synchronizer read_active_synchronizer (
+    bit_synchronizer #(
+        .SYNC(WRITE_SYNC)
+    ) read_active_synchronizer (
         .clk     (write_clk),
         .rst_n   (write_rst_n),
         .data_in (read_active),
@@ -51,7 +67,8 @@ module stream_fifo #(
 
     // Synchronize the read pointer
     bit_synchronizer #(
-        .WIDTH(POINTER_BITS)
+        .WIDTH(POINTER_BITS),
+        .SYNC (WRITE_SYNC)
     ) read_pointer_synchronizer (
         .clk     (write_clk),
         .rst_n   (write_rst_n),
@@ -67,8 +84,10 @@ module stream_fifo #(
         end
     end
 
-    always_ff @(posedge write_clk or negedge write_rst_n) begin
-        if (!write_rst_n) begin
+    always_ff @(posedge write_clk or negedge write_clear_n) begin
+        if (!write_clear_n) begin
+            read_binary_synchronized <= '0;
+        end else if (!write_reset_n) begin
             read_binary_synchronized <= '0;
         end else begin
             read_binary_synchronized <= read_binary_decoded;
@@ -83,8 +102,12 @@ module stream_fifo #(
     assign write_accept = write_valid & write_ready;
     assign write_binary_next = write_binary + POINTER_BITS'(1);
 
-    always_ff @(posedge write_clk or negedge write_rst_n) begin
-        if (!write_rst_n) begin
+    always_ff @(posedge write_clk or negedge write_clear_n) begin
+        if (!write_clear_n) begin
+            write_active <= 1'b0;
+            write_binary <= '0;
+            write_gray <= '0;
+        end else if (!write_reset_n) begin
             write_active <= 1'b0;
             write_binary <= '0;
             write_gray <= '0;
@@ -121,7 +144,8 @@ module stream_fifo #(
 
     // Synchronize the write pointer
     bit_synchronizer #(
-        .WIDTH(POINTER_BITS)
+        .WIDTH(POINTER_BITS),
+        .SYNC (READ_SYNC)
     ) write_pointer_synchronizer (
         .clk     (read_clk),
         .rst_n   (read_rst_n),
@@ -134,8 +158,13 @@ module stream_fifo #(
     assign read_load = read_available & (~read_valid | read_ready);
     assign read_binary_next = read_binary + POINTER_BITS'(1);
 
-    always_ff @(posedge read_clk or negedge read_rst_n) begin
-        if (!read_rst_n) begin
+    always_ff @(posedge read_clk or negedge read_clear_n) begin
+        if (!read_clear_n) begin
+            read_active <= 1'b0;
+            read_binary <= '0;
+            read_gray <= '0;
+            read_valid <= 1'b0;
+        end else if (!read_reset_n) begin
             read_active <= 1'b0;
             read_binary <= '0;
             read_gray <= '0;
@@ -164,8 +193,10 @@ module stream_fifo #(
         .gated_clk(read_data_clk)
     );
 
-    always_ff @(posedge read_data_clk or negedge read_rst_n) begin
-        if (!read_rst_n) begin
+    always_ff @(posedge read_data_clk or negedge read_clear_n) begin
+        if (!read_clear_n) begin
+            read_data <= '0;
+        end else if (!read_reset_n) begin
             read_data <= '0;
         end else begin
             read_data <= storage[read_binary[ADDRESS_BITS-1:0]];

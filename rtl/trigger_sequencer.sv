@@ -12,6 +12,7 @@ module trigger_sequencer #(
     input  logic [15:0]         cfg_write_data,
     output logic [15:0]         cfg_read_data,
     input  logic                arm,
+    input  logic                armed,
     input  logic [PATTERNS-1:0] e1_pattern_match,
     input  logic [3:0]          e1_range_match,
     input  logic [63:0]         e1_sample,
@@ -199,7 +200,10 @@ module trigger_sequencer #(
     logic evaluate;
     logic selected_trigger;
 
-    assign evaluate = e1_valid && e1_live && !arm;
+    // Evaluate only while armed
+    // A post-trigger count ends the capture with two live samples still in E0 and E1, and they must
+    // not move the level, the counts or trigger_out once the status reads idle.
+    assign evaluate = e1_valid && e1_live && armed && !arm;
     assign selected_trigger = evaluate && level_trigger[sequencer_level];
     assign counter_action = evaluate ? level_action[sequencer_level] : '0;
 

@@ -2,8 +2,8 @@ Trigger-polarity revision of the capture engine RTL
 
 --- a/rtl/capture_engine.sv
 +++ b/rtl/capture_engine.sv
-@@ -70,6 +70,30 @@
-         .synchronized_rst_n(host_stream_reset_n)
+@@ -77,6 +77,30 @@
+         .synchronous_rst_n ()
      );
  
 +    // Trigger polarity reset
@@ -33,7 +33,7 @@ Trigger-polarity revision of the capture engine RTL
      // Configuration bus
      logic                cfg_write;
      logic                cfg_read;
-@@ -270,13 +294,21 @@
+@@ -278,13 +302,21 @@
          .triggered         (triggered)
      );
  
@@ -56,7 +56,7 @@ Trigger-polarity revision of the capture engine RTL
      // Records and lines
      record_builder record_builder (
          .clk               (capture_clk),
-@@ -355,11 +387,13 @@
+@@ -363,11 +395,13 @@
          .clk                (capture_clk),
          .rst_n              (capture_reset_n),
          .scan_en            (scan_en),
@@ -72,7 +72,7 @@ Trigger-polarity revision of the capture engine RTL
          .armed              (armed),
 --- a/rtl/command_decoder.sv
 +++ b/rtl/command_decoder.sv
-@@ -62,8 +62,8 @@
+@@ -63,8 +63,8 @@
      localparam logic [15:0] NO_REGISTER = 16'd2;
      localparam logic [15:0] ENGINE_ARMED = 16'd3;
  
@@ -100,28 +100,34 @@ Trigger-polarity revision of the capture engine RTL
  
      input  logic         arm_request,
      input  logic         stop_request,
-@@ -135,6 +137,28 @@
+@@ -135,6 +137,34 @@
          end
      end
  
 +    // Trigger polarity
-+    // Bit 14 of a write of 0x002 is registered together with its strobe, as config_data is, and the
-+    // bit takes it with config_write, at the edge at which post_depth loads. The bit has a reset of
-+    // its own and a plain enable on the free-running clock, so that a capture reset alone keeps it.
++    // Bit 14 of a write of 0x002 is registered with a strobe of its own, and the bit takes it at the edge
++    // at which post_depth loads. Both registers are on the bit's reset and take the staged bus, which a
++    // capture reset clears only at a clock edge, so a capture reset alone cannot load the bit part way.
++    // The bit runs on the free-running clock, because the configuration gate is open during a reset.
++    logic           polarity_write;
 +    logic           polarity_data;
 +
-+    always_ff @(posedge clk or negedge rst_n) begin
-+        if (!rst_n) begin
++    always_ff @(posedge clk or negedge polarity_rst_n) begin
++        if (!polarity_rst_n) begin
++            polarity_write <= 1'b0;
 +            polarity_data <= 1'b0;
-+        end else if (cfg_write && cfg_address == CONFIG_ADDRESS) begin
-+            polarity_data <= cfg_write_data[14];
++        end else begin
++            polarity_write <= cfg_write && cfg_address == CONFIG_ADDRESS;
++            if (cfg_write && cfg_address == CONFIG_ADDRESS) begin
++                polarity_data <= cfg_write_data[14];
++            end
 +        end
 +    end
 +
 +    always_ff @(posedge clk or negedge polarity_rst_n) begin
 +        if (!polarity_rst_n) begin
 +            trigger_polarity <= 1'b0;
-+        end else if (config_write) begin
++        end else if (polarity_write) begin
 +            trigger_polarity <= polarity_data;
 +        end
 +    end
@@ -129,7 +135,7 @@ Trigger-polarity revision of the capture engine RTL
      // Register reads
      assign status = {5'd0, sequencer_level, 5'd0, wrapped, triggered, armed};
  
-@@ -144,7 +168,7 @@
+@@ -144,7 +174,7 @@
          end else if (cfg_read && cfg_address == STATUS_ADDRESS) begin
              cfg_read_data <= status;
          end else if (cfg_read && cfg_address == CONFIG_ADDRESS) begin
