@@ -140,8 +140,9 @@ clock either. Hold each reset low for at least four cycles of its own clock.
 - Either reset empties both stream FIFOs. ``command_ready`` and
   ``readout_valid`` stay low while either side is in reset. Counted from the
   later of the two releases, ``command_ready`` rises at the fifth or sixth
-  rising edge of ``host_clk``, as the capture engine interface gives in its
-  section on resets.
+  rising edge of ``host_clk`` at the rated clocks, and later at a slower
+  ``capture_clk``, as the capture engine interface gives in its section on
+  resets.
 
 The path from each reset port to its synchronizer is bounded inside the block
 to half the capture period, 4.35 ns in the standard grade and 3.33 ns in the
@@ -424,9 +425,8 @@ capture reset alone or a host reset alone keeps the bit. The bit is cleared
 only while both reset ports are asserted together, so hold ``capture_rst_n``
 and ``host_rst_n`` low together at power-up, for at least four cycles of each
 clock. Until then the bit, and with it the idle level of ``trigger_out``, is
-unknown. Each reset counts as asserted for a few capture cycles after its port
-rises, so to keep the bit through resets of both domains in turn, release one
-reset at least four capture cycles before you assert the other.
+unknown. Since the bit's reset is the overlap of the two ports, a reset of one
+domain never clears the bit, however soon it follows a reset of the other.
 
 A write of 0x002 sets the post-trigger depth and bit 14 together, so software
 that rewrites the register with bit 14 clear selects the active-high level.
@@ -527,7 +527,7 @@ At the chip the derivative differs from the capture engine as follows:
   revision and no polarity revision.
 - The revision register reads 0x0003, and the ring configuration holds bit 11
   of the post-trigger depth in bit 15.
-- A ``MEMTEST`` takes about 40,000 capture cycles, twice the capture engine's.
+- A ``MEMTEST`` takes 44,032 capture cycles, twice the capture engine's.
 - The layout carries 25 spare-cell islands with the capture engine's mix, nine
   of them in a row across the south band.
 

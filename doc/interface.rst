@@ -15,7 +15,7 @@ Ports
 =================  =====  ===  ===========  =========================================
 Port               Width  Dir  Clock        Use
 =================  =====  ===  ===========  =========================================
-``capture_clk``    1      in                capture clock, 115 or 150 MHz
+``capture_clk``    1      in                capture clock, up to 115 or 150 MHz
 ``capture_rst_n``  1      in   async        capture domain reset, active low
 ``host_clk``       1      in                host clock, 100 MHz, asynchronous
 ``host_rst_n``     1      in   async        host domain reset, active low
@@ -44,20 +44,26 @@ edge of ``capture_clk`` at which ``sample_valid`` is high.
 ``scan_out`` is low in functional mode.
 
 The engine comes in two speed grades: the standard grade runs ``capture_clk``
-at up to 115 MHz and the fast grade at up to 150 MHz, with ``host_clk`` at
-100 MHz in both. The two grades behave the same at every port and register.
-Figures on this page in capture cycles hold for both, and the fast grade
-only shortens the cycle.
+at any frequency up to 115 MHz and the fast grade at any frequency up to
+150 MHz, with ``host_clk`` at 100 MHz in both. The two grades behave the same
+at every port and register. Figures on this page in capture cycles hold for
+both, and the fast grade only shortens the cycle. Below the rated frequency a
+few figures in host cycles change, as given for ``command_ready`` under
+Resets and for the readout under Timing of events.
 
 Resets
 ------
 
-Each reset port is asserted asynchronously and released synchronously to its
-own clock. Hold a reset low for at least four cycles of its own clock.
+You can assert and release each reset port at any time, asynchronously to its
+clock, because each release passes a two-flop synchronizer in its own domain.
+Hold a reset low for at least four cycles of its own clock.
 
 A capture reset (``capture_rst_n`` low) returns the whole capture domain to its
 reset state: every register below takes its reset value, capture stops, the
 ring is emptied, and the engine ignores the sample bus. ``trigger_out`` is low.
+After ``capture_rst_n`` rises, the first sample taken is the one at the third
+rising edge of ``capture_clk``, or the fourth where the release falls within a
+setup time of an edge.
 
 A host reset (``host_rst_n`` low) returns the command decoder, the readout and
 any reply not yet sent to idle. A reply or a readout that was under way is
@@ -91,12 +97,12 @@ normally, with its reply as the first word on the readout stream.
 
 Both resets reach the stream FIFOs through one combined reset, so only the
 later of the two releases counts, and a reset of one domain alone counts as
-released last. Counted from that release, ``command_ready`` rises at the fifth
-rising edge of ``host_clk`` when the third rising edge of ``capture_clk``
-comes before the third rising edge of ``host_clk``, and at the sixth
-otherwise. Where those two edges fall within a setup time of each other,
-either count can result. At the clock frequencies given under Ports, and with
-each reset released by a flop on the rising edge of its own clock, this gives:
+released last. Counted from that release, ``command_ready`` rises at rising
+edge k + 2 of ``host_clk``, where k is the first rising edge of ``host_clk``,
+from the third on, that comes after the third rising edge of ``capture_clk``.
+Where those two edges fall within a setup time of each other, either k can
+result. At the rated clocks (``capture_clk`` at 115 or 150 MHz), with each
+reset released by a flop on the rising edge of its own clock, this gives:
 
 =================  ===================================================================
 Released last      ``command_ready`` rises at rising edge of ``host_clk``
@@ -163,7 +169,8 @@ armed is refused with error 2.
 
 ``ARM`` and ``STOP`` take effect in the capture domain between 4 and 12 capture
 cycles after the command word is taken at the port, when no earlier command is
-waiting or being answered. The ack of ``STOP`` is sent only once
+waiting or being answered. The sample taken at the next rising edge of
+``capture_clk`` is the first one armed, or for ``STOP`` the first one left out. The ack of ``STOP`` is sent only once
 the capture has ended and its last line has been written, so that a
 ``READOUT`` issued after it sees the whole capture.
 
@@ -193,6 +200,8 @@ Kind  Packet       Payload
 6     memory test  failing SRAMs in bits 11:0 (bit ``4*stripe+bank``)
 ====  ===========  =====================================================
 
+Payload bits that the table does not name are zero.
+
 A line packet carries no opcode or address (both fields are zero). Every other
 packet, the readout end included, echoes the opcode and address fields of its
 command. Its four data
@@ -216,7 +225,8 @@ lines. After a capture reset, an ``ARM`` or a ``MEMTEST`` the ring is empty and
 functional ports (a march of writes of zero, reads of zero and writes of ones,
 reads of ones and writes of zero, and reads of zero), then answers with the
 memory test packet. A fault-free block answers with zero. The test leaves every
-word at zero and the ring empty. It takes about 20,000 capture cycles.
+word at zero and the ring empty. The march takes 22,016 capture cycles
+(512 + 7,680 + 7,680 + 6,144).
 
 Registers
 ---------
@@ -224,7 +234,7 @@ Registers
 Registers are 16 bits wide. Bits that the tables do not name are read as zero
 and ignored on write. ``P`` is the number of pattern comparators, six in this
 revision. All registers of pattern comparators numbered ``P`` or above are
-absent.
+absent. Bits 15:P of a pattern mask are read as zero.
 
 ===================  ======  ======  ========================================
 Address              Access  Reset   Register
@@ -263,7 +273,8 @@ Bit   Meaning
 ====  =======================================================
 0     armed
 1     the capture has triggered (kept until the next ``ARM``)
-2     the ring has wrapped in the last capture
+2     set once the last line of the ring has been written in the last
+      capture; cleared by ``ARM`` and ``MEMTEST``
 10:8  current sequencer level
 ====  =======================================================
 
@@ -278,7 +289,8 @@ Bits   Field
 
 Counter count registers: a read of bits 15:0 also copies bits 31:16 of the same
 count into a holding register, and a read of bits 31:16 returns the holding
-register. Read the low half first to get a consistent 32-bit value.
+register. Read the low half first to get a consistent 32-bit value. Each
+counter has its own holding register, which a host reset keeps.
 
 Trigger conditions
 ------------------
@@ -449,7 +461,8 @@ Event                            Timing
 sample taken to ``trigger_out``  exactly 4 capture cycles
 ``ARM`` word taken to armed      4 to 12 capture cycles
 capture throughput               one sample and one record every capture cycle
-readout                          one 64-bit word per host cycle while ready
+readout                          one 64-bit word per cycle of the slower of
+                                 ``host_clk`` and ``capture_clk`` while ready
 ===============================  =============================================
 
 The engine never applies backpressure to the sample bus. If a change arrives in
@@ -610,8 +623,7 @@ post-trigger depth ``D``               11 bits: bits 10:0 of       12 bits: bits
                                                                    0 to 4095
 full ring after the trigger            bounds ``D`` at 1,535       bounds ``D`` at 3,071
 readout end count (kind 5, 11:0)       up to 1,536                 up to 3,072
-``MEMTEST``                            about 20,000 capture        about 40,000 capture cycles
-                                       cycles
+``MEMTEST`` march                      22,016 capture cycles       44,032 capture cycles
 revision register (0x000)              0x0001 (0x0002 polarity)    0x0003
 =====================================  ==========================  ============================
 
