@@ -7,6 +7,10 @@ import sys
 
 DERATED_RUNS = ["+test=derated", "+test=derated_wrap", "+test=derated_random +seed=1"]
 
+# Sign-off takes twelve bench runs at most and each revision adds three, so the revisions leave out
+# these base runs, whose cases are signed off on the base revision alone
+BASE_ONLY_RUNS = ["+test=ending", "+test=cutoff"]
+
 
 def moved(path, old, new):
     if not path.startswith(old):
@@ -50,9 +54,10 @@ def main():
     bench["files"] = [moved(path, "tb/", arguments.bench + "/") for path in bench["files"]]
     design["model"] = moved(design["model"], "tb/", arguments.bench + "/")
 
-    # Add the runs of the revision
+    # Add the runs of the revision in place of the base's own
     runs = read_runs(arguments.runs) if arguments.runs else DERATED_RUNS
-    bench["plusargs"] = bench["plusargs"] + [run for run in runs if run not in bench["plusargs"]]
+    base_runs = [run for run in bench["plusargs"] if run not in BASE_ONLY_RUNS]
+    bench["plusargs"] = base_runs + [run for run in runs if run not in base_runs]
 
     with open(arguments.output, "w") as handle:
         json.dump(design, handle, indent=2)

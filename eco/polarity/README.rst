@@ -105,7 +105,9 @@ Target                      Action
 
 The design description lists the base bench runs and the runs of
 ``runs.txt``, one run per line, each written as its plusargs (for example
-``+test=polarity_random +seed=1``). A ``#`` starts a comment. Both copies name
+``+test=polarity_random +seed=1``). It leaves out the base runs that
+``eco/design.py`` names as the base's own, because sign-off takes twelve runs
+at most. A ``#`` starts a comment. Both copies name
 the patched sources in ``build/polarity``, so they are written by make and
 never committed.
 
