@@ -67,7 +67,8 @@
       "+test=registers",
       "+test=resets",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=ending"
     ]
   },
   "spec": "doc/interface.rst",

@@ -64,7 +64,7 @@
        if (write_position == 0) wrapped = 1;
        fill = 0;
        open_has_trigger = 0;
-@@ -389,7 +412,7 @@
+@@ -397,7 +420,7 @@
      endfunction
  
      function int lines_held();
@@ -73,7 +73,7 @@
      endfunction
  
      function void capture_reset();
-@@ -437,7 +460,11 @@
+@@ -445,7 +468,11 @@
            if (access(address) != READ_WRITE) replies.push_back(header(KIND_ERROR, word, 32'd2));
            else if (armed) replies.push_back(header(KIND_ERROR, word, 32'd3));
            else begin
@@ -86,7 +86,7 @@
              decode();
              replies.push_back(header(KIND_ACK, word, 32'd0));
            end
-@@ -448,6 +475,7 @@
+@@ -456,6 +483,7 @@
          end
          OP_ARM: begin
            if (armed) replies.push_back(header(KIND_ERROR, word, 32'd3));
@@ -94,7 +94,7 @@
            else begin
              arm();
              replies.push_back(header(KIND_ACK, word, 32'd0));
-@@ -463,9 +491,9 @@
+@@ -471,9 +499,9 @@
              int first = wrapped ? write_position : 0;
              int total = lines_held();
              for (int i = 0; i < total; i++) begin
@@ -109,7 +109,7 @@
            end
 --- a/tb/capture_engine_tb.sv
 +++ b/tb/capture_engine_tb.sv
-@@ -204,6 +204,7 @@
+@@ -283,6 +283,7 @@
      int line_words_left = 0;
      logic [255:0] line_buffer = '0;
      logic [255:0] received_lines[$];
@@ -117,7 +117,7 @@
  
      // ARM words sent while a capture may be ending, answered by an ack or by error 3
      localparam logic [63:0] EITHER_ARM_REPLY = {4'hf, OP_ARM, 56'd0};
-@@ -257,6 +258,7 @@
+@@ -371,6 +372,7 @@
          if (line_words_left == 0) received_lines.push_back(line_buffer);
        end else if (word[63:60] == KIND_LINE) begin
          line_words_left = 4;
@@ -125,7 +125,7 @@
        end
      endfunction
  
-@@ -422,11 +424,22 @@
+@@ -539,11 +541,22 @@
      endtask
  
      task readout();
@@ -148,7 +148,7 @@
        note($sformatf("readout of %0d lines, %0d words in %0d host cycles", received_lines.size(), words_received,
                       last_word_cycle - first_word_cycle + 1));
        // Hold readouts of 100 lines or more to one word per host cycle. The rate is specified but the
-@@ -493,9 +506,18 @@
+@@ -610,9 +623,18 @@
        write_register('h308 + 16 * level, store_control);
      endfunction
  
@@ -169,7 +169,7 @@
      endfunction
  
      // Samples
-@@ -529,6 +551,8 @@
+@@ -646,6 +668,8 @@
  
      task capture_reset(int cycles = 6);
        idle_valid = 1'b0;
@@ -178,8 +178,8 @@
        capture_reset_active = 1'b1;
        capture_cycles(cycles + 1);
        capture_reset_active = 1'b0;
-@@ -1494,6 +1518,254 @@
-              "overflow record decoded");
+@@ -1674,6 +1698,254 @@
+       quiet_at_end = 1'b1;
      endtask
  
 +    // Derated revision: stripe-disable field, refusals and ends of capture
@@ -433,7 +433,7 @@
      // Random programs and stimulus against the model
  
      function void random_configuration();
-@@ -1719,7 +1991,8 @@
+@@ -1899,7 +2171,8 @@
      endfunction
  
      task watchdog();
@@ -443,7 +443,7 @@
  
        // Allow the derivative's twice as deep ring twice the time
        limit_ns *= real'(ROWS) / 512.0;
-@@ -1752,6 +2025,9 @@
+@@ -1933,6 +2206,9 @@
  `ifdef CAPTURE_ENGINE_DEEP
          "deep": test_deep();
  `endif

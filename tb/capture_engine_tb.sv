@@ -134,8 +134,54 @@ package capture_bench_pkg;
     int stops_discarded = 0;
     int stops_carried_out = 0;
 
+    // Samples taken after the sample that closes the last line, which the design may still evaluate
+    // until it writes that line. Each one is evaluated on a copy of the model that has taken the late
+    // samples before it, and trigger_out tells how many the design took, so use this only where every
+    // late sample is a trigger sample.
+    localparam int LATE_CYCLES = 8;
+    bit follow_late = 1'b0;
+    bit late_open = 1'b0;
+    int late_left = 0;
+    capture_model late_models[$];
+    logic [4:0] late_history = '0;
+    int late_taken = 0;
+    bit late_closed = 1'b0;
+    int late_taken_min = 1000;
+    int late_taken_max = -1;
+    int late_settled = 0;
+
+    // Judge a late sample by its pulse: the design takes a first run of late samples and no more
+    function void check_late(bit pulse);
+      if (pulse && late_closed) fail("trigger_out for a late sample after one that the design left out");
+      else if (pulse) late_taken++;
+      else late_closed = 1'b1;
+    endfunction
+
+    // Go on with the copy that took as many late samples as the design did
+    function void settle_late();
+      if (late_taken != 0) model = late_models[late_taken - 1];
+      if (late_taken < late_taken_min) late_taken_min = late_taken;
+      if (late_taken > late_taken_max) late_taken_max = late_taken;
+      late_settled = late_taken;
+      if (trace) note($sformatf("%0d of %0d late samples evaluated", late_taken, late_models.size()));
+      late_models.delete();
+      late_taken = 0;
+      late_closed = 1'b0;
+      late_open = 1'b0;
+    endfunction
+
+    // From the first READ that shows the engine idle until the next ARM, no count, level or trigger moves
+    bit idle_seen = 1'b0;
+    bit idle_moved = 1'b0;
+    logic [15:0] idle_status = '0;
+    bit idle_count_read = 1'b0;
+    logic [15:0] idle_count = '0;
+
+    // Declare late here and not in the block that sets it, because Verilator 5.046 lost the value of a
+    // variable declared in that inner block before the shift below read it
     function void capture_edge();
       bit expected = 1'b0;
+      bit late = 1'b0;
       capture_cycle++;
       trigger_at_edge = pins.trigger_out === 1'b1;
 
@@ -145,10 +191,36 @@ package capture_bench_pkg;
         trigger_history = '0;
         trigger_sample_cycles.delete();
         quiet_after_end = 0;
+        late_history = '0;
+        late_left = 0;
+        if (late_open) settle_late();
       end else begin
         bit was_armed = model.armed;
+
+        // Evaluate a late sample on a copy of the model
+        if (late_left > 0) begin
+          late_left--;
+          if (pins.sample_valid) begin
+            capture_model last;
+            capture_model next;
+            bit qualified;
+            bit capture_trigger;
+            last = late_models.size() != 0 ? late_models[late_models.size() - 1] : model;
+            next = new last;
+            late = next.take_branch(pins.sample_data, qualified, capture_trigger);
+            intend(late, "late sample is a trigger sample");
+            late_models.push_back(next);
+          end
+        end
+        late_history = {late_history[3:0], late};
+
         expected = model.step(pins.sample_valid, pins.sample_data);
         if (unstopped != null) void'(unstopped.step(pins.sample_valid, pins.sample_data));
+        foreach (late_models[i]) void'(late_models[i].step(pins.sample_valid, pins.sample_data));
+        if (was_armed && !model.armed && follow_late) begin
+          late_open = 1'b1;
+          late_left = LATE_CYCLES;
+        end
         if (trace && pins.sample_valid && model.armed)
           note($sformatf("sample %h level %0d counts %0d %0d %0d %0d trigger %b", pins.sample_data, model.level,
                          model.count[0], model.count[1], model.count[2], model.count[3], expected));
@@ -162,15 +234,22 @@ package capture_bench_pkg;
 
       // Check trigger_out in every cycle
       if (capture_cycle > 2) begin
-        if (pins.trigger_out !== trigger_history[4])
+        if (late_history[4])
+          check_late(pins.trigger_out === 1'b1);
+        else if (pins.trigger_out !== trigger_history[4])
           fail($sformatf("trigger_out expected %b seen %b", trigger_history[4], pins.trigger_out));
-        if (pins.trigger_out === 1'b1 && trigger_sample_cycles.size() != 0) begin
+        if (idle_seen && pins.trigger_out === 1'b1 && !idle_moved) begin
+          fail("trigger_out after a READ showed the engine idle");
+          idle_moved = 1'b1;
+        end
+        if (pins.trigger_out === 1'b1 && trigger_history[4] && trigger_sample_cycles.size() != 0) begin
           int latency = int'(capture_cycle - trigger_sample_cycles.pop_front());
           trigger_pulses++;
           if (latency < latency_min) latency_min = latency;
           if (latency > latency_max) latency_max = latency;
         end
       end
+      if (late_open && late_left == 0 && late_history == '0) settle_late();
 
       // Drive the sample for the next rising edge
       if (quiet_after_end > 0) begin
@@ -215,6 +294,39 @@ package capture_bench_pkg;
     localparam logic [63:0] EITHER_STATUS_REPLY = {4'hf, OP_READ, 56'd0};
     localparam logic [31:0] READ_STATUS = {OP_READ, 12'h001, 16'd0};
 
+    // READs sent while a capture ends, whose values the model cannot time, checked by watch()
+    localparam logic [63:0] WATCHED_REPLY = {4'he, OP_READ, 56'd0};
+    bit watching = 1'b0;
+    logic [31:0] watched_reads[$];
+
+    function void watch(logic [31:0] command, logic [63:0] word);
+      logic [15:0] value = word[15:0];
+      if (word !== model.header(KIND_READ, command, {16'd0, value})) begin
+        fail($sformatf("reply %h to READ %h", word, command));
+        return;
+      end
+      if (command[27:16] == 12'h001) begin
+        if (!idle_seen && !value[0]) begin
+          idle_seen = 1'b1;
+          idle_moved = 1'b0;
+          idle_status = value;
+          idle_count_read = 1'b0;
+          if (model.armed) fail($sformatf("status %h shows the engine idle while the capture runs", value));
+        end else if (idle_seen && value !== idle_status && !idle_moved) begin
+          fail($sformatf("status %h after the engine showed idle with status %h", value, idle_status));
+          idle_moved = 1'b1;
+        end
+      end else if (idle_seen) begin
+        if (!idle_count_read) begin
+          idle_count = value;
+          idle_count_read = 1'b1;
+        end else if (value !== idle_count && !idle_moved) begin
+          fail($sformatf("count %0d after the engine showed idle with count %0d", value, idle_count));
+          idle_moved = 1'b1;
+        end
+      end
+    endfunction
+
     function void receive(logic [63:0] word);
       words_received++;
       if (words_received == 1) first_word_cycle = host_cycle;
@@ -245,6 +357,8 @@ package capture_bench_pkg;
             fail($sformatf("readout word %0d expected the status with or without the STOP, seen %h", words_received, word));
           end
           unstopped = null;
+        end else if (expected === WATCHED_REPLY) begin
+          watch(watched_reads.pop_front(), word);
         end else if (word !== expected) begin
           fail($sformatf("readout word %0d expected %h seen %h", words_received, expected, word));
         end
@@ -287,6 +401,9 @@ package capture_bench_pkg;
             expected_replies.push_back(EITHER_ARM_REPLY);
           end else if (unstopped != null && word == READ_STATUS) begin
             expected_replies.push_back(EITHER_STATUS_REPLY);
+          end else if (watching && word[31:28] == OP_READ) begin
+            expected_replies.push_back(WATCHED_REPLY);
+            watched_reads.push_back(word);
           end else begin
             if (keep_unstopped && word[31:28] == OP_STOP && model.armed) begin
               unstopped = new model;
@@ -1494,6 +1611,69 @@ package capture_bench_pkg;
              "overflow record decoded");
     endtask
 
+    // End of a capture by its post-trigger count while READs and samples go on
+
+    task test_ending();
+      int depths[$] = '{3, 6, 9, 12, 15, 18, 21, 24, 27, 30, 33, 36, 39, 40};
+
+      note("every valid sample triggers, counts and toggles between levels 0 and 1");
+      set_limit(0, 32'hffff_ffff);
+      set_branch(0, 0, 8'h00, 8'h00, control(1, 1, 1, 8'h01));
+      set_branch(1, 0, 8'h00, 8'h00, control(1, 0, 1, 8'h01));
+      quiet_at_end = 1'b0;
+      follow_late = 1'b1;
+      current_sample = 64'h0;
+
+      for (int spacing = 1; spacing <= 2; spacing++) begin
+        foreach (depths[i]) begin
+          int pairs_after_idle = 0;
+          int cycles = 0;
+          int ends_before = model.captures_ended_by_count;
+
+          set_depth(depths[i]);
+          idle_seen = 1'b0;
+          arm();
+
+          // Start the READs at a different cycle in each capture, to meet the end at every phase
+          capture_cycles(i % 8);
+          watching = 1'b1;
+          while (!idle_seen || pairs_after_idle < 2 || command_queue.size() != 0 || expected_replies.size() != 0) begin
+            if (command_queue.size() < 2 && pairs_after_idle < 2) begin
+              read_register('h001);
+              read_register('h282);
+              if (idle_seen) pairs_after_idle++;
+            end
+            if (cycles % spacing == 0) drive(1'b1, changed(current_sample));
+            else drive(1'b0, current_sample);
+            cycles++;
+            if (cycles > 4000) begin
+              fail("capture did not end");
+              finish_run();
+            end
+          end
+          watching = 1'b0;
+          idle_valid = 1'b0;
+          capture_cycles(LATE_CYCLES + 8);
+
+          intend(model.captures_ended_by_count == ends_before + 1 && !late_open, "capture ended by its count");
+          note($sformatf("depth %0d, valid every %0d cycles: idle with level %0d and count %0d after %0d late samples",
+                         depths[i], spacing, idle_status[10:8], idle_count, late_settled));
+          if (idle_status !== model.status())
+            fail($sformatf("status %h at the first idle READ, %h at the end", idle_status, model.status()));
+          if (!idle_count_read || idle_count !== model.count[0][15:0])
+            fail($sformatf("count %0d after the first idle READ, %0d at the end", idle_count, model.count[0]));
+          intend(model.trigger_samples == int'(model.count[0]), "one count for each trigger sample");
+          read_status();
+          read_register('h282);
+          read_register('h283);
+          wait_replies();
+        end
+      end
+      note($sformatf("%0d to %0d late samples evaluated", late_taken_min, late_taken_max));
+      follow_late = 1'b0;
+      quiet_at_end = 1'b1;
+    endtask
+
     // Random programs and stimulus against the model
 
     function void random_configuration();
@@ -1749,6 +1929,7 @@ package capture_bench_pkg;
         "resets": test_resets();
         "overflow": test_overflow();
         "random": test_random();
+        "ending": test_ending();
 `ifdef CAPTURE_ENGINE_DEEP
         "deep": test_deep();
 `endif

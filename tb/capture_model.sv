@@ -283,16 +283,14 @@ package capture_model_pkg;
       return groups;
     endfunction
 
-    // Sequencer and records for one valid sample while armed
+    // Sequencer for one valid sample: take a branch, and tell whether the sample is qualified and a trigger
 
-    function bit evaluate(logic [63:0] sample);
+    function bit take_branch(logic [63:0] sample, output bit qualified, output bit capture_trigger);
       logic [7:0] patterns = pattern_flags(sample);
       logic [7:0] others = other_flags(sample);
       logic [11:0] base = 12'h300 + 12'(16 * level);
       int taken = -1;
       bit trigger = 0;
-      bit qualified;
-      bit capture_trigger;
 
       // Pick a branch, branch 0 first
       if (condition(registers[base], registers[base + 1], registers[base + 2], patterns, others))
@@ -319,6 +317,16 @@ package capture_model_pkg;
         triggered = 1;
         trigger_samples++;
       end
+      return trigger;
+    endfunction
+
+    // Sequencer and records for one valid sample while armed
+
+    function bit evaluate(logic [63:0] sample);
+      bit qualified;
+      bit capture_trigger;
+      bit trigger;
+      trigger = take_branch(sample, qualified, capture_trigger);
 
       // Emit the start, change or trigger record
       if (!started) begin

@@ -53,7 +53,7 @@ Trigger-polarity revision of the capture engine testbench
      // Flags of one sample
  
      function logic [7:0] pattern_flags(logic [63:0] sample);
-@@ -392,8 +404,11 @@
+@@ -400,8 +412,11 @@
        return wrapped ? LINES : write_position;
      endfunction
  
@@ -65,7 +65,7 @@ Trigger-polarity revision of the capture engine testbench
        for (int L = 0; L < 8; L++) registers['h308 + 16 * L] = 16'h0001;
        decode();
        level = 0;
-@@ -409,6 +424,11 @@
+@@ -417,6 +432,11 @@
        empty_ring();
      endfunction
  
@@ -79,9 +79,9 @@ Trigger-polarity revision of the capture engine testbench
      // Rising edge of host_clk, counted from the later reset release, at which command_ready rises
 --- a/tb/capture_engine_tb.sv
 +++ b/tb/capture_engine_tb.sv
-@@ -137,11 +137,15 @@
-     function void capture_edge();
+@@ -183,11 +183,15 @@
        bit expected = 1'b0;
+       bit late = 1'b0;
        capture_cycle++;
 -      trigger_at_edge = pins.trigger_out === 1'b1;
 +      trigger_at_edge = pins.trigger_out === model.trigger_level(1'b1);
@@ -96,7 +96,7 @@ Trigger-polarity revision of the capture engine testbench
          trigger_history = '0;
          trigger_sample_cycles.delete();
          quiet_after_end = 0;
-@@ -160,13 +164,18 @@
+@@ -232,19 +236,24 @@
        end
        trigger_history = {trigger_history[3:0], expected};
  
@@ -106,19 +106,27 @@ Trigger-polarity revision of the capture engine testbench
 +
        // Check trigger_out in every cycle
        if (capture_cycle > 2) begin
--        if (pins.trigger_out !== trigger_history[4])
+         if (late_history[4])
+-          check_late(pins.trigger_out === 1'b1);
+-        else if (pins.trigger_out !== trigger_history[4])
 -          fail($sformatf("trigger_out expected %b seen %b", trigger_history[4], pins.trigger_out));
--        if (pins.trigger_out === 1'b1 && trigger_sample_cycles.size() != 0) begin
-+        if (pins.trigger_out !== model.trigger_level(trigger_history[4]))
+-        if (idle_seen && pins.trigger_out === 1'b1 && !idle_moved) begin
++          check_late(pins.trigger_out === model.trigger_level(1'b1));
++        else if (pins.trigger_out !== model.trigger_level(trigger_history[4]))
 +          fail($sformatf("trigger_out expected %b seen %b", model.trigger_level(trigger_history[4]), pins.trigger_out));
-+        if (pins.trigger_out === model.trigger_level(1'b1) && trigger_sample_cycles.size() != 0) begin
++        if (idle_seen && pins.trigger_out === model.trigger_level(1'b1) && !idle_moved) begin
+           fail("trigger_out after a READ showed the engine idle");
+           idle_moved = 1'b1;
+         end
+-        if (pins.trigger_out === 1'b1 && trigger_history[4] && trigger_sample_cycles.size() != 0) begin
++        if (pins.trigger_out === model.trigger_level(1'b1) && trigger_history[4] && trigger_sample_cycles.size() != 0) begin
            int latency = int'(capture_cycle - trigger_sample_cycles.pop_front());
            trigger_pulses++;
 +          last_pulse_cycle = capture_cycle;
            if (latency < latency_min) latency_min = latency;
            if (latency > latency_max) latency_max = latency;
          end
-@@ -187,6 +196,29 @@
+@@ -266,6 +275,29 @@
        end
      endfunction
  
@@ -148,7 +156,7 @@ Trigger-polarity revision of the capture engine testbench
      // Host side: take commands, check every readout word, choose the stream inputs
  
      logic [31:0] command_queue[$];
-@@ -211,6 +243,32 @@
+@@ -290,6 +322,32 @@
      int arms_acked = 0;
      int arms_refused = 0;
  
@@ -181,7 +189,7 @@ Trigger-polarity revision of the capture engine testbench
      // Status read after a host reset that may have discarded a STOP
      localparam logic [63:0] EITHER_STATUS_REPLY = {4'hf, OP_READ, 56'd0};
      localparam logic [31:0] READ_STATUS = {OP_READ, 12'h001, 16'd0};
-@@ -234,6 +292,19 @@
+@@ -346,6 +404,19 @@
            end else begin
              fail($sformatf("readout word %0d expected an ack or error 3 of ARM, seen %h", words_received, word));
            end
@@ -201,7 +209,7 @@ Trigger-polarity revision of the capture engine testbench
          end else if (expected === EITHER_STATUS_REPLY) begin
            // Go on with the model whose status the design gives
            if (word === model.header(KIND_READ, READ_STATUS, {16'd0, model.status()})) begin
-@@ -271,6 +342,10 @@
+@@ -385,6 +456,10 @@
          if (host_cycle > 3 && (pins.command_ready !== 1'b0 || pins.readout_valid !== 1'b0))
            fail($sformatf("command_ready %b readout_valid %b during a reset", pins.command_ready, pins.readout_valid));
          expected_replies.delete();
@@ -212,7 +220,7 @@ Trigger-polarity revision of the capture engine testbench
          line_words_left = 0;
          ready_before = 1'b0;
          valid_before = 1'b0;
-@@ -281,10 +356,16 @@
+@@ -395,10 +470,16 @@
          // Account for the handshakes of the last rising edge
          if (pins.command_valid && ready_before) begin
            logic [31:0] word = command_queue.pop_front();
@@ -228,8 +236,8 @@ Trigger-polarity revision of the capture engine testbench
 +            if (word[14] != polarity_before) polarity_writes.push_back('{word[14], last_host_rise, 1'b0, 1'b1, 0});
            end else if (unstopped != null && word == READ_STATUS) begin
              expected_replies.push_back(EITHER_STATUS_REPLY);
-           end else begin
-@@ -294,12 +375,26 @@
+           end else if (watching && word[31:28] == OP_READ) begin
+@@ -411,12 +492,26 @@
                stop_taken_cycle = capture_cycle_at_host_rise;
              end
              model.command(word, expected_replies);
@@ -256,7 +264,7 @@ Trigger-polarity revision of the capture engine testbench
          // Check that an offered word waits unchanged
          if (valid_before && !pins.readout_ready && (valid_now !== 1'b1 || data_now !== data_before))
            fail($sformatf("readout word %h withdrawn or changed to %h before it was taken", data_before, data_now));
-@@ -539,11 +634,23 @@
+@@ -656,11 +751,23 @@
      int resets_during_trigger = 0;
  
      function void check_capture_reset();
@@ -282,7 +290,7 @@ Trigger-polarity revision of the capture engine testbench
      task host_reset(int cycles = 6);
        host_reset_active = 1'b1;
        host_cycles(cycles + 1);
-@@ -669,7 +776,7 @@
+@@ -786,7 +893,7 @@
  
      // Workload: a change in every cycle, several triggers, a wrapped ring
  
@@ -291,7 +299,7 @@ Trigger-polarity revision of the capture engine testbench
        longint first_trigger;
        int planted;
        int span;
-@@ -679,8 +786,9 @@
+@@ -796,8 +903,9 @@
        note("configure a trigger on channels 63:56 = a5");
        set_pattern(0, 64'ha5 << 56, 64'hff << 56);
        set_branch(0, 0, 8'h01, 8'h00, control(0, 0, 1));
@@ -302,7 +310,7 @@ Trigger-polarity revision of the capture engine testbench
  
        note("drive a change in every cycle, with triggers once the ring has wrapped");
        current_sample = 64'h0123_4567_89ab_cdef;
-@@ -720,10 +828,15 @@
+@@ -837,10 +945,15 @@
        span = 0;
        for (int i = 1; i < decoded.size(); i++) span += decoded[i].delta;
        rate = span > 0 ? real'(decoded.size() - 1) / real'(span) : 0.0;
@@ -322,8 +330,8 @@ Trigger-polarity revision of the capture engine testbench
        intend(trigger_pulses == 5, "five trigger pulses measured");
      endtask
  
-@@ -1494,6 +1607,241 @@
-              "overflow record decoded");
+@@ -1674,6 +1787,241 @@
+       quiet_at_end = 1'b1;
      endtask
  
 +    // Trigger polarity: resets, read-back, writes as a capture ends
@@ -564,7 +572,7 @@ Trigger-polarity revision of the capture engine testbench
      // Random programs and stimulus against the model
  
      function void random_configuration();
-@@ -1752,6 +2100,9 @@
+@@ -1933,6 +2281,9 @@
  `ifdef CAPTURE_ENGINE_DEEP
          "deep": test_deep();
  `endif
@@ -574,7 +582,7 @@ Trigger-polarity revision of the capture engine testbench
          default: fail({"unknown test ", test_name});
        endcase
        wait_replies();
-@@ -1875,6 +2226,19 @@
+@@ -2056,6 +2407,19 @@
      end
    end
  
