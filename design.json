@@ -68,7 +68,8 @@
       "+test=resets",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=ending"
+      "+test=ending",
+      "+test=cutoff"
     ]
   },
   "spec": "doc/interface.rst",

@@ -109,7 +109,7 @@
            end
 --- a/tb/capture_engine_tb.sv
 +++ b/tb/capture_engine_tb.sv
-@@ -283,6 +283,7 @@
+@@ -284,6 +284,7 @@
      int line_words_left = 0;
      logic [255:0] line_buffer = '0;
      logic [255:0] received_lines[$];
@@ -117,7 +117,7 @@
  
      // ARM words sent while a capture may be ending, answered by an ack or by error 3
      localparam logic [63:0] EITHER_ARM_REPLY = {4'hf, OP_ARM, 56'd0};
-@@ -371,6 +372,7 @@
+@@ -492,6 +493,7 @@
          if (line_words_left == 0) received_lines.push_back(line_buffer);
        end else if (word[63:60] == KIND_LINE) begin
          line_words_left = 4;
@@ -125,7 +125,7 @@
        end
      endfunction
  
-@@ -539,11 +541,22 @@
+@@ -679,11 +681,22 @@
      endtask
  
      task readout();
@@ -148,7 +148,7 @@
        note($sformatf("readout of %0d lines, %0d words in %0d host cycles", received_lines.size(), words_received,
                       last_word_cycle - first_word_cycle + 1));
        // Hold readouts of 100 lines or more to one word per host cycle. The rate is specified but the
-@@ -610,9 +623,18 @@
+@@ -750,9 +763,18 @@
        write_register('h308 + 16 * level, store_control);
      endfunction
  
@@ -169,7 +169,7 @@
      endfunction
  
      // Samples
-@@ -646,6 +668,8 @@
+@@ -786,6 +808,8 @@
  
      task capture_reset(int cycles = 6);
        idle_valid = 1'b0;
@@ -178,8 +178,8 @@
        capture_reset_active = 1'b1;
        capture_cycles(cycles + 1);
        capture_reset_active = 1'b0;
-@@ -1674,6 +1698,254 @@
-       quiet_at_end = 1'b1;
+@@ -2064,6 +2088,254 @@
+       end
      endtask
  
 +    // Derated revision: stripe-disable field, refusals and ends of capture
@@ -433,7 +433,7 @@
      // Random programs and stimulus against the model
  
      function void random_configuration();
-@@ -1899,7 +2171,8 @@
+@@ -2289,7 +2561,8 @@
      endfunction
  
      task watchdog();
@@ -443,7 +443,7 @@
  
        // Allow the derivative's twice as deep ring twice the time
        limit_ns *= real'(ROWS) / 512.0;
-@@ -1933,6 +2206,9 @@
+@@ -2324,6 +2597,9 @@
  `ifdef CAPTURE_ENGINE_DEEP
          "deep": test_deep();
  `endif

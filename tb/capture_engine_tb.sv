@@ -216,6 +216,7 @@ package capture_bench_pkg;
 
         expected = model.step(pins.sample_valid, pins.sample_data);
         if (unstopped != null) void'(unstopped.step(pins.sample_valid, pins.sample_data));
+        if (cut_without != null) void'(cut_without.step(pins.sample_valid, pins.sample_data));
         foreach (late_models[i]) void'(late_models[i].step(pins.sample_valid, pins.sample_data));
         if (was_armed && !model.armed && follow_late) begin
           late_open = 1'b1;
@@ -327,6 +328,124 @@ package capture_bench_pkg;
       end
     endfunction
 
+    // Commands cut off by a host reset. The model carries a command out when its word is taken, and keeps a
+    // copy without it until the first reply after the reset that tells the two apart, the decisive reply.
+    // Commands taken until then go to both, and the reply picks the answers of one.
+    localparam logic [63:0] DECISIVE_REPLY = {4'hd, 60'd0};
+    real host_period = 10.0;
+    capture_model cut_without;
+    logic [63:0] with_replies[$];
+    logic [63:0] without_replies[$];
+    logic [31:0] cut_word = '0;
+    bit cut_waiting = 1'b0;
+    bit cut_offered = 1'b0;
+    bit cut_at_rise = 1'b0;
+    bit cut_fallen = 1'b0;
+    real cut_target = 0.0;
+    real cut_window = 0.0;
+    real cut_offset = 0.0;
+    real cut_delay = 0.0;
+    real cut_phase = 0.0;
+    int cut_edges_waited = 0;
+    int cut_words_before = 0;
+    int cut_words_expected = 0;
+    int cut_words_seen = 0;
+    int cut_outcome = -1;
+    bit deciding = 1'b0;
+    bit undecided = 1'b0;
+    logic [31:0] decisive_word = '0;
+
+    // Time from a rising edge of host_clk to the first rising edge of capture_clk after it
+    function real phase_after(realtime rise);
+      realtime capture_rise = last_capture_rise;
+      while (capture_rise < rise + 0.0005) capture_rise += capture_period;
+      return capture_rise - rise;
+    endfunction
+
+    // Whether a time lies within 2 ps of an edge that repeats with the given period from time zero
+    function bit near_edge(real time_ns, real period);
+      real rest = time_ns - period * $floor(time_ns / period);
+      return rest < 0.002 || period - rest < 0.002;
+    endfunction
+
+    // Queue the word at the first falling edge of host_clk whose next rising edge has the phase asked for,
+    // and move the fall off every clock edge by 3 ps so that the fall and an edge never share a time step
+    function void offer_cut();
+      real phase = phase_after($realtime + host_period / 2.0);
+      real distance = phase > cut_target ? phase - cut_target : cut_target - phase;
+      real high = $floor(capture_period * 500.0) / 1000.0;
+      if (capture_period - distance < distance) distance = capture_period - distance;
+      cut_edges_waited++;
+      if (distance > cut_window / 2.0) begin
+        if (cut_edges_waited > 40) begin
+          fail($sformatf("no rising edge of host_clk with a capture edge %0.2f ns after it", cut_target));
+          cut_waiting = 1'b0;
+        end
+        return;
+      end
+      cut_phase = phase;
+      cut_delay = cut_offset;
+      if (near_edge(cut_delay - phase, capture_period) || near_edge(cut_delay - phase - high, capture_period)
+          || near_edge(cut_delay, host_period / 2.0))
+        cut_delay += 0.003;
+      cut_waiting = 1'b0;
+      cut_offered = 1'b1;
+      cut_at_rise = 1'b1;
+      command_queue.push_back(cut_word);
+    endfunction
+
+    function void cut_taken(logic [31:0] word);
+      cut_offered = 1'b0;
+      if (word[31:28] != OP_READOUT) cut_without = new model;
+      cut_words_before = words_received;
+      model.command(word, expected_replies);
+      cut_words_expected = expected_replies.size();
+    endfunction
+
+    // Called by the module as host_rst_n falls
+    function void cut_fall();
+      if (handshakes_due) take_handshakes();
+      host_reset_active = 1'b1;
+      cut_fallen = 1'b1;
+      cut_words_seen = words_received - cut_words_before;
+    endfunction
+
+    function void decisive_taken(logic [31:0] word);
+      deciding = 1'b0;
+      undecided = 1'b1;
+      with_replies.delete();
+      without_replies.delete();
+      expected_replies.push_back(DECISIVE_REPLY);
+      undecided_taken(word);
+    endfunction
+
+    function void undecided_taken(logic [31:0] word);
+      model.command(word, with_replies);
+      if (cut_without != null) cut_without.command(word, without_replies);
+    endfunction
+
+    // Go on with the model that the decisive reply fits, and expect the rest of its answer
+    function void decide(logic [63:0] word);
+      bit with_fits = with_replies.size() != 0 && word === with_replies[0];
+      bit without_fits = without_replies.size() != 0 && word === without_replies[0];
+      logic [63:0] rest[$];
+      undecided = 1'b0;
+      intend(!(with_fits && without_fits), "decisive reply that tells the outcomes apart");
+      if (without_fits && !with_fits) begin
+        cut_outcome = 0;
+        model = cut_without;
+        for (int i = 1; i < without_replies.size(); i++) rest.push_back(without_replies[i]);
+      end else begin
+        if (!with_fits)
+          fail($sformatf("reply %h is neither %h of the command carried out nor %h of the command discarded", word,
+                         with_replies[0], without_replies.size() != 0 ? without_replies[0] : 64'd0));
+        cut_outcome = with_fits ? 1 : -1;
+        for (int i = 1; i < with_replies.size(); i++) rest.push_back(with_replies[i]);
+      end
+      for (int i = rest.size() - 1; i >= 0; i--) expected_replies.push_front(rest[i]);
+      cut_without = null;
+    endfunction
+
     function void receive(logic [63:0] word);
       words_received++;
       if (words_received == 1) first_word_cycle = host_cycle;
@@ -359,6 +478,8 @@ package capture_bench_pkg;
           unstopped = null;
         end else if (expected === WATCHED_REPLY) begin
           watch(watched_reads.pop_front(), word);
+        end else if (expected === DECISIVE_REPLY) begin
+          decide(word);
         end else if (word !== expected) begin
           fail($sformatf("readout word %0d expected %h seen %h", words_received, expected, word));
         end
@@ -372,6 +493,43 @@ package capture_bench_pkg;
       end else if (word[63:60] == KIND_LINE) begin
         line_words_left = 4;
       end
+    endfunction
+
+    // Account for the handshakes of the last rising edge, at the falling edge after it, or earlier when a
+    // test lets host_rst_n fall between the two
+    bit handshakes_due = 1'b0;
+
+    function void take_handshakes();
+      handshakes_due = 1'b0;
+      if (pins.command_valid && ready_before) begin
+        logic [31:0] word = command_queue.pop_front();
+        if (trace) note($sformatf("command %h taken", word));
+        if (either_arms > 0 && word[31:28] == OP_ARM) begin
+          either_arms--;
+          expected_replies.push_back(EITHER_ARM_REPLY);
+        end else if (unstopped != null && word == READ_STATUS) begin
+          expected_replies.push_back(EITHER_STATUS_REPLY);
+        end else if (watching && word[31:28] == OP_READ) begin
+          expected_replies.push_back(WATCHED_REPLY);
+          watched_reads.push_back(word);
+        end else if (cut_offered && word == cut_word) begin
+          cut_taken(word);
+        end else if (deciding && word == decisive_word) begin
+          decisive_taken(word);
+        end else if (undecided) begin
+          undecided_taken(word);
+        end else begin
+          if (keep_unstopped && word[31:28] == OP_STOP && model.armed) begin
+            unstopped = new model;
+            stop_taken_at = last_host_rise;
+            stop_taken_cycle = capture_cycle_at_host_rise;
+          end
+          model.command(word, expected_replies);
+        end
+        commands_taken++;
+      end
+      if (pins.command_valid && !ready_before) offers_refused++;
+      if (valid_before && pins.readout_ready) receive(data_before);
     endfunction
 
     function void host_edge();
@@ -388,34 +546,11 @@ package capture_bench_pkg;
         line_words_left = 0;
         ready_before = 1'b0;
         valid_before = 1'b0;
+        handshakes_due = 1'b0;
       end else begin
         if (pins.command_ready === 1'bx || pins.readout_valid === 1'bx)
           fail("command_ready or readout_valid unknown");
-
-        // Account for the handshakes of the last rising edge
-        if (pins.command_valid && ready_before) begin
-          logic [31:0] word = command_queue.pop_front();
-          if (trace) note($sformatf("command %h taken", word));
-          if (either_arms > 0 && word[31:28] == OP_ARM) begin
-            either_arms--;
-            expected_replies.push_back(EITHER_ARM_REPLY);
-          end else if (unstopped != null && word == READ_STATUS) begin
-            expected_replies.push_back(EITHER_STATUS_REPLY);
-          end else if (watching && word[31:28] == OP_READ) begin
-            expected_replies.push_back(WATCHED_REPLY);
-            watched_reads.push_back(word);
-          end else begin
-            if (keep_unstopped && word[31:28] == OP_STOP && model.armed) begin
-              unstopped = new model;
-              stop_taken_at = last_host_rise;
-              stop_taken_cycle = capture_cycle_at_host_rise;
-            end
-            model.command(word, expected_replies);
-          end
-          commands_taken++;
-        end
-        if (pins.command_valid && !ready_before) offers_refused++;
-        if (valid_before && pins.readout_ready) receive(data_before);
+        if (handshakes_due) take_handshakes();
 
         // Check that an offered word waits unchanged
         if (valid_before && !pins.readout_ready && (valid_now !== 1'b1 || data_now !== data_before))
@@ -425,6 +560,11 @@ package capture_bench_pkg;
         data_before = data_now;
       end
       if (host_cycle > 3 && pins.scan_out !== 8'd0) fail($sformatf("scan_out %h in functional mode", pins.scan_out));
+
+      // Offer a word that a host reset will cut off at the rising edge that has the phase asked for
+      if (cut_waiting && command_queue.size() == 0 && expected_replies.size() == 0 && ready_now === 1'b1
+          && pins.host_rst_n && pins.capture_rst_n)
+        offer_cut();
 
       // Drive the streams for the next rising edge
       drive_command_valid = command_queue.size() != 0;
@@ -1674,6 +1814,256 @@ package capture_bench_pkg;
       quiet_at_end = 1'b1;
     endtask
 
+    // Commands cut off by a host reset at each time after their word is taken
+
+    // Bounds in capture cycles from the rising edge of host_clk that takes the word to the fall of host_rst_n.
+    // Below the first the command is discarded, and from the second on it is carried out. In between the
+    // outcome turns at a capture edge, and so depends on the phase of the two clocks. A READOUT counts as
+    // carried out only once the last word of its answer (one line here) is taken, which waits for host
+    // cycles, so its bounds cover the capture periods of both grades.
+    localparam real WRITE_DISCARDED_BELOW = 4.0;
+    localparam real WRITE_CARRIED_FROM = 5.0;
+    localparam real ARM_DISCARDED_BELOW = 4.0;
+    localparam real ARM_CARRIED_FROM = 5.0;
+    localparam real STOP_DISCARDED_BELOW = 4.0;
+    localparam real STOP_CARRIED_FROM = 5.0;
+    localparam real READOUT_DISCARDED_BELOW = 20.0;
+    localparam real READOUT_CARRIED_FROM = 24.0;
+    localparam real MEMTEST_DISCARDED_BELOW = 4.0;
+    localparam real MEMTEST_CARRIED_FROM = 5.0;
+
+    localparam int CUT_WRITE_PATTERN = 0;
+    localparam int CUT_WRITE_DEPTH = 1;
+    localparam int CUT_ARM = 2;
+    localparam int CUT_STOP = 3;
+    localparam int CUT_READOUT = 4;
+    localparam int CUT_MEMTEST = 5;
+    localparam int CUT_COMMANDS = 6;
+    localparam int CUT_PHASES = 2;
+    localparam real CUT_STEP_NS = 1.0;
+    localparam real CUT_SPAN_CYCLES = 20.0;
+    localparam real READOUT_SPAN_CYCLES = 32.0;
+    localparam int NOT_RUN = -2;
+    localparam logic [15:0] OLD_PATTERN_WORD = 16'h5a5a;
+    localparam logic [15:0] OLD_DEPTH = 16'h0123;
+    localparam logic [15:0] NEW_DEPTH = 16'h0456;
+
+    string cut_names[CUT_COMMANDS] = '{"WRITE 0x105", "WRITE 0x002", "ARM", "STOP", "READOUT", "MEMTEST"};
+    int cut_table[CUT_COMMANDS][CUT_PHASES][320];
+    real cut_phases_seen[CUT_COMMANDS][CUT_PHASES][320];
+
+    function logic [31:0] cut_command_word(int command);
+      case (command)
+        CUT_WRITE_PATTERN: return {OP_WRITE, 12'h105, 16'hffff};
+        CUT_WRITE_DEPTH: return {OP_WRITE, 12'h002, NEW_DEPTH};
+        CUT_ARM: return {OP_ARM, 28'd0};
+        CUT_STOP: return {OP_STOP, 28'd0};
+        CUT_READOUT: return {OP_READOUT, 28'd0};
+        default: return {OP_MEMTEST, 28'd0};
+      endcase
+    endfunction
+
+    function real discarded_below(int command);
+      case (command)
+        CUT_WRITE_PATTERN, CUT_WRITE_DEPTH: return WRITE_DISCARDED_BELOW;
+        CUT_ARM: return ARM_DISCARDED_BELOW;
+        CUT_STOP: return STOP_DISCARDED_BELOW;
+        CUT_READOUT: return READOUT_DISCARDED_BELOW;
+        default: return MEMTEST_DISCARDED_BELOW;
+      endcase
+    endfunction
+
+    function real carried_from(int command);
+      case (command)
+        CUT_WRITE_PATTERN, CUT_WRITE_DEPTH: return WRITE_CARRIED_FROM;
+        CUT_ARM: return ARM_CARRIED_FROM;
+        CUT_STOP: return STOP_CARRIED_FROM;
+        CUT_READOUT: return READOUT_CARRIED_FROM;
+        default: return MEMTEST_CARRIED_FROM;
+      endcase
+    endfunction
+
+    function logic [63:0] untriggered_change();
+      return changed(current_sample) & ~(64'h1 << 63);
+    endfunction
+
+    // Leave a ring of one line from a capture that triggered, in level 2 with count 0 at one
+    task one_line_capture();
+      arm();
+      drive(1'b1, untriggered_change());
+      drive(1'b1, untriggered_change() | (64'h1 << 63));
+      stop();
+      intend(model.lines_held() == 1 && model.triggered, "one line with the trigger");
+    endtask
+
+    // Bring the engine to the state in which the command shows its effect
+    task cut_prepare(int command);
+      if (command == CUT_STOP) begin
+        if (!model.armed) begin
+          arm();
+          repeat (2) drive(1'b1, untriggered_change());
+        end
+      end else begin
+        if (model.armed) stop();
+        if (command == CUT_WRITE_PATTERN && model.registers['h105] != OLD_PATTERN_WORD)
+          write_register('h105, OLD_PATTERN_WORD);
+        if (command == CUT_WRITE_DEPTH && model.registers['h002] != OLD_DEPTH) write_register('h002, OLD_DEPTH);
+        if (command >= CUT_ARM && (model.lines_held() == 0 || !model.triggered)) one_line_capture();
+      end
+      wait_replies();
+      idle_valid = 1'b0;
+      wait_samples();
+      capture_cycles(4);
+    endtask
+
+    // Send a command whose first reply tells whether the cut command was carried out
+    function void send_decisive(logic [31:0] word);
+      deciding = 1'b1;
+      decisive_word = word;
+      send(word);
+    endfunction
+
+    task cut_trial(int command, int phase_index, int step);
+      real offset = step * CUT_STEP_NS;
+      real cycles = offset / capture_period;
+      int outcome;
+
+      cut_prepare(command);
+      cut_word = cut_command_word(command);
+      cut_target = capture_period * (phase_index + 0.5) / CUT_PHASES;
+      cut_window = host_period - capture_period * $floor(host_period / capture_period);
+      if (capture_period - cut_window < cut_window) cut_window = capture_period - cut_window;
+      cut_window += 0.05;
+      cut_offset = offset;
+      cut_edges_waited = 0;
+      cut_outcome = -1;
+      cut_fallen = 1'b0;
+      cut_waiting = 1'b1;
+      for (int waited = 0; !cut_fallen; waited++) begin
+        next_host();
+        if (waited > 200) begin
+          fail("host reset never fell");
+          finish_run();
+        end
+      end
+
+      // Hold the reset for four host cycles, then read back what the command could change and what it must not.
+      // A STOP ends the capture that a cut ARM may have started, or that a cut STOP left running.
+      host_cycles(3);
+      host_reset_active = 1'b0;
+      case (command)
+        CUT_WRITE_PATTERN: begin
+          send_decisive({OP_READ, 12'h105, 16'd0});
+          read_register('h104);
+          read_register('h106);
+          read_register('h001);
+        end
+        CUT_WRITE_DEPTH: begin
+          send_decisive({OP_READ, 12'h002, 16'd0});
+          read_register('h001);
+        end
+        CUT_ARM, CUT_STOP: begin
+          send_decisive(READ_STATUS);
+          read_register('h282);
+          read_register('h302);
+          send_command(OP_STOP);
+        end
+        CUT_READOUT: read_register('h001);
+        default: begin
+          send_decisive({OP_READOUT, 28'd0});
+          read_register('h001);
+          read_register('h002);
+        end
+      endcase
+      if (command != CUT_WRITE_PATTERN && command != CUT_MEMTEST) send_command(OP_READOUT);
+      wait_replies(3000);
+
+      // Judge the outcome. A READOUT is carried out only when its whole answer was taken before the fall.
+      if (command == CUT_READOUT) outcome = cut_words_seen == cut_words_expected;
+      else outcome = cut_outcome;
+      if (outcome < 0) fail($sformatf("%s cut off with no outcome", cut_names[command]));
+      if (outcome == 0 && cut_words_seen != 0 && command != CUT_READOUT)
+        fail($sformatf("%s answered before the reset, then found discarded", cut_names[command]));
+      if (outcome == 1 && cycles < discarded_below(command))
+        fail($sformatf("%s carried out by a host reset %0.2f capture cycles after its word", cut_names[command], cycles));
+      if (outcome == 0 && cycles >= carried_from(command))
+        fail($sformatf("%s discarded by a host reset %0.2f capture cycles after its word", cut_names[command], cycles));
+      cut_table[command][phase_index][step] = outcome;
+      cut_phases_seen[command][phase_index][step] = cut_phase;
+    endtask
+
+    // Print one row of outcomes for each phase, one column for each step of the offset
+    function void report_cut(int command, int steps);
+      string ruler = "";
+      note($sformatf("%s cut off by a host reset: one column for each %0.1f ns from the rising edge that takes the word to the fall, . discarded, # carried out",
+                     cut_names[command], CUT_STEP_NS));
+      for (int step = 0; step < steps; step++) ruler = {ruler, " "};
+      for (int cycle = 0; cycle <= int'(READOUT_SPAN_CYCLES); cycle += 2) begin
+        int column = int'($ceil(cycle * capture_period / CUT_STEP_NS));
+        string label = $sformatf("%0d", cycle);
+        for (int i = 0; i < label.len() && column + i < steps; i++) ruler.putc(column + i, label.getc(i));
+      end
+      note($sformatf("  capture cycles       %s", ruler));
+      for (int phase = 0; phase < CUT_PHASES; phase++) begin
+        string row = "";
+        real low = 1000.0;
+        real high = -1.0;
+        real last_discarded = -1.0;
+        real first_carried = 1000.0;
+        for (int step = 0; step < steps; step++) begin
+          int outcome = cut_table[command][phase][step];
+          real cycles = step * CUT_STEP_NS / capture_period;
+          row = {row, outcome == 1 ? "#" : outcome == 0 ? "." : outcome == NOT_RUN ? " " : "x"};
+          if (outcome == NOT_RUN) continue;
+          if (cut_phases_seen[command][phase][step] < low) low = cut_phases_seen[command][phase][step];
+          if (cut_phases_seen[command][phase][step] > high) high = cut_phases_seen[command][phase][step];
+          if (outcome == 0 && cycles > last_discarded) last_discarded = cycles;
+          if (outcome == 1 && cycles < first_carried) first_carried = cycles;
+        end
+        note($sformatf("  phase %0.2f-%0.2f ns  %s", low, high, row));
+        note($sformatf("  phase %0d: first carried out at %0.2f, last discarded at %0.2f capture cycles",
+                       phase, first_carried, last_discarded));
+      end
+    endfunction
+
+    // Sweep a READOUT further, because the end of its answer waits for host cycles
+    function int cut_steps(int command);
+      real span = command == CUT_READOUT ? READOUT_SPAN_CYCLES : CUT_SPAN_CYCLES;
+      return int'($floor(span * capture_period / CUT_STEP_NS)) + 1;
+    endfunction
+
+    task test_cutoff();
+      int stride = int'($floor(capture_period / 2.0 / CUT_STEP_NS));
+
+      note("configure a trigger on channel 63, level 2 and a count after it");
+      write_register('h104, 16'h0f0f);
+      write_register('h105, OLD_PATTERN_WORD);
+      write_register('h106, 16'ha5a5);
+      set_pattern(1, 64'h1 << 63, 64'h1 << 63);
+      set_limit(0, 1000);
+      set_branch(0, 0, 8'h02, 8'h00, control(0, 2, 1, 8'h01));
+      write_register('h002, OLD_DEPTH);
+      current_sample = 64'h0;
+
+      // Step by about half a capture cycle, and by single steps between two outcomes that differ
+      for (int command = 0; command < CUT_COMMANDS; command++) begin
+        int steps = cut_steps(command);
+        note($sformatf("%s cut off at up to %0d offsets and %0d phases", cut_names[command], steps, CUT_PHASES));
+        for (int phase = 0; phase < CUT_PHASES; phase++) begin
+          int coarse[$];
+          for (int step = 0; step < steps; step++) cut_table[command][phase][step] = NOT_RUN;
+          for (int step = 0; step < steps; step += stride) coarse.push_back(step);
+          if (coarse[coarse.size() - 1] != steps - 1) coarse.push_back(steps - 1);
+          foreach (coarse[i]) cut_trial(command, phase, coarse[i]);
+          for (int i = 1; i < coarse.size(); i++)
+            if (cut_table[command][phase][coarse[i - 1]] != cut_table[command][phase][coarse[i]]
+                || cut_table[command][phase][coarse[i]] < 0)
+              for (int step = coarse[i - 1] + 1; step < coarse[i]; step++) cut_trial(command, phase, step);
+        end
+        report_cut(command, steps);
+      end
+    endtask
+
     // Random programs and stimulus against the model
 
     function void random_configuration();
@@ -1930,6 +2320,7 @@ package capture_bench_pkg;
         "overflow": test_overflow();
         "random": test_random();
         "ending": test_ending();
+        "cutoff": test_cutoff();
 `ifdef CAPTURE_ENGINE_DEEP
         "deep": test_deep();
 `endif
@@ -2040,10 +2431,24 @@ module capture_engine_tb;
   always @(posedge pins.host_clk) begin
     if (bench != null) begin
       bench.last_host_rise = $realtime;
+      bench.handshakes_due = 1'b1;
       bench.capture_cycle_at_host_rise = bench.capture_cycle;
       if (bench.release_host_now()) begin
         #0.1;
         pins.host_rst_n = 1'b1;
+      end
+    end
+  end
+
+  // Let host_rst_n fall a set time after the rising edge of host_clk at which a test's command word is taken
+  initial begin
+    forever begin
+      @(posedge pins.host_clk);
+      if (bench != null && bench.cut_at_rise) begin
+        bench.cut_at_rise = 1'b0;
+        #(bench.cut_delay);
+        bench.cut_fall();
+        pins.host_rst_n = 1'b0;
       end
     end
   end

@@ -96,7 +96,7 @@ Trigger-polarity revision of the capture engine testbench
          trigger_history = '0;
          trigger_sample_cycles.delete();
          quiet_after_end = 0;
-@@ -232,19 +236,24 @@
+@@ -233,19 +237,24 @@
        end
        trigger_history = {trigger_history[3:0], expected};
  
@@ -126,7 +126,7 @@ Trigger-polarity revision of the capture engine testbench
            if (latency < latency_min) latency_min = latency;
            if (latency > latency_max) latency_max = latency;
          end
-@@ -266,6 +275,29 @@
+@@ -267,6 +276,29 @@
        end
      endfunction
  
@@ -156,7 +156,7 @@ Trigger-polarity revision of the capture engine testbench
      // Host side: take commands, check every readout word, choose the stream inputs
  
      logic [31:0] command_queue[$];
-@@ -290,6 +322,32 @@
+@@ -291,6 +323,32 @@
      int arms_acked = 0;
      int arms_refused = 0;
  
@@ -189,7 +189,7 @@ Trigger-polarity revision of the capture engine testbench
      // Status read after a host reset that may have discarded a STOP
      localparam logic [63:0] EITHER_STATUS_REPLY = {4'hf, OP_READ, 56'd0};
      localparam logic [31:0] READ_STATUS = {OP_READ, 12'h001, 16'd0};
-@@ -346,6 +404,19 @@
+@@ -465,6 +523,19 @@
            end else begin
              fail($sformatf("readout word %0d expected an ack or error 3 of ARM, seen %h", words_received, word));
            end
@@ -209,7 +209,34 @@ Trigger-polarity revision of the capture engine testbench
          end else if (expected === EITHER_STATUS_REPLY) begin
            // Go on with the model whose status the design gives
            if (word === model.header(KIND_READ, READ_STATUS, {16'd0, model.status()})) begin
-@@ -385,6 +456,10 @@
+@@ -503,10 +574,16 @@
+       handshakes_due = 1'b0;
+       if (pins.command_valid && ready_before) begin
+         logic [31:0] word = command_queue.pop_front();
++        bit polarity_before = polarity_writes.size() != 0 ? polarity_writes[$].value : model.pin_polarity;
++        bit idle_before = expected_replies.size() == 0;
+         if (trace) note($sformatf("command %h taken", word));
+         if (either_arms > 0 && word[31:28] == OP_ARM) begin
+           either_arms--;
+           expected_replies.push_back(EITHER_ARM_REPLY);
++        end else if (either_writes > 0 && word[31:16] == {OP_WRITE, 12'h002}) begin
++          either_writes--;
++          expected_replies.push_back({EITHER_WRITE_TAG, 28'd0, word[15:0]});
++          if (word[14] != polarity_before) polarity_writes.push_back('{word[14], last_host_rise, 1'b0, 1'b1, 0});
+         end else if (unstopped != null && word == READ_STATUS) begin
+           expected_replies.push_back(EITHER_STATUS_REPLY);
+         end else if (watching && word[31:28] == OP_READ) begin
+@@ -525,6 +602,9 @@
+             stop_taken_cycle = capture_cycle_at_host_rise;
+           end
+           model.command(word, expected_replies);
++          if (model.trigger_polarity() != polarity_before)
++            polarity_writes.push_back('{model.trigger_polarity(), last_host_rise, idle_before, 1'b0,
++                                        words_received + expected_replies.size()});
+         end
+         commands_taken++;
+       end
+@@ -543,6 +623,10 @@
          if (host_cycle > 3 && (pins.command_ready !== 1'b0 || pins.readout_valid !== 1'b0))
            fail($sformatf("command_ready %b readout_valid %b during a reset", pins.command_ready, pins.readout_valid));
          expected_replies.delete();
@@ -220,35 +247,9 @@ Trigger-polarity revision of the capture engine testbench
          line_words_left = 0;
          ready_before = 1'b0;
          valid_before = 1'b0;
-@@ -395,10 +470,16 @@
-         // Account for the handshakes of the last rising edge
-         if (pins.command_valid && ready_before) begin
-           logic [31:0] word = command_queue.pop_front();
-+          bit polarity_before = polarity_writes.size() != 0 ? polarity_writes[$].value : model.pin_polarity;
-+          bit idle_before = expected_replies.size() == 0;
-           if (trace) note($sformatf("command %h taken", word));
-           if (either_arms > 0 && word[31:28] == OP_ARM) begin
-             either_arms--;
-             expected_replies.push_back(EITHER_ARM_REPLY);
-+          end else if (either_writes > 0 && word[31:16] == {OP_WRITE, 12'h002}) begin
-+            either_writes--;
-+            expected_replies.push_back({EITHER_WRITE_TAG, 28'd0, word[15:0]});
-+            if (word[14] != polarity_before) polarity_writes.push_back('{word[14], last_host_rise, 1'b0, 1'b1, 0});
-           end else if (unstopped != null && word == READ_STATUS) begin
-             expected_replies.push_back(EITHER_STATUS_REPLY);
-           end else if (watching && word[31:28] == OP_READ) begin
-@@ -411,12 +492,26 @@
-               stop_taken_cycle = capture_cycle_at_host_rise;
-             end
-             model.command(word, expected_replies);
-+            if (model.trigger_polarity() != polarity_before)
-+              polarity_writes.push_back('{model.trigger_polarity(), last_host_rise, idle_before, 1'b0,
-+                                          words_received + expected_replies.size()});
-           end
-           commands_taken++;
-         end
-         if (pins.command_valid && !ready_before) offers_refused++;
-         if (valid_before && pins.readout_ready) receive(data_before);
+@@ -552,6 +636,17 @@
+           fail("command_ready or readout_valid unknown");
+         if (handshakes_due) take_handshakes();
  
 +        // Check that the ack of a polarity write appears only once trigger_out has its new level
 +        if (valid_now === 1'b1 && polarity_writes.size() != 0) begin
@@ -264,7 +265,7 @@ Trigger-polarity revision of the capture engine testbench
          // Check that an offered word waits unchanged
          if (valid_before && !pins.readout_ready && (valid_now !== 1'b1 || data_now !== data_before))
            fail($sformatf("readout word %h withdrawn or changed to %h before it was taken", data_before, data_now));
-@@ -656,11 +751,23 @@
+@@ -796,11 +891,23 @@
      int resets_during_trigger = 0;
  
      function void check_capture_reset();
@@ -290,7 +291,7 @@ Trigger-polarity revision of the capture engine testbench
      task host_reset(int cycles = 6);
        host_reset_active = 1'b1;
        host_cycles(cycles + 1);
-@@ -786,7 +893,7 @@
+@@ -926,7 +1033,7 @@
  
      // Workload: a change in every cycle, several triggers, a wrapped ring
  
@@ -299,7 +300,7 @@ Trigger-polarity revision of the capture engine testbench
        longint first_trigger;
        int planted;
        int span;
-@@ -796,8 +903,9 @@
+@@ -936,8 +1043,9 @@
        note("configure a trigger on channels 63:56 = a5");
        set_pattern(0, 64'ha5 << 56, 64'hff << 56);
        set_branch(0, 0, 8'h01, 8'h00, control(0, 0, 1));
@@ -310,7 +311,7 @@ Trigger-polarity revision of the capture engine testbench
  
        note("drive a change in every cycle, with triggers once the ring has wrapped");
        current_sample = 64'h0123_4567_89ab_cdef;
-@@ -837,10 +945,15 @@
+@@ -977,10 +1085,15 @@
        span = 0;
        for (int i = 1; i < decoded.size(); i++) span += decoded[i].delta;
        rate = span > 0 ? real'(decoded.size() - 1) / real'(span) : 0.0;
@@ -330,8 +331,8 @@ Trigger-polarity revision of the capture engine testbench
        intend(trigger_pulses == 5, "five trigger pulses measured");
      endtask
  
-@@ -1674,6 +1787,241 @@
-       quiet_at_end = 1'b1;
+@@ -2064,6 +2177,241 @@
+       end
      endtask
  
 +    // Trigger polarity: resets, read-back, writes as a capture ends
@@ -572,7 +573,7 @@ Trigger-polarity revision of the capture engine testbench
      // Random programs and stimulus against the model
  
      function void random_configuration();
-@@ -1933,6 +2281,9 @@
+@@ -2324,6 +2672,9 @@
  `ifdef CAPTURE_ENGINE_DEEP
          "deep": test_deep();
  `endif
@@ -582,7 +583,7 @@ Trigger-polarity revision of the capture engine testbench
          default: fail({"unknown test ", test_name});
        endcase
        wait_replies();
-@@ -2056,6 +2407,19 @@
+@@ -2461,6 +2812,19 @@
      end
    end
  
