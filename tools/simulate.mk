@@ -18,3 +18,7 @@ simulate_gates = $(SIM) sim -nospecify -DFUNCTIONAL $(addprefix -D,$(SIM_DEFINES
 
 # Run a testbench on the RTL with the same models: $(call simulate_rtl,sources,top,options)
 simulate_rtl = $(SIM) sim -nospecify -DFUNCTIONAL $(addprefix -D,$(SIM_DEFINES)) $(GATE_MODELS) $(1) --top $(2) $(3)
+
+# Run a testbench on a netlist on one thread: $(call simulate_gates_single,sources,top,options)
+# The simulator builds its model beside the run, so one run still takes up to two cores.
+simulate_gates_single = $(call simulate_gates,$(1),$(2),--threads 1 --build-threads 1 $(3))
