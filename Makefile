@@ -281,6 +281,7 @@ include eco/eco.mk
 include eco/polarity/layout.mk
 include eco/polarity/polarity.mk
 include tests/polarity_reset.mk
+include tests/reset_crossing.mk
 include views/views.mk
 include runs/reports.mk
 include runs/power.mk
