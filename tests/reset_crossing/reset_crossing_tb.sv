@@ -97,7 +97,7 @@ module reset_crossing_tb;
         setup_address = {};
         setup_data = {};
 
-        // Pattern 0 and its neighbours, each with a level that no cut write can give
+        // Give pattern 0 and its neighbours levels that differ from each other and from the write
         if (test_case != "polarity") begin
             for (int word = 0; word < 12; word++) begin
                 setup_address.push_back(12'h100 + 12'(word));
@@ -126,7 +126,7 @@ module reset_crossing_tb;
             default: $fatal(1, "reset-crossing: no case %s", test_case);
         endcase
 
-        // The polarity write with bit 14 clear shows where the load is cut, the one with it set is judged
+        // Find the boundary with bit 14 clear, because a write that keeps the bit leaves no trace
         calibration_word = test_case == "polarity" ? command(WRITE, 12'h002, 16'h02aa) : case_word;
     endtask
 
@@ -165,7 +165,7 @@ module reset_crossing_tb;
         if (watching_trigger && trigger_out !== 1'b1) fault($sformatf("trigger_out is %b where bit 14 holds it high", trigger_out));
 
     // Offer a command word and wait until it is taken
-    task automatic send(logic [31:0] word, output longint taken_ps);
+    task automatic send(logic [31:0] word);
         automatic int waited = 0;
         @(negedge host_clk);
         command_data = word;
@@ -174,16 +174,10 @@ module reset_crossing_tb;
             @(posedge host_clk);
             waited++;
         end while (command_ready !== 1'b1 && waited < COMMAND_WAIT);
-        taken_ps = now_ps();
         if (command_ready !== 1'b1) fault($sformatf("command %h not taken in %0d host cycles", word, COMMAND_WAIT));
         @(negedge host_clk);
         command_valid = 1'b0;
         command_data = '0;
-    endtask
-
-    task automatic send_word(logic [31:0] word);
-        longint taken_ps;
-        send(word, taken_ps);
     endtask
 
     // Walk the packets from a reply index, and tell whether a readout end has arrived
@@ -237,14 +231,14 @@ module reset_crossing_tb;
     // Write the setup, and for a capture case arm, record a few lines and stop
     task automatic set_up();
         automatic int first = replies.size();
-        foreach (setup_address[index]) send_word(command(WRITE, setup_address[index], setup_data[index]));
+        foreach (setup_address[index]) send(command(WRITE, setup_address[index], setup_data[index]));
         wait_replies(first + setup_address.size());
         for (int index = first; index < replies.size(); index++)
             if (replies[index][63:60] !== KIND_ACK) fault($sformatf("setup write answered with %h", replies[index]));
         if (!capture_first) return;
 
         first = replies.size();
-        send_word(command(ARM));
+        send(command(ARM));
         wait_replies(first + 1);
         if (replies[first][63:56] !== {KIND_ACK, ARM}) fault($sformatf("ARM answered with %h", replies[first]));
 
@@ -260,7 +254,7 @@ module reset_crossing_tb;
         if (!stop_first) return;
 
         first = replies.size();
-        send_word(command(STOP));
+        send(command(STOP));
         wait_replies(first + 1);
         if (replies[first][63:56] !== {KIND_ACK, STOP}) fault($sformatf("STOP answered with %h", replies[first]));
     endtask
@@ -268,16 +262,16 @@ module reset_crossing_tb;
     // Read back everything that the cut command could have touched
     task automatic read_back(int first);
         if (test_case == "polarity") begin
-            send_word(command(READ, 12'h002));
-            send_word(command(READ, 12'h001));
+            send(command(READ, 12'h002));
+            send(command(READ, 12'h001));
             wait_replies(first + 2);
             return;
         end
-        send_word(command(READ, 12'h001));
-        send_word(command(STOP));
-        send_word(command(READ, 12'h001));
-        foreach (setup_address[index]) send_word(command(READ, setup_address[index]));
-        send_word(command(READOUT));
+        send(command(READ, 12'h001));
+        send(command(STOP));
+        send(command(READ, 12'h001));
+        foreach (setup_address[index]) send(command(READ, setup_address[index]));
+        send(command(READOUT));
         wait_readout(first);
     endtask
 
@@ -340,7 +334,7 @@ module reset_crossing_tb;
             end
         join_none
 
-        // Drive the reset to X across the capture edge, then low
+        // Drive the reset low at the capture edge, unknown across the edge first when asked
         edge_ps = capture_edge_after(taken_ps, edge_index);
         if (edge_ps - WINDOW_PS <= now_ps()) begin
             fault($sformatf("capture edge %0d after the command has passed", edge_index));
@@ -461,10 +455,25 @@ module reset_crossing_tb;
         end
     endtask
 
+    // Cut the case's command with an unknown reset across one capture edge, and judge the outcome
+    task automatic cut_command(int edge_index, int seed, logic [63:0] discarded[$], logic [63:0] carried[$]);
+        logic [63:0] trial[$];
+        run_trial(case_word, edge_index, 1'b1, seed, trial);
+        if (!same(trial, discarded) && !same(trial, carried)) begin
+            fault($sformatf("the outcome matches neither outcome of a clean reset: %s", outcome(trial)));
+            show_difference(trial, discarded, carried);
+        end
+        $display("reset-crossing: seed %0d, reset unknown across capture edge %0d: %s, %0d flops and %0d latches resolved, %s",
+                 seed, edge_index, outcome(trial), resolved_flops, resolved_latches,
+                 trial_faults > 0 ? $sformatf("%0d faults", trial_faults) : test_case == "polarity" ? "bit 14 kept" :
+                 same(trial, discarded) ? "discarded" : "carried out");
+    endtask
+
     // Trials
     int seeds;
     int first_seed;
     int failed_seeds;
+    int failed_edges;
 
     initial begin
         logic [63:0] discarded[$];
@@ -473,10 +482,11 @@ module reset_crossing_tb;
         int low_edge;
         int high_edge;
         int middle;
+        int calibration_faults;
 
         $timeformat(-9, 3, " ns", 0);
         choose_case();
-        if (!$value$plusargs("seeds=%d", seeds)) seeds = 8;
+        if (!$value$plusargs("seeds=%d", seeds)) seeds = 16;
         if (!$value$plusargs("first_seed=%d", first_seed)) first_seed = 1;
         $display("reset-crossing: case %s, %s crossing, %0d seeds from %0d, %0d flops and %0d clock gate latches",
                  test_case, host_crossing ? "host reset" : "capture reset", seeds, first_seed,
@@ -488,19 +498,22 @@ module reset_crossing_tb;
         run_trial(calibration_word, low_edge, 1'b0, 0, discarded);
         check_clean(discarded, 1'b0);
         $display("reset-crossing: clean reset before capture edge %0d: %s", low_edge, outcome(discarded));
+        calibration_faults = trial_faults;
         run_trial(calibration_word, high_edge, 1'b0, 0, carried);
         check_clean(carried, 1'b1);
         $display("reset-crossing: clean reset before capture edge %0d: %s", high_edge, outcome(carried));
         if (same(discarded, carried)) fault("the command is carried out whichever edge the reset precedes");
-        while (trial_faults == 0 && high_edge - low_edge > 1) begin
+        calibration_faults += trial_faults;
+        while (calibration_faults == 0 && high_edge - low_edge > 1) begin
             middle = (low_edge + high_edge) / 2;
             run_trial(calibration_word, middle, 1'b0, 0, trial);
             $display("reset-crossing: clean reset before capture edge %0d: %s", middle, outcome(trial));
             if (same(trial, discarded)) low_edge = middle;
             else if (same(trial, carried)) high_edge = middle;
             else fault("a clean reset carried the command out in part");
+            calibration_faults += trial_faults;
         end
-        if (trial_faults > 0) begin
+        if (calibration_faults > 0) begin
             $display("reset-crossing: FAIL, the clean resets give no boundary to test at");
             $error("reset-crossing: FAIL");
             $finish;
@@ -517,20 +530,22 @@ module reset_crossing_tb;
         end
         failed_seeds = 0;
         for (int seed = first_seed; seed < first_seed + seeds; seed++) begin
-            run_trial(case_word, low_edge, 1'b1, seed, trial);
-            if (!same(trial, discarded) && !same(trial, carried)) begin
-                fault($sformatf("the outcome matches neither outcome of a clean reset: %s", outcome(trial)));
-                show_difference(trial, discarded, carried);
-            end
-            $display("reset-crossing: seed %0d, reset unknown across capture edge %0d: %s, %0d flops and %0d latches resolved, %s",
-                     seed, low_edge, outcome(trial), resolved_flops, resolved_latches,
-                     trial_faults > 0 ? $sformatf("%0d faults", trial_faults) : test_case == "polarity" ? "bit 14 kept" :
-                     same(trial, discarded) ? "discarded" : "carried out");
+            cut_command(low_edge, seed, discarded, carried);
             if (trial_faults > 0) failed_seeds++;
         end
 
-        $display("reset-crossing: %s, %0d of %0d seeds failed", test_case, failed_seeds, seeds);
-        if (failed_seeds == 0) $display("reset-crossing: PASS");
+        // Cross it once at every other edge up to two past the boundary, where the outcome is settled
+        // but other crossings may be hit
+        failed_edges = 0;
+        for (int edge_index = FIRST_EDGE; edge_index <= high_edge + 2; edge_index++) begin
+            if (edge_index == low_edge) continue;
+            cut_command(edge_index, first_seed + seeds + edge_index, discarded, carried);
+            if (trial_faults > 0) failed_edges++;
+        end
+
+        $display("reset-crossing: %s, %0d of %0d seeds failed at capture edge %0d, %0d of %0d other edges failed",
+                 test_case, failed_seeds, seeds, low_edge, failed_edges, high_edge + 2 - FIRST_EDGE);
+        if (failed_seeds == 0 && failed_edges == 0) $display("reset-crossing: PASS");
         else $error("reset-crossing: FAIL");
         $finish;
     end

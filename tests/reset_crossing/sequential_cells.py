@@ -11,8 +11,8 @@ PRIMITIVE_CALL = re.compile(r"^\s*(\w+)\s*(\w+\s*)?\(([^)]*)\)\s*;", re.M)
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", re.M)
 
 
+# Map every sequential cell of the models to the nets of its state table
 def read_cells(model_files):
-    """Map every sequential cell of the models to the nets of its state table."""
     text = ""
     for name in model_files:
         with open(name, errors="replace") as handle:
