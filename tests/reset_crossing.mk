@@ -13,7 +13,7 @@ POLARITY_CROSSING_RUNS = polarity:$(POLARITY_NETLIST):polarity
 # Bad cases, each a patch on a copy of rtl/ and the run that must fail on it
 RESET_CROSSING_BAD_PATCH = tests/cases/reset_crossing_async_stage.patch
 RESET_CROSSING_BAD_RUN = async_stage:$(RESET_CROSSING_DIR)/async_stage/synth/synth.v:pattern_write
-POLARITY_CROSSING_BAD_PATCH = tests/cases/polarity_load_unsynchronized.patch
+POLARITY_CROSSING_BAD_PATCH = tests/cases/polarity_load_capture_reset.patch
 POLARITY_CROSSING_BAD_RUN = polarity_load:$(RESET_CROSSING_DIR)/polarity_load/synth/synth.v:polarity
 
 .PHONY: reset-crossing polarity-reset-crossing reset-crossing-bad polarity-reset-crossing-bad
@@ -32,13 +32,11 @@ for entry in $(1); do \
     python3 $(RESET_CROSSING_CELLS) $$netlist -o $(2)/$${name}_cells.sv --models $(GATE_MODELS) || exit 1; \
     start=$$SECONDS; \
     if $(call simulate_gates_single,$$netlist $(2)/$${name}_cells.sv $(RESET_CROSSING_BENCH),reset_crossing_tb,+case=$$bench_case +seeds=$(RESET_CROSSING_SEEDS)) \
-            > $$log 2>&1 && grep -qx 'reset-crossing: PASS' $$log; then \
+            2>&1 | tee $$log && grep -qx 'reset-crossing: PASS' $$log; then \
         echo "reset-crossing: $$name passed in $$((SECONDS - start)) s"; \
     else \
-        grep -E '^reset-crossing: (FAULT|FAIL|seed .* faults)' $$log | head -n 12 || tail -n 5 $$log; \
         echo "reset-crossing: $$name FAILED in $$((SECONDS - start)) s, see $$log"; status=1; \
     fi; \
-    grep -E '^reset-crossing: [a-z_]+, [0-9]+ of [0-9]+ seeds failed' $$log || true; \
 done; \
 exit $$status
 endef
