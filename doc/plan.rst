@@ -24,9 +24,18 @@ host_clk     ``host_clk``     10.0 ns   host side of both stream FIFOs
 The two clocks are asynchronous. They meet only in the two stream FIFOs and in
 the reset synchronizers. Each domain has its own reset port, asserted
 asynchronously and released through a reset synchronizer in its own domain.
-Both FIFOs, the command decoder and the readout engine sit on a stream reset,
-which is asserted while either reset port is low, so that no FIFO pointer is
-left half reset and a host reset returns the capture-side stream logic to idle.
+Both FIFOs, the command decoder, the configuration stage, the memory test and
+the readout engine sit on a stream reset, which is asserted while either reset
+port is low, so that no FIFO pointer is left half reset and a host reset
+returns the stream logic to idle. The host side clears at once, so
+``command_ready`` and ``readout_valid`` fall with the port. The capture side is
+reset synchronously, from a synchronizer stage without a clear, at the second
+capture edge after the port falls (the third where the fall comes within a
+setup time of an edge), because the units that take the staged bus, the
+memory test's requests and the readout's pointer moves are not cleared by a
+host reset and must never see those signals cleared between two edges. It is
+released at the second capture edge after the port rises.
+Synchronizer stages on that side run without reset.
 
 =====  =================  ==========================  ================
 Mode   Clocks             ``scan_en``, ``test_mode``  Use

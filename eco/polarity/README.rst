@@ -10,8 +10,8 @@ revision".
 As for the derated revision, ``rtl/`` is never edited. The change is kept as
 a unified diff, ``rtl.patch``, which is applied to a copy of the RTL and then
 made on the routed base layout with spare cells and metal alone. It adds the
-bit's flop with a data stage, two reset stages, two ORs and an XOR, and
-renames no register of the base.
+bit's flop with a data stage and a strobe stage, two reset stages, two ORs
+and an XOR, and renames no register of the base.
 
 Changes
 -------
@@ -19,10 +19,10 @@ Changes
 =====================  ===========================================================
 Module                 Change
 =====================  ===========================================================
-``ring_controller``    registers bit 14 of a write of 0x002 with its strobe
-                       (``polarity_data``), holds the bit in a new flop,
-                       ``trigger_polarity``, with its own reset and the
-                       registered write strobe (``config_write``) as enable, and
+``ring_controller``    registers bit 14 of a write of 0x002 (``polarity_data``)
+                       and its strobe (``polarity_write``), holds the bit in a
+                       new flop, ``trigger_polarity``, with ``polarity_write``
+                       as enable, all three on the bit's own reset, and
                        returns it in bit 14 of a read of 0x002
 ``capture_engine``     resets two capture-domain stages
                        (``polarity_reset_first``, ``polarity_reset_second``)
@@ -36,15 +36,17 @@ Module                 Change
 
 A few details are not obvious from the specification:
 
-- The new flop is not placed behind the clock gate of the configuration
+- The new flops are not placed behind the clock gate of the configuration
   register. That gate is held open during a capture reset, and a flop behind
   it that the capture reset does not clear would load in every cycle of the
-  reset. The flop therefore runs on the free-running capture clock with the
-  registered write strobe of 0x002 as its enable, which the capture reset
-  clears. Its data comes from ``polarity_data``, which registers bit 14 with
-  the same strobe, because the configuration bus of release 2.0 moves as one
-  word and a register loads the data that travelled with its own strobe. The
-  bit therefore loads at the edge at which ``post_depth`` loads.
+  reset. The bit therefore runs on the free-running capture clock with its
+  own registered write strobe as enable, and its data comes from
+  ``polarity_data``, which registers bit 14 with the same strobe, so the bit
+  loads at the edge at which ``post_depth`` loads. The strobe and the data
+  take the staged bus, which a capture reset clears only at a capture edge,
+  and sit on the bit's reset. ``config_write`` and ``config_data`` would not
+  do, because a capture reset clears them at once, and a bit loading from
+  them while they clear could take a wrong level or go metastable.
 - The bit is reset by the overlap of the two reset ports, not by the resets
   that each domain sees. A capture reset stays asserted inside the block
   until the second capture edge after ``capture_rst_n`` rises, so in release
