@@ -188,6 +188,85 @@ for {set round 1} {$round <= 3} {incr round} {
   puts [format "route: repair round %d routed %d nets again in %d s, %d violations, setup %.3f ns, hold %.3f ns" \
       $round $touched [expr {[clock seconds] - $start}] $violations [sta::worst_slack -max] [sta::worst_slack -min]]
 }
+# Name the nets whose pins miss the slew limit
+proc slew_violator_nets {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s.*VIOLATED} $line - pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      error "route: slew violator $pin_name is no pin"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      lappend nets [get_full_name $net]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# Buffer each given net beside its driver
+# A detour of the global routes can leave a small gate driving a wire a millimetre longer than
+# placement saw. A strong buffer beside the driver takes the wire, which mends the slew without the
+# broad repair that moved setup at this stage.
+proc buffer_nets_at_driver {nets buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach net_name $nets {
+    set driver ""
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "route: net $net_name has no driving cell"
+    }
+    lassign [$driver getAvgXY] - x y
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets $net_name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name slew_buffer
+    puts "route: buffered $net_name after [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  }
+}
+
+# Buffer the nets that the routed wires took past the slew limit, and route them again
+set slew_nets [slew_violator_nets]
+if {[llength $slew_nets]} {
+  set start [clock seconds]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  global_route -start_incremental
+  buffer_nets_at_driver $slew_nets sg13g2_buf_8
+  adopt_region_cells route
+  detailed_placement
+  check_placement -verbose
+  set touched 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  set violations [detailed_route_num_drvs]
+  global_connect
+  check_supplies route
+  extract_corner_wires $build/route.spef
+  puts [format "route: %d nets buffered for slew, %d nets routed again in %d s, %d violations, setup %.3f ns, hold %.3f ns" \
+      [llength $slew_nets] $touched [expr {[clock seconds] - $start}] $violations [sta::worst_slack -max] \
+      [sta::worst_slack -min]]
+}
+
 report_stage_timing route "Routed timing, slow and fast corners, extracted wires" $build/route_timing.txt
 
 # Report the clock trees
