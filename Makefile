@@ -223,7 +223,7 @@ endif
 # The derivative's checks in CI, as make deep-ci-level
 ci-level: bench synth place equiv early check-floorplan scan-sim xcheck clock-gate-checks sram-model-compare sram-model-compare-bad
 
-ci: bench command-order-bad clock-gate-checks clock-gate-checks-bad synth place equiv early check-floorplan check-floorplan-bad scan-sim xcheck spare-reach spare-reach-bad polarity-bench polarity-reset-bench polarity-reset-bench-bad deep-ci-level
+ci: bench command-order-bad clock-gate-checks clock-gate-checks-bad synth place equiv early check-floorplan check-floorplan-bad scan-sim xcheck spare-reach spare-reach-bad polarity-bench polarity-reset-bench polarity-reset-bench-bad reset-crossing reset-crossing-bad polarity-reset-crossing polarity-reset-crossing-bad deep-ci-level
 
 # The deep-memory derivative
 # make deep-TARGET makes TARGET at the derivative's level, in its own build folder.
@@ -236,6 +236,8 @@ signoff: signoff-base signoff-fast eco-signoff polarity-signoff deep-signoff-bas
 BASE_CHECKS = $(BUILD)/final.def views-base scan-sim scan-sim-final xcheck overflow merge-gate-copies-bad
 ifeq ($(LEVEL),capture_engine_deep)
 BASE_CHECKS += sram-model-compare sram-model-compare-bad clock-gate-checks clock-skew clock-skew-bad
+else
+BASE_CHECKS += reset-crossing reset-crossing-bad polarity-reset-crossing polarity-reset-crossing-bad
 endif
 
 signoff-base: $(BASE_CHECKS)

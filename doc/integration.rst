@@ -394,19 +394,19 @@ Polarity revision
 The polarity revision is the base layout with a metal change that builds one
 register bit from spare cells. The change is wired on Metal1 to Metal3 with
 Via1 and Via2, and Metal4, Metal5 and the layers above are those of the base
-revision. Its outline, pins, supply straps and budgets are those
-of the base revision. Use its own netlist, GDS, Liberty and SPEF with it.
-The change takes 28 spares: the four flops, one buffer and eight gates of
-the ring controller's island hold the bit, its data stage, its enable, its
-reset and its read-back; six cells of the decoder's island the new revision
-value and the port's drive; seven buffers of the south band carry the bit to
-the east and the host reset to the west; and an XOR of the south band's last
-island and an inverter of the trigger output's island drive the port, because
-the trigger island's XORs lie under wires of the base. One net of the base,
-bit 14 of the staged write data, runs above Metal3 everywhere, so the change
-keeps its wires on every layer and adds a branch on Metal2 and Metal3. The
-other 546 spare cells stay in place for later changes. The polarity revision is a
-standard-grade part and is signed off at 115 MHz.
+revision. Its outline, pins, supply straps and budgets are those of the base
+revision. Use its own netlist, GDS, Liberty and SPEF with it. The change takes
+40 spares. Thirteen cells of the ring controller's island, five flops among
+them, hold the bit, its data and strobe stages, its two reset stages and its
+read-back. Ten cells of the decoder's island, four of the trigger output's
+island and seven of the south band build the new revision value in the reply
+and the XOR that drives the port, and six buffers of the south band repeat the
+long nets between the islands, among them the bit on its way east and the
+overlap of the reset ports on its way west. One net of the base, bit 14 of the
+staged write data, runs above Metal3 everywhere, so the change keeps its wires
+on every layer and adds a branch on Metal2 and Metal3. The other 534 spare
+cells stay in place for later changes. The polarity revision is a standard-
+grade part and is signed off at 115 MHz.
 
 Bit 14 of the ring configuration register (0x002) sets the level of
 ``trigger_out``:

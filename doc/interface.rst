@@ -357,6 +357,13 @@ next valid sample. The condition uses the flags of the current sample and the
 reached flags as they stand before the branch's own actions. Invalid samples
 change nothing.
 
+When the post-trigger count ends a capture, the engine goes idle at the rising
+edge of ``capture_clk`` at which post-trigger line ``D`` is written. The last
+sample evaluated is the one taken two edges before that one, and the two
+samples taken after it are neither evaluated nor recorded. So once a ``READ``
+shows the engine idle, the level, the counts, the triggered flag and
+``trigger_out`` stay as they are until the next ``ARM``.
+
 A sample for which a branch with the trigger bit is taken is a trigger sample.
 Each trigger sample makes ``trigger_out`` high for one cycle, exactly four capture
 cycles after the sample was taken: a sample taken at rising edge ``n`` of
