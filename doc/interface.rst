@@ -71,23 +71,30 @@ discarded, and the command that it answered counts as completed. The
 configuration, the trigger sequencer, the capture in progress and the contents
 of the ring are kept.
 
-A host reset also discards a ``STOP`` that has not taken effect in the capture
-domain when ``host_rst_n`` falls, and the capture then goes on as if the
-``STOP`` had never been sent. A ``STOP`` that has taken effect is carried out
-in full, with the open line written as for any ``STOP``, and only its ack is
-lost. A ``STOP`` never takes effect after ``host_rst_n`` has fallen, so no
-sample taken after the fall is left out of the capture because of it. Read the
-status register after the reset to learn whether the capture still runs. With
-the timing of ``STOP`` given under Commands, the outcome follows from the time
-between the ``STOP`` word and the fall of ``host_rst_n``:
+A ``WRITE``, ``ARM`` or ``STOP`` that a host reset cuts off is carried out in
+full or not at all, and nothing else changes. A discarded command acts as if
+it had never been sent, and one that is carried out loses only its reply. A
+``MEMTEST`` that is carried out starts and then stops at the reset without
+its result packet, leaving the ring empty and the SRAM contents undefined. A
+``READOUT`` is discarded when ``host_rst_n`` falls before its readout end
+packet has been taken, and the ring is kept. When no earlier command is
+waiting or being answered, the outcome follows from the time between the
+command word and the fall of ``host_rst_n``:
 
-=================================  ========================  =====================================
-Time from the word to the fall     ``STOP``                  Capture after the reset
-=================================  ========================  =====================================
-less than 4 capture cycles         discarded                 goes on
-4 to 12 capture cycles             discarded or carried out  goes on, or stopped before the fall
-12 capture cycles or more          carried out               stopped before the fall
-=================================  ========================  =====================================
+=================================  ====================================
+Time from the word to the fall     ``WRITE``, ``ARM``, ``STOP``, ``MEMTEST``
+=================================  ====================================
+less than 4 capture cycles         discarded
+4 to 6 capture cycles              discarded or carried out
+6 capture cycles or more           carried out
+=================================  ====================================
+
+An ``ARM`` or ``STOP`` that is carried out can take effect after
+``host_rst_n`` has fallen, at the second rising edge of ``capture_clk`` after
+the fall at the latest, or the third where the fall comes within a setup time
+of an edge. A ``STOP`` can therefore leave out samples taken from the third
+edge after the fall on (the fourth). Read the status register after the reset
+to learn whether the capture still runs.
 
 Either reset empties both stream FIFOs. ``readout_valid`` stays low while
 either side of its FIFO is in reset. ``command_ready`` is low from the
@@ -496,13 +503,14 @@ command. These cases remain:
   taken. No readout end packet is sent.
 - A host reset during a capture: the capture goes on, and the trigger still
   fires. Commands sent after the reset are answered normally.
-- A host reset while a ``STOP`` is in flight: the ``STOP`` is carried out only
-  if it took effect before ``host_rst_n`` fell, as given under Resets.
+- A host reset while a command is in flight: the command is carried out in
+  full or discarded, as given under Resets.
 - Memory test against readout and capture: neither can run while the other
   runs, because they are commands, and the engine refuses ``MEMTEST`` while
   armed.
-- A host reset during ``MEMTEST`` stops the test without a result packet. The
-  ring is empty afterwards and the SRAM contents are undefined.
+- A host reset during a ``MEMTEST`` that has started stops the test without a
+  result packet. The ring is empty afterwards and the SRAM contents are
+  undefined.
 
 Derated revision
 ----------------
