@@ -129,10 +129,40 @@ package capture_bench_pkg;
     longint stop_taken_cycle = 0;
     stop_fate_t stop_outcome = STOP_EITHER;
 
+    // Copies of the model without the STOP, each stopped at one rising edge of capture_clk at which the STOP
+    // can take effect, with the sample taken at that edge. Edges are counted from the falling edge of
+    // capture_clk at which host_rst_n falls, so edge 1 is the first rising edge after the fall.
+    capture_model stop_candidates[$];
+    longint stop_candidate_cycles[$];
+    sample_t stop_candidate_samples[$];
+    longint stop_fall_cycle = -1;
+
+    // Whether the STOP can take effect at the last rising edge: from EFFECT_MIN_CYCLES to EFFECT_MAX_CYCLES
+    // after its word, and no later than edge 2. The bench has no delays, so the setup window that allows
+    // edge 3 never arises. A tolerance of 1 ps keeps an edge that lands on the bound in the window.
+    function bit stop_effect_possible();
+      realtime after_word = last_capture_rise - stop_taken_at;
+      if (stop_fall_cycle >= 0 && capture_cycle > stop_fall_cycle + 2) return 1'b0;
+      return after_word > EFFECT_MIN_CYCLES * capture_period - 0.001
+             && after_word < EFFECT_MAX_CYCLES * capture_period + 0.001;
+    endfunction
+
+    function void open_stop_window();
+      stop_candidates.delete();
+      stop_candidate_cycles.delete();
+      stop_candidate_samples.delete();
+      stop_fall_cycle = -1;
+    endfunction
+
+    function void mark_stop_fall();
+      stop_fall_cycle = capture_cycle;
+    endfunction
+
     // Keep these counts free of any assignment in the test task, because Verilator 5.046 carried a zero
     // assigned at the top of that task past the waits of its loop to the check at its end
     int stops_discarded = 0;
     int stops_carried_out = 0;
+    int stops_after_fall = 0;
 
     // Samples taken after the sample that closes the last line, which the design may still evaluate
     // until it writes that line. Each one is evaluated on a copy of the model that has taken the late
@@ -218,6 +248,15 @@ package capture_bench_pkg;
         if (unstopped != null) void'(unstopped.step(pins.sample_valid, pins.sample_data));
         if (cut_without != null) void'(cut_without.step(pins.sample_valid, pins.sample_data));
         foreach (late_models[i]) void'(late_models[i].step(pins.sample_valid, pins.sample_data));
+        foreach (stop_candidates[i]) void'(stop_candidates[i].step(pins.sample_valid, pins.sample_data));
+        if (unstopped != null && stop_effect_possible()) begin
+          capture_model stopped;
+          stopped = new unstopped;
+          stopped.stop();
+          stop_candidates.push_back(stopped);
+          stop_candidate_cycles.push_back(capture_cycle);
+          stop_candidate_samples.push_back({pins.sample_valid, pins.sample_data});
+        end
         if (was_armed && !model.armed && follow_late) begin
           late_open = 1'b1;
           late_left = LATE_CYCLES;
@@ -294,6 +333,10 @@ package capture_bench_pkg;
     // Status read after a host reset that may have discarded a STOP
     localparam logic [63:0] EITHER_STATUS_REPLY = {4'hf, OP_READ, 56'd0};
     localparam logic [31:0] READ_STATUS = {OP_READ, 12'h001, 16'd0};
+
+    // READOUT taken unchecked up to its end packet, to find the edge at which a cut-off STOP took effect
+    localparam logic [63:0] SURVEYED_REPLY = {4'hc, OP_READOUT, 56'd0};
+    bit surveying = 1'b0;
 
     // READs sent while a capture ends, whose values the model cannot time, checked by watch()
     localparam logic [63:0] WATCHED_REPLY = {4'he, OP_READ, 56'd0};
@@ -476,6 +519,12 @@ package capture_bench_pkg;
             fail($sformatf("readout word %0d expected the status with or without the STOP, seen %h", words_received, word));
           end
           unstopped = null;
+        end else if (expected === SURVEYED_REPLY) begin
+          // Wait for the end packet, and check its count of the lines received
+          if (line_words_left != 0 || word[63:60] == KIND_LINE) expected_replies.push_front(SURVEYED_REPLY);
+          else if (word !== model.header(KIND_END, {OP_READOUT, 28'd0}, 32'(received_lines.size())))
+            fail($sformatf("readout word %0d expected a line or the end packet of %0d lines, seen %h", words_received,
+                           received_lines.size(), word));
         end else if (expected === WATCHED_REPLY) begin
           watch(watched_reads.pop_front(), word);
         end else if (expected === DECISIVE_REPLY) begin
@@ -509,6 +558,8 @@ package capture_bench_pkg;
           expected_replies.push_back(EITHER_ARM_REPLY);
         end else if (unstopped != null && word == READ_STATUS) begin
           expected_replies.push_back(EITHER_STATUS_REPLY);
+        end else if (surveying && word[31:28] == OP_READOUT) begin
+          expected_replies.push_back(SURVEYED_REPLY);
         end else if (watching && word[31:28] == OP_READ) begin
           expected_replies.push_back(WATCHED_REPLY);
           watched_reads.push_back(word);
@@ -1503,6 +1554,49 @@ package capture_bench_pkg;
       return "carried out";
     endfunction
 
+    function bit recorded(logic [63:0] sample);
+      foreach (decoded[i])
+        if (!decoded[i].kind[1] && decoded[i].sample === sample) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Go on with the copy stopped at the last edge of the window whose sample the readout holds, or at the
+    // first edge of the window where it holds none. The readout that follows checks that the design left
+    // out exactly the samples after that edge.
+    task settle_stop();
+      int chosen = 0;
+      int last = 0;
+      wait_replies();
+      received_lines.delete();
+      words_received = 0;
+      surveying = 1'b1;
+      send_command(OP_READOUT);
+      wait_replies();
+      surveying = 1'b0;
+      decode_readout();
+      if (stop_candidates.size() == 0) begin
+        fail("STOP carried out with no capture edge in which it could take effect");
+        return;
+      end
+      for (int i = stop_candidates.size() - 1; i > 0; i--) begin
+        if (stop_candidate_samples[i].valid && recorded(stop_candidate_samples[i].data)) begin
+          chosen = i;
+          break;
+        end
+      end
+      model = stop_candidates[chosen];
+      if (stop_candidate_cycles[chosen] > stop_fall_cycle) stops_after_fall++;
+
+      // Name every edge that the readout cannot tell from the chosen one, because no valid sample lies between
+      last = chosen;
+      while (last + 1 < stop_candidates.size() && !stop_candidate_samples[last + 1].valid) last++;
+      note($sformatf("STOP took effect at edge %0d%s from the fall, in a window of edges %0d to %0d",
+                     stop_candidate_cycles[chosen] - stop_fall_cycle,
+                     last == chosen ? "" : $sformatf(" to %0d", stop_candidate_cycles[last] - stop_fall_cycle),
+                     stop_candidate_cycles[0] - stop_fall_cycle,
+                     stop_candidate_cycles[stop_candidates.size() - 1] - stop_fall_cycle));
+    endtask
+
     // STOP in flight when host_rst_n falls, at each capture cycle after its word
     task test_stop_in_flight();
       real cycles;
@@ -1515,6 +1609,7 @@ package capture_bench_pkg;
         capture_cycles(2);
 
         // Keep a model without the STOP for the case in which the reset discards it
+        open_stop_window();
         keep_unstopped = 1'b1;
         send_command(OP_STOP);
         wait_taken();
@@ -1525,13 +1620,15 @@ package capture_bench_pkg;
         push_sample(1'b1, plain_change());
         host_reset_at_capture = 1'b1;
         next_capture();
+        mark_stop_fall();
         cycles = ($realtime - 0.1 - stop_taken_at) / capture_period;
         repeat (3) drive(1'b1, plain_change());
         idle_valid = 1'b0;
         host_cycles(7);
         host_reset_active = 1'b0;
 
-        // Read the status to learn whether the STOP was carried out, then check the ring
+        // Read the status to learn whether the STOP was carried out, then check the ring. A STOP carried out
+        // can take effect after the fall, so find its edge first.
         read_register('h001);
         wait_replies();
         fate = model.stop_fate(cycles);
@@ -1543,10 +1640,14 @@ package capture_bench_pkg;
           stop();
         end else begin
           stops_carried_out++;
+          settle_stop();
         end
+        open_stop_window();
         readout();
       end
       intend(stops_discarded != 0 && stops_carried_out != 0, "host reset before and after the STOP took effect");
+      note($sformatf("%0d STOPs discarded, %0d carried out, %0d of them in effect after the fall", stops_discarded,
+                     stops_carried_out, stops_after_fall));
     endtask
 
     task test_resets();

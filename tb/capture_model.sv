@@ -45,6 +45,11 @@ package capture_model_pkg;
   localparam int EFFECT_MIN_CYCLES = 4;
   localparam int EFFECT_MAX_CYCLES = 12;
 
+  // Capture cycles from a command word taken at the port to the fall of host_rst_n: a WRITE, ARM, STOP or
+  // MEMTEST cut off below the first is discarded, and one cut off from the second on is carried out
+  localparam real CUT_DISCARDED_BELOW = 4.0;
+  localparam real CUT_CARRIED_FROM = 6.0;
+
   typedef enum int {ABSENT, READ_ONLY, READ_WRITE} access_t;
   typedef enum int {STOP_DISCARDED, STOP_EITHER, STOP_CARRIED_OUT} stop_fate_t;
 
@@ -426,8 +431,8 @@ package capture_model_pkg;
 
     // Fate of a STOP in flight when host_rst_n falls the given number of capture cycles after its word
     function stop_fate_t stop_fate(real cycles);
-      if (cycles < real'(EFFECT_MIN_CYCLES)) return STOP_DISCARDED;
-      if (cycles >= real'(EFFECT_MAX_CYCLES)) return STOP_CARRIED_OUT;
+      if (cycles < CUT_DISCARDED_BELOW) return STOP_DISCARDED;
+      if (cycles >= CUT_CARRIED_FROM) return STOP_CARRIED_OUT;
       return STOP_EITHER;
     endfunction
 
