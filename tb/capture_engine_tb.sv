@@ -1922,16 +1922,16 @@ package capture_bench_pkg;
     // outcome turns at a capture edge, and so depends on the phase of the two clocks. A READOUT counts as
     // carried out only once the last word of its answer (one line here) is taken, which waits for host
     // cycles, so its bounds cover the capture periods of both grades.
-    localparam real WRITE_DISCARDED_BELOW = 4.0;
-    localparam real WRITE_CARRIED_FROM = 5.0;
-    localparam real ARM_DISCARDED_BELOW = 4.0;
-    localparam real ARM_CARRIED_FROM = 5.0;
-    localparam real STOP_DISCARDED_BELOW = 4.0;
-    localparam real STOP_CARRIED_FROM = 5.0;
+    localparam real WRITE_DISCARDED_BELOW = CUT_DISCARDED_BELOW;
+    localparam real WRITE_CARRIED_FROM = CUT_CARRIED_FROM;
+    localparam real ARM_DISCARDED_BELOW = CUT_DISCARDED_BELOW;
+    localparam real ARM_CARRIED_FROM = CUT_CARRIED_FROM;
+    localparam real STOP_DISCARDED_BELOW = CUT_DISCARDED_BELOW;
+    localparam real STOP_CARRIED_FROM = CUT_CARRIED_FROM;
     localparam real READOUT_DISCARDED_BELOW = 20.0;
     localparam real READOUT_CARRIED_FROM = 24.0;
-    localparam real MEMTEST_DISCARDED_BELOW = 4.0;
-    localparam real MEMTEST_CARRIED_FROM = 5.0;
+    localparam real MEMTEST_DISCARDED_BELOW = CUT_DISCARDED_BELOW;
+    localparam real MEMTEST_CARRIED_FROM = CUT_CARRIED_FROM;
 
     localparam int CUT_WRITE_PATTERN = 0;
     localparam int CUT_WRITE_DEPTH = 1;
