@@ -8,7 +8,7 @@
  
    // The post-trigger depth takes 11 bits, or 12 in the derivative, whose bit 11 is register bit 15
    localparam int DEPTH_BITS = $clog2(LINES);
-@@ -126,7 +127,7 @@
+@@ -131,7 +132,7 @@
      endfunction
  
      function logic [15:0] write_mask(logic [11:0] address);
@@ -17,7 +17,7 @@
        if (address >= 12'h200 && address < 12'h210 && address[1:0] == 2'd0) return 16'h0003;
        if (address >= 12'h300 && address < 12'h380) begin
          case (address[3:0])
-@@ -185,6 +186,28 @@
+@@ -190,6 +191,28 @@
        return DEPTH_BITS'({registers[12'h002][15], registers[12'h002][10:0]});
      endfunction
  
@@ -46,7 +46,7 @@
      // Flags of one sample
  
      function logic [7:0] pattern_flags(logic [63:0] sample);
-@@ -221,7 +244,7 @@
+@@ -226,7 +249,7 @@
      function void write_line();
        logic [255:0] line = '0;
        for (int h = 0; h < fill; h++) line[16*h +: 16] = open_line[h];
@@ -55,7 +55,7 @@
  
        // Track the post-trigger count
        if (open_has_trigger) begin
-@@ -233,7 +256,7 @@
+@@ -238,7 +261,7 @@
        end
  
        // Advance the write position
@@ -64,7 +64,7 @@
        if (write_position == 0) wrapped = 1;
        fill = 0;
        open_has_trigger = 0;
-@@ -397,7 +420,7 @@
+@@ -402,7 +425,7 @@
      endfunction
  
      function int lines_held();
@@ -73,7 +73,7 @@
      endfunction
  
      function void capture_reset();
-@@ -445,7 +468,11 @@
+@@ -450,7 +473,11 @@
            if (access(address) != READ_WRITE) replies.push_back(header(KIND_ERROR, word, 32'd2));
            else if (armed) replies.push_back(header(KIND_ERROR, word, 32'd3));
            else begin
@@ -86,7 +86,7 @@
              decode();
              replies.push_back(header(KIND_ACK, word, 32'd0));
            end
-@@ -456,6 +483,7 @@
+@@ -461,6 +488,7 @@
          end
          OP_ARM: begin
            if (armed) replies.push_back(header(KIND_ERROR, word, 32'd3));
@@ -94,7 +94,7 @@
            else begin
              arm();
              replies.push_back(header(KIND_ACK, word, 32'd0));
-@@ -471,9 +499,9 @@
+@@ -476,9 +504,9 @@
              int first = wrapped ? write_position : 0;
              int total = lines_held();
              for (int i = 0; i < total; i++) begin
@@ -109,7 +109,7 @@
            end
 --- a/tb/capture_engine_tb.sv
 +++ b/tb/capture_engine_tb.sv
-@@ -284,6 +284,7 @@
+@@ -323,6 +323,7 @@
      int line_words_left = 0;
      logic [255:0] line_buffer = '0;
      logic [255:0] received_lines[$];
@@ -117,7 +117,7 @@
  
      // ARM words sent while a capture may be ending, answered by an ack or by error 3
      localparam logic [63:0] EITHER_ARM_REPLY = {4'hf, OP_ARM, 56'd0};
-@@ -492,6 +493,7 @@
+@@ -541,6 +542,7 @@
          if (line_words_left == 0) received_lines.push_back(line_buffer);
        end else if (word[63:60] == KIND_LINE) begin
          line_words_left = 4;
@@ -125,7 +125,7 @@
        end
      endfunction
  
-@@ -679,11 +681,22 @@
+@@ -730,11 +732,22 @@
      endtask
  
      task readout();
@@ -148,7 +148,7 @@
        note($sformatf("readout of %0d lines, %0d words in %0d host cycles", received_lines.size(), words_received,
                       last_word_cycle - first_word_cycle + 1));
        // Hold readouts of 100 lines or more to one word per host cycle. The rate is specified but the
-@@ -750,9 +763,18 @@
+@@ -801,9 +814,18 @@
        write_register('h308 + 16 * level, store_control);
      endfunction
  
@@ -169,7 +169,7 @@
      endfunction
  
      // Samples
-@@ -786,6 +808,8 @@
+@@ -837,6 +859,8 @@
  
      task capture_reset(int cycles = 6);
        idle_valid = 1'b0;
@@ -178,7 +178,7 @@
        capture_reset_active = 1'b1;
        capture_cycles(cycles + 1);
        capture_reset_active = 1'b0;
-@@ -2064,6 +2088,254 @@
+@@ -2165,6 +2189,254 @@
        end
      endtask
  
@@ -433,7 +433,7 @@
      // Random programs and stimulus against the model
  
      function void random_configuration();
-@@ -2289,7 +2561,8 @@
+@@ -2390,7 +2662,8 @@
      endfunction
  
      task watchdog();
@@ -443,7 +443,7 @@
  
        // Allow the derivative's twice as deep ring twice the time
        limit_ns *= real'(ROWS) / 512.0;
-@@ -2324,6 +2597,9 @@
+@@ -2425,6 +2698,9 @@
  `ifdef CAPTURE_ENGINE_DEEP
          "deep": test_deep();
  `endif

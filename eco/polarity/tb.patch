@@ -2,7 +2,7 @@ Trigger-polarity revision of the capture engine testbench
 
 --- a/tb/capture_model.sv
 +++ b/tb/capture_model.sv
-@@ -86,6 +86,9 @@
+@@ -91,6 +91,9 @@
      int trigger_address;
      int post_index;
  
@@ -12,7 +12,7 @@ Trigger-polarity revision of the capture engine testbench
      // SRAMs that the memory test finds failing, as bit 4*stripe+bank
      logic [11:0] failing_srams = '0;
  
-@@ -107,6 +110,7 @@
+@@ -112,6 +115,7 @@
        post_index = 0;
        trigger_address = 0;
        capture_reset();
@@ -20,7 +20,7 @@ Trigger-polarity revision of the capture engine testbench
      endfunction
  
      // Register map
-@@ -126,7 +130,7 @@
+@@ -131,7 +135,7 @@
      endfunction
  
      function logic [15:0] write_mask(logic [11:0] address);
@@ -29,7 +29,7 @@ Trigger-polarity revision of the capture engine testbench
        if (address >= 12'h200 && address < 12'h210 && address[1:0] == 2'd0) return 16'h0003;
        if (address >= 12'h300 && address < 12'h380) begin
          case (address[3:0])
-@@ -145,7 +149,7 @@
+@@ -150,7 +154,7 @@
  
      function logic [15:0] read_value(logic [11:0] address);
        int c;
@@ -38,7 +38,7 @@ Trigger-polarity revision of the capture engine testbench
        if (address == 12'h001) return status();
        if (address >= 12'h280 && address < 12'h290 && address[1]) begin
          c = int'(address[3:2]);
-@@ -185,6 +189,14 @@
+@@ -190,6 +194,14 @@
        return DEPTH_BITS'({registers[12'h002][15], registers[12'h002][10:0]});
      endfunction
  
@@ -53,7 +53,7 @@ Trigger-polarity revision of the capture engine testbench
      // Flags of one sample
  
      function logic [7:0] pattern_flags(logic [63:0] sample);
-@@ -400,8 +412,11 @@
+@@ -405,8 +417,11 @@
        return wrapped ? LINES : write_position;
      endfunction
  
@@ -65,7 +65,7 @@ Trigger-polarity revision of the capture engine testbench
        for (int L = 0; L < 8; L++) registers['h308 + 16 * L] = 16'h0001;
        decode();
        level = 0;
-@@ -417,6 +432,11 @@
+@@ -422,6 +437,11 @@
        empty_ring();
      endfunction
  
@@ -79,7 +79,7 @@ Trigger-polarity revision of the capture engine testbench
      // Rising edge of host_clk, counted from the later reset release, at which command_ready rises
 --- a/tb/capture_engine_tb.sv
 +++ b/tb/capture_engine_tb.sv
-@@ -183,11 +183,15 @@
+@@ -213,11 +213,15 @@
        bit expected = 1'b0;
        bit late = 1'b0;
        capture_cycle++;
@@ -96,7 +96,7 @@ Trigger-polarity revision of the capture engine testbench
          trigger_history = '0;
          trigger_sample_cycles.delete();
          quiet_after_end = 0;
-@@ -233,19 +237,24 @@
+@@ -272,19 +276,24 @@
        end
        trigger_history = {trigger_history[3:0], expected};
  
@@ -126,7 +126,7 @@ Trigger-polarity revision of the capture engine testbench
            if (latency < latency_min) latency_min = latency;
            if (latency > latency_max) latency_max = latency;
          end
-@@ -267,6 +276,29 @@
+@@ -306,6 +315,29 @@
        end
      endfunction
  
@@ -156,7 +156,7 @@ Trigger-polarity revision of the capture engine testbench
      // Host side: take commands, check every readout word, choose the stream inputs
  
      logic [31:0] command_queue[$];
-@@ -291,6 +323,32 @@
+@@ -330,6 +362,32 @@
      int arms_acked = 0;
      int arms_refused = 0;
  
@@ -189,7 +189,7 @@ Trigger-polarity revision of the capture engine testbench
      // Status read after a host reset that may have discarded a STOP
      localparam logic [63:0] EITHER_STATUS_REPLY = {4'hf, OP_READ, 56'd0};
      localparam logic [31:0] READ_STATUS = {OP_READ, 12'h001, 16'd0};
-@@ -465,6 +523,19 @@
+@@ -508,6 +566,19 @@
            end else begin
              fail($sformatf("readout word %0d expected an ack or error 3 of ARM, seen %h", words_received, word));
            end
@@ -209,7 +209,7 @@ Trigger-polarity revision of the capture engine testbench
          end else if (expected === EITHER_STATUS_REPLY) begin
            // Go on with the model whose status the design gives
            if (word === model.header(KIND_READ, READ_STATUS, {16'd0, model.status()})) begin
-@@ -503,10 +574,16 @@
+@@ -552,10 +623,16 @@
        handshakes_due = 1'b0;
        if (pins.command_valid && ready_before) begin
          logic [31:0] word = command_queue.pop_front();
@@ -225,8 +225,8 @@ Trigger-polarity revision of the capture engine testbench
 +          if (word[14] != polarity_before) polarity_writes.push_back('{word[14], last_host_rise, 1'b0, 1'b1, 0});
          end else if (unstopped != null && word == READ_STATUS) begin
            expected_replies.push_back(EITHER_STATUS_REPLY);
-         end else if (watching && word[31:28] == OP_READ) begin
-@@ -525,6 +602,9 @@
+         end else if (surveying && word[31:28] == OP_READOUT) begin
+@@ -576,6 +653,9 @@
              stop_taken_cycle = capture_cycle_at_host_rise;
            end
            model.command(word, expected_replies);
@@ -236,7 +236,7 @@ Trigger-polarity revision of the capture engine testbench
          end
          commands_taken++;
        end
-@@ -543,6 +623,10 @@
+@@ -594,6 +674,10 @@
          if (host_cycle > 3 && (pins.command_ready !== 1'b0 || pins.readout_valid !== 1'b0))
            fail($sformatf("command_ready %b readout_valid %b during a reset", pins.command_ready, pins.readout_valid));
          expected_replies.delete();
@@ -247,7 +247,7 @@ Trigger-polarity revision of the capture engine testbench
          line_words_left = 0;
          ready_before = 1'b0;
          valid_before = 1'b0;
-@@ -552,6 +636,17 @@
+@@ -603,6 +687,17 @@
            fail("command_ready or readout_valid unknown");
          if (handshakes_due) take_handshakes();
  
@@ -265,7 +265,7 @@ Trigger-polarity revision of the capture engine testbench
          // Check that an offered word waits unchanged
          if (valid_before && !pins.readout_ready && (valid_now !== 1'b1 || data_now !== data_before))
            fail($sformatf("readout word %h withdrawn or changed to %h before it was taken", data_before, data_now));
-@@ -796,11 +891,23 @@
+@@ -847,11 +942,23 @@
      int resets_during_trigger = 0;
  
      function void check_capture_reset();
@@ -291,7 +291,7 @@ Trigger-polarity revision of the capture engine testbench
      task host_reset(int cycles = 6);
        host_reset_active = 1'b1;
        host_cycles(cycles + 1);
-@@ -926,7 +1033,7 @@
+@@ -977,7 +1084,7 @@
  
      // Workload: a change in every cycle, several triggers, a wrapped ring
  
@@ -300,7 +300,7 @@ Trigger-polarity revision of the capture engine testbench
        longint first_trigger;
        int planted;
        int span;
-@@ -936,8 +1043,9 @@
+@@ -987,8 +1094,9 @@
        note("configure a trigger on channels 63:56 = a5");
        set_pattern(0, 64'ha5 << 56, 64'hff << 56);
        set_branch(0, 0, 8'h01, 8'h00, control(0, 0, 1));
@@ -311,7 +311,7 @@ Trigger-polarity revision of the capture engine testbench
  
        note("drive a change in every cycle, with triggers once the ring has wrapped");
        current_sample = 64'h0123_4567_89ab_cdef;
-@@ -977,10 +1085,15 @@
+@@ -1028,10 +1136,15 @@
        span = 0;
        for (int i = 1; i < decoded.size(); i++) span += decoded[i].delta;
        rate = span > 0 ? real'(decoded.size() - 1) / real'(span) : 0.0;
@@ -331,7 +331,7 @@ Trigger-polarity revision of the capture engine testbench
        intend(trigger_pulses == 5, "five trigger pulses measured");
      endtask
  
-@@ -2064,6 +2177,241 @@
+@@ -2165,6 +2278,241 @@
        end
      endtask
  
@@ -573,7 +573,7 @@ Trigger-polarity revision of the capture engine testbench
      // Random programs and stimulus against the model
  
      function void random_configuration();
-@@ -2324,6 +2672,9 @@
+@@ -2425,6 +2773,9 @@
  `ifdef CAPTURE_ENGINE_DEEP
          "deep": test_deep();
  `endif
@@ -583,7 +583,7 @@ Trigger-polarity revision of the capture engine testbench
          default: fail({"unknown test ", test_name});
        endcase
        wait_replies();
-@@ -2461,6 +2812,19 @@
+@@ -2562,6 +2913,19 @@
      end
    end
  
