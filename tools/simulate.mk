@@ -22,3 +22,6 @@ simulate_rtl = $(SIM) sim -nospecify -DFUNCTIONAL $(addprefix -D,$(SIM_DEFINES))
 # Run a testbench on a netlist on one thread: $(call simulate_gates_single,sources,top,options)
 # The simulator builds its model beside the run, so one run still takes up to two cores.
 simulate_gates_single = $(call simulate_gates,$(1),$(2),--threads 1 --build-threads 1 $(3))
+
+# Run a testbench on the RTL on one thread: $(call simulate_rtl_single,sources,top,options)
+simulate_rtl_single = $(call simulate_rtl,$(1),$(2),--threads 1 --build-threads 1 $(3))
