@@ -223,7 +223,7 @@ endif
 # The derivative's checks in CI, as make deep-ci-level
 ci-level: bench synth place equiv early check-floorplan scan-sim xcheck clock-gate-checks sram-model-compare sram-model-compare-bad
 
-ci: bench command-order-bad clock-gate-checks clock-gate-checks-bad synth place equiv early check-floorplan check-floorplan-bad scan-sim xcheck spare-reach spare-reach-bad polarity-bench polarity-reset-bench polarity-reset-bench-bad reset-crossing reset-crossing-bad polarity-reset-crossing polarity-reset-crossing-bad deep-ci-level
+ci: bench command-order-bad stop-cutoff-bad clock-gate-checks clock-gate-checks-bad synth place equiv early check-floorplan check-floorplan-bad scan-sim xcheck spare-reach spare-reach-bad polarity-bench polarity-reset-bench polarity-reset-bench-bad reset-crossing reset-crossing-bad polarity-reset-crossing polarity-reset-crossing-bad deep-ci-level
 
 # The deep-memory derivative
 # make deep-TARGET makes TARGET at the derivative's level, in its own build folder.
@@ -275,6 +275,7 @@ clean:
 
 include tests/tests.mk
 include tests/command_order.mk
+include tests/stop_cutoff.mk
 include tests/clock_gate.mk
 include tests/sram_model.mk
 include tests/overflow.mk
