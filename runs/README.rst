@@ -245,3 +245,5 @@ Records
   cases and its SRAM model, against release 2.1's bench
 - signoff-rel13.rst: the whole sign-off and the release bars of both levels,
   both grades and all three revisions in run REL13, release 3.0
+- stop-cutoff.rst: a ``STOP`` cut off by a host reset that takes effect
+  after the fall, the bench's window of effect edges and its bad cases
