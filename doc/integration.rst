@@ -163,30 +163,31 @@ in the chip's constraints unless you want that margin twice.
 The clock pins carry the earliest and latest insertion delay from the pin to
 the block's clocked elements. The values below are for a sharp edge at the pin,
 and the Liberty tables give them for slower edges too. The earliest
-``capture_clk`` arrival is at the SRAMs, which are clocked about 1.2 ns ahead of
-the registers (1.09 to 1.31 ns at the slow corner in release 2.1).
+``capture_clk`` arrival is at the SRAMs, which are clocked ahead of the
+registers (1.06 to 1.54 ns at the slow corner, against 2.37 to 2.68 ns at the
+registers).
 
 ========  ======  ===============  =============  ===========
 Revision  Corner  Clock            Earliest (ns)  Latest (ns)
 ========  ======  ===============  =============  ===========
-base      slow    ``capture_clk``  1.125          2.520
-base      slow    ``host_clk``     1.233          1.342
-base      typ     ``capture_clk``  0.725          1.593
-base      typ     ``host_clk``     0.792          0.866
-base      fast    ``capture_clk``  0.491          1.069
-base      fast    ``host_clk``     0.546          0.595
-eco       slow    ``capture_clk``  1.126          2.563
-eco       slow    ``host_clk``     1.233          1.343
-eco       typ     ``capture_clk``  0.725          1.613
-eco       typ     ``host_clk``     0.792          0.866
-eco       fast    ``capture_clk``  0.491          1.079
-eco       fast    ``host_clk``     0.546          0.595
-polarity  slow    ``capture_clk``  1.126          2.520
-polarity  slow    ``host_clk``     1.233          1.342
-polarity  typ     ``capture_clk``  0.725          1.593
-polarity  typ     ``host_clk``     0.792          0.866
-polarity  fast    ``capture_clk``  0.491          1.069
-polarity  fast    ``host_clk``     0.546          0.595
+base      slow    ``capture_clk``  0.944          2.607
+base      slow    ``host_clk``     1.151          1.288
+base      typ     ``capture_clk``  0.606          1.642
+base      typ     ``host_clk``     0.729          0.825
+base      fast    ``capture_clk``  0.418          1.093
+base      fast    ``host_clk``     0.497          0.563
+eco       slow    ``capture_clk``  0.945          2.608
+eco       slow    ``host_clk``     1.151          1.288
+eco       typ     ``capture_clk``  0.607          1.642
+eco       typ     ``host_clk``     0.729          0.825
+eco       fast    ``capture_clk``  0.418          1.093
+eco       fast    ``host_clk``     0.497          0.563
+polarity  slow    ``capture_clk``  0.944          2.607
+polarity  slow    ``host_clk``     1.155          1.288
+polarity  typ     ``capture_clk``  0.606          1.642
+polarity  typ     ``host_clk``     0.732          0.825
+polarity  fast    ``capture_clk``  0.418          1.093
+polarity  fast    ``host_clk``     0.497          0.564
 ========  ======  ===============  =============  ===========
 
 ``python3 scripts/views.py clocks`` prints this table from the Liberty files.
@@ -212,12 +213,12 @@ release it is as follows.
 ========  ===============  ========  ========  ========
 Revision  Clock            Slow      Typical   Fast
 ========  ===============  ========  ========  ========
-base      ``capture_clk``  2.390 ns  1.491 ns  0.998 ns
-base      ``host_clk``     1.385 ns  0.876 ns  0.598 ns
-eco       ``capture_clk``  2.396 ns  1.495 ns  1.000 ns
-eco       ``host_clk``     1.387 ns  0.877 ns  0.599 ns
-polarity  ``capture_clk``  2.392 ns  1.493 ns  0.999 ns
-polarity  ``host_clk``     1.385 ns  0.876 ns  0.598 ns
+base      ``capture_clk``  2.560 ns  1.603 ns  1.068 ns
+base      ``host_clk``     1.366 ns  0.865 ns  0.580 ns
+eco       ``capture_clk``  2.561 ns  1.604 ns  1.068 ns
+eco       ``host_clk``     1.366 ns  0.865 ns  0.580 ns
+polarity  ``capture_clk``  2.560 ns  1.604 ns  1.068 ns
+polarity  ``host_clk``     1.367 ns  0.865 ns  0.580 ns
 ========  ===============  ========  ========  ========
 
 The fast grade has the base's arrivals.
@@ -507,17 +508,17 @@ timing views give its arrivals (``python3 scripts/views.py clocks`` on
 ======  ===============  =============  ===========
 Corner  Clock            Earliest (ns)  Latest (ns)
 ======  ===============  =============  ===========
-slow    ``capture_clk``  1.290          2.896
-slow    ``host_clk``     1.361          1.529
-typ     ``capture_clk``  0.831          1.798
-typ     ``host_clk``     0.870          0.988
-fast    ``capture_clk``  0.574          1.206
-fast    ``host_clk``     0.601          0.685
+slow    ``capture_clk``  1.029          2.453
+slow    ``host_clk``     1.382          1.493
+typ     ``capture_clk``  0.650          1.529
+typ     ``host_clk``     0.880          0.965
+fast    ``capture_clk``  0.439          1.020
+fast    ``host_clk``     0.606          0.666
 ======  ===============  =============  ===========
 
-The mean register arrival of ``capture_clk`` is 2.866 ns at the slow corner
-and 1.184 ns at the fast corner, and that of ``host_clk`` 1.583 ns and
-0.690 ns (layout run D3, runs/deep-layout.rst). The port budgets count from
+The mean register arrival of ``capture_clk`` is 2.436 ns at the slow corner
+and 1.012 ns at the fast corner, and that of ``host_clk`` 1.564 ns and
+0.678 ns (run REL14, runs/signoff-rel14.rst). The port budgets count from
 these means as in the capture engine.
 
 At the chip the derivative differs from the capture engine as follows:
