@@ -86,10 +86,12 @@ clock-regions: $(BUILD)/clock_regions.txt
 clock-skew: $(BUILD)/clock_regions.txt scripts/clock_skew.py
 	python3 scripts/clock_skew.py $< --clock capture_clk --corner slow --limit 0.30 | tee $(BUILD)/clock_skew.txt
 
-# Show that the skew check refuses a table whose latest register is 0.1 ns later, and one without its rows
+# Show that the skew check refuses a table whose west region ends 0.05 ns past the limit, and one without its rows
+# The late register is placed from the earliest register of the table, so the case fails on any layout.
 clock-skew-bad: $(BUILD)/clock_regions.txt scripts/clock_skew.py
 	@mkdir -p $(BUILD)/clock_skew_bad
-	awk '$$1 == "capture_clk" && $$2 == "slow" && $$3 == "west" { $$7 = sprintf("%.3f", $$7 + 0.1) } 1' $< > $(BUILD)/clock_skew_bad/late.txt
+	awk 'NR == FNR { if ($$1 == "capture_clk" && $$2 == "slow" && $$3 != "all" && $$3 != "sram" && (earliest == "" || $$5 < earliest)) earliest = $$5; next } \
+	    $$1 == "capture_clk" && $$2 == "slow" && $$3 == "west" { $$7 = sprintf("%.3f", earliest + 0.35) } 1' $< $< > $(BUILD)/clock_skew_bad/late.txt
 	grep -v '^capture_clk' $< > $(BUILD)/clock_skew_bad/missing.txt
 	@for case in late missing; do \
 	    if python3 scripts/clock_skew.py $(BUILD)/clock_skew_bad/$$case.txt --limit 0.30 > $(BUILD)/clock_skew_bad/$$case.log 2>&1; then \
