@@ -290,6 +290,47 @@ from the mean arrival, so only the chip's timing shows it. With the chip's
 capture tree balanced to the new arrival, the block's ports keep the budgets
 that it signs off with.
 
+Release 3.1 at the chip
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 mends three faults of the RTL and lays out every revision and the
+derivative again. A host reset falling close to a capture edge could carry
+out a ``WRITE``, ``ARM`` or ``STOP`` in part, a capture reset during a write of
+0x002 could clear the polarity revision's bit, and the sequencer went on
+evaluating two samples after a post-trigger count had ended the capture.
+
+The pins, the outline, the supply straps, the programming model, the trigger
+latency and the port budgets are unchanged. Two rules at the ports changed,
+as the capture engine interface gives in its sections on resets and on the
+trigger sequencer. A host reset now carries out or discards each command that
+it cuts off as a whole, and an ``ARM`` or ``STOP`` that it does not discard can
+take effect up to the second capture edge after ``host_rst_n`` falls. Once a
+status read shows the engine idle after a post-trigger count, the level, the
+counts and ``trigger_out`` no longer move.
+
+The workload power is 27.3 mW in the standard grade (in all three revisions)
+and 33.8 mW in the fast grade, 0.6 and 0.8 mW more than release 3.0's, and
+the derivative's is 28.1 mW, 1.7 mW less than release 3.0's. Budget the block's supply current from these figures.
+
+The clock trees are new. The capture engine's mean register arrivals moved
+by less than the 50 ps that a drop-in replacement allows:
+
+=================  ======  ========  ========  ===========
+Clock              Corner  3.0 (ns)  3.1 (ns)  Change (ns)
+=================  ======  ========  ========  ===========
+``capture_clk``    slow    2.538     2.560     +0.022
+``capture_clk``    fast    1.055     1.068     +0.013
+``host_clk``       slow    1.413     1.366     -0.047
+``host_clk``       fast    0.609     0.580     -0.029
+=================  ======  ========  ========  ===========
+
+The derivative's capture tree is shorter than release 3.0's: its mean
+``capture_clk`` arrival is 2.436 ns at the slow corner and 1.012 ns at the
+fast corner, 0.430 ns and 0.172 ns earlier, and its ``host_clk`` arrival is
+1.564 ns and 0.678 ns, 0.019 ns and 0.012 ns earlier. A chip that takes the
+derivative of release 3.1 in place of release 3.0's must balance its capture
+tree to the new arrival.
+
 Test
 ----
 

@@ -107,6 +107,19 @@ REL13   bd664d1, base     sign   +2.058       0.0          both      +0.071    0
 REL13   bd664d1, derated  sign   +2.058       0.0          both      +0.071    0          0    33,867  -          753,063
 REL13   bd664d1 polarity  sign   +1.122       0.0          both      +0.071    -          0    33,771  404        751,806
 REL13   bd664d1, deep     sign   +1.044       0.0          both      +0.068    0          0    33,656  191        754,613
+REL14   c01381a, clean    place  -0.785       -585.490     +1.587    ideal     -          -    30,380  -          674,951
+REL14   c01381a, clean    cts    +0.004       0.0          +1.575    -0.153    -          -    -       -          -
+REL14   c01381a, clean    grt    -0.194       -1.552       +1.571    +0.070    0          -    -       -          -
+REL14   c01381a, clean    route  +0.024       0.0          +1.601    +0.059    0          0    -       -          -
+REL14   c01381a, clean    final  +0.023       0.0          +1.590    +0.059    0          0    -       364        -
+REL14   c01381a, fast     sign   +0.048       0.0          both      +0.065    0          0    33,891  364        758,049
+REL14   c01381a, base     sign   +2.016       0.0          both      +0.065    0          0    33,891  364        758,049
+REL14   c01381a, derated  eco    +1.992       0.0          +1.991    +0.059    0          0    -       -          -
+REL14   c01381a, derated  sign   +2.016       0.0          both      +0.065    0          0    33,998  -          759,459
+REL14   c01381a polarity  eco    +0.401       0.0          +1.979    +0.059    -          0    -       -          -
+REL14   c01381a polarity  sign   +0.434       0.0          both      +0.065    -          0    33,891  364        758,049
+REL14   c01381a, deep     final  +1.015       0.0          +1.569    +0.040    0          0    33,728  167        754,181
+REL14   c01381a, deep     sign   +1.065       0.0          both      +0.064    0          0    33,728  167        754,181
 ======  ================  =====  ===========  ===========  ========  ========  =========  ===  ======  =========  ==========
 
 Overflow at placement is the placer's congestion estimate, not global
@@ -172,6 +185,13 @@ to the finished layout, D3 with the chains stitched again by clock leaf
 ``make -j3 release THREADS=4`` on a clean checkout of commit bd664d1
 (runs/signoff-rel13.rst), whose layouts are RB1's, RB2's and D3's. Their working trees held the derivative's flow
 settings before they were committed in f262f04.
+
+REL14 is release 3.1, ``make -j3 signoff THREADS=4`` and ``make -j3 release
+THREADS=4`` on a clean checkout of commit c01381a (runs/signoff-rel14.rst),
+which built every layout again from the mended RTL (runs/reset-crossings.rst).
+Its base rows come from the flow at 6.666 ns, its eco rows from each change's
+own extraction at 8.695 ns, its deep final row from the derivative's flow at
+8.695 ns, and its sign rows from sign-off at each configuration's period.
 
 Records
 -------
@@ -245,5 +265,10 @@ Records
   cases and its SRAM model, against release 2.1's bench
 - signoff-rel13.rst: the whole sign-off and the release bars of both levels,
   both grades and all three revisions in run REL13, release 3.0
+- reset-crossings.rst: the mended stream reset, polarity load and sequencer
+  end, their tests before and after, and the layouts built from the mended
+  RTL
+- signoff-rel14.rst: the whole sign-off and the release bars of both levels,
+  both grades and all three revisions in run REL14, release 3.1
 - stop-cutoff.rst: a ``STOP`` cut off by a host reset that takes effect
   after the fall, the bench's window of effect edges and its bad cases
