@@ -542,8 +542,8 @@ on every strap every 100 um, at y = 61.34 + 100k um (k = 0 to 18), 950 points
 on each rail.
 
 The derivative's clock trees are its own, and no trim cell sits at its clock
-ports, because no earlier release of it sets an insertion delay to keep. The
-timing views give its arrivals (``python3 scripts/views.py clocks`` on
+ports, so its insertion delay is that of its own trees and moved with release
+3.1 (see Release 3.1 at the chip). The timing views give its arrivals (``python3 scripts/views.py clocks`` on
 ``views/deep/*.lib``):
 
 ======  ===============  =============  ===========

@@ -84,3 +84,30 @@ one, which the interface's window of 4 to 12 capture cycles for that edge
 cannot show, so no bench run from the specification catches them. Coverage is
 99.6% of lines and 97.7% of branches on the capture engine, and 99.9% and
 98.0% on the derivative.
+
+Release bars
+------------
+
+The release part ran in the same checkout from 04:54 to 06:14 (80 minutes),
+with at most three sign-offs at once, and all five configurations passed the
+release bars, their ``record`` check against the figures just recorded
+included::
+
+    SIGNOFF PASS capture_engine-base: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS capture_engine_fast: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS capture_engine_deep: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS capture_engine-eco: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS capture_engine-polarity: 31 passed; not applicable: lock, levels, faults
+
+The project's own checks ran again before each release run and passed. The
+release part left runs/signoff.csv as the sign-off part wrote it.
+
+Not run or not passed
+---------------------
+
+The lost-gate cases of the routed base and of the derated revision
+(``make equiv-routed-lost-gate``, ``make eco-equiv-bad``) get no answer from
+the equivalence job and are not steps of ``make signoff``, so REL14 did not
+run them (runs/reset-crossings.rst). The derivative's setup at 100 MHz was not
+measured on this layout. The kit's extra DRC rules and metal density are left
+out, and the SRAMs are checked as black boxes, as sign-off's notes say.

@@ -20,46 +20,61 @@ of 3,072 lines, with the capture engine's ports, on its own outline of
 
 ![Routed capture engine](doc/capture_engine_final.png)
 
-The routed base of release 2.1, without its TopMetal1 supply straps: the SRAM
+The routed base of release 3.1, without its TopMetal1 supply straps: the SRAM
 field against the north edge with the bank logic in the channels, and the
 logic in the west strip, the south band and the east strip
 ([placed cells by unit](doc/capture_engine_placed_units.png)).
 
 ## Targets and results
 
-Figures of release 3.0 from run REL13, `make -j3 signoff THREADS=4` and then
-`make -j3 release THREADS=4` on a clean checkout of commit bd664d1, which
+Figures of release 3.1 from run REL14, `make -j3 signoff THREADS=4` and then
+`make -j3 release THREADS=4` on a clean checkout of commit c01381a, which
 gave SIGNOFF PASS for `capture_engine_deep`, `capture_engine_fast`,
 `capture_engine-base`, `capture_engine-eco` and `capture_engine-polarity` in
-both, the second against the release bars (runs/signoff-rel13.rst).
-The capture engine's layouts are release 2.1's, rebuilt from the
-parameterized RTL with only the macro instance names changed
-(runs/deep-rtl.rst), and its figures are REL12's. The commits after bd664d1
-change only documents, run records, the run's recorded figures and the
-derivative's skew check.
+both, the second against the release bars (runs/signoff-rel14.rst). Every
+layout was built again from the mended RTL (runs/reset-crossings.rst). The
+sign-off's lock check was not applicable in that checkout, which lies away
+from the locked limits, and passed for all five configurations from the
+working checkout on the same files. The commits after c01381a change only
+documents, run records, the run's recorded figures and the layout pictures.
 
 | Target | Limit | Base, 115 MHz | Fast, 150 MHz | Derated | Polarity | Derivative, 115 MHz |
 |---|---|---|---|---|---|---|
-| Workload power, typical corner | 32.0 mW at 115 MHz, 40.0 mW at 150 MHz | 26.7 mW | 33.0 mW | 26.7 mW | 26.7 mW | 29.8 mW |
-| Setup, slow corner, func | met | +2.058 ns | +0.090 ns | +2.058 ns | +1.122 ns | +1.044 ns |
-| Hold, all corners | met | +0.071 ns | +0.071 ns | +0.071 ns | +0.071 ns | +0.068 ns |
+| Workload power, typical corner | 32.0 mW at 115 MHz, 40.0 mW at 150 MHz | 27.3 mW | 33.8 mW | 27.3 mW | 27.3 mW | 28.1 mW |
+| Setup, slow corner, func | met | +2.016 ns | +0.048 ns | +2.016 ns | +0.434 ns | +1.065 ns |
+| Hold, all corners | met | +0.065 ns | +0.065 ns | +0.065 ns | +0.065 ns | +0.064 ns |
 | Slew, load, fanout; overflow; routing violations, DRC, LVS | none | none | the base's | none | none | none |
-| Static IR drop per rail | 3% | VDD 0.124%, VSS 0.041% | VDD 0.160%, VSS 0.053% | VDD 0.124%, VSS 0.041% | VDD 0.124%, VSS 0.041% | VDD 0.034%, VSS 0.079% |
+| Static IR drop per rail | 3% | VDD 0.127%, VSS 0.046% | VDD 0.164%, VSS 0.059% | VDD 0.127%, VSS 0.046% | VDD 0.127%, VSS 0.046% | VDD 0.052%, VSS 0.071% |
 | Trigger-out latency, records per cycle | same for every sample, at most 5; 1.0 | 4 cycles, 1.0 | 4, 1.0 | 4, 1.0 | 4, 1.0 | 4, 1.0 |
-| Capture register skew, slow corner | derivative 0.30 ns | | | | | 0.266 ns (sign-off), 0.259 ns (`make deep-clock-skew`) |
-| Mean clock arrival, slow and fast corner | within 50 ps of release 2.0's | capture +0.145 and +0.056 ns (over, given at the ports); host +0.028 and +0.011 ns | the base's | | | its own (doc/integration.rst) |
-| Placed cells | about 31,000 | 29,814 placed, 33,771 routed, with 574 spares | the base's | 33,867 routed | 33,771 routed | 29,988 placed, 33,656 routed, with 614 spares |
-| Standard-cell area with spares | no more than release 2.0's 755,413 um2 | 751,806 um2 | the base's | | | 754,613 um2 |
+| Capture register skew, slow corner | derivative 0.30 ns | | | | | 0.218 ns (sign-off), 0.225 ns (`make deep-clock-skew`) |
+| Mean clock arrival, slow and fast corner | within 50 ps of release 2.0's | capture +0.167 and +0.069 ns (over, given at the ports); host -0.019 and -0.018 ns | the base's | | | its own (doc/integration.rst) |
+| Placed cells | about 31,000 | 30,380 placed, 33,891 routed, with 574 spares | the base's | 33,998 routed | 33,891 routed | 30,771 placed, 33,728 routed, with 614 spares |
+| Standard-cell area with spares | no more than release 2.0's 755,413 um2 | 758,049 um2 (over by 2,636 um2) | the base's | | | 754,181 um2 |
 | Die, utilization | derivative 3,815.04 x 1,920.24 um | | | | | 7,325,792 um2, 54.5% |
-| Change on the routed base | derated at most 250 cells added or moved; polarity metal only | | | 154 added, 58 removed, none moved | no cell changed; Metal1 to Metal3, Via1, Via2 | |
+| Change on the routed base | derated at most 250 cells added or moved; polarity metal only | | | 137 added, 30 removed, none moved | no cell changed; Metal1 to Metal3, Via1, Via2 | |
 
 The capture engine's die, pins, macro places and grid are those of release
-2.0. The derivative's setup at 100 MHz is +2.310 ns (runs/deep-layout.rst), its
+2.0. The derivative's setup at 100 MHz was +2.310 ns on release 3.0's layout
+(runs/deep-layout.rst) and was not measured again on 3.1's. Its
 trial floorplan is in runs/deep-trial.rst, and its bench in
 runs/deep-bench.rst.
 
 ## Releases
 
+- **3.1**, commit c01381a, run REL14: the RTL mended in three places and
+  every layout built again. A host reset resets the capture side of the
+  streams at a capture edge, so a command that it cuts off is carried out in
+  full or not at all; the polarity revision's bit loads from registers on its
+  own reset; the sequencer stops evaluating when a capture ends. The
+  specification gives the outcome of every command cut off by a host reset,
+  and is corrected where it was false below the rated clocks or left a reader
+  to guess. Closed in 3.1: the three faults with a test each that fails on
+  release 3.0's RTL (runs/reset-crossings.rst, runs/stop-cutoff.rst), the
+  specification's corrections, the derivative's skew check in sign-off, and
+  a route stage that buffers a net that its routed wires take past the slew
+  limit. The derated and polarity changes are made by the same scripts on
+  the new base, from their patches rebased onto the mended RTL, so no ECO
+  script or patch of an earlier layout was left unused.
 - **3.0**, commit bd664d1, run REL13: the deep-memory derivative
   `capture_engine_deep` from the parameterized RTL, with its own outline,
   floorplan, grid, clock trees, bench cases, SRAM model, views and sign-off;
@@ -89,28 +104,41 @@ runs/deep-bench.rst.
 
 ## Open
 
-- The derivative's capture register skew check (`make clock-skew`, 0.30 ns)
-  was added after commit bd664d1, so run REL13's `make signoff` did not run
-  it; run on REL13's layout afterwards it passes (0.259 ns).
+- Standard-cell area is 758,049 um2 against release 2.0's 755,413 um2, after
+  one layout of the mended RTL: the stream logic's synchronous reset adds
+  1,118 um2, and the rebuilt clock tree and repair the rest
+  (runs/signoff-rel14.rst).
+- The capture clock's mean register arrival is 0.167 ns (slow) and 0.069 ns
+  (fast) later than release 2.0's, against a bound of 50 ps; three approaches
+  were tried (runs/clock-gating.rst). Against release 3.0 it moved +0.022 and
+  +0.013 ns. Hold buffers are 364 against 339.
+- The derivative's capture tree is shorter than release 3.0's (mean arrival
+  0.430 ns earlier at the slow corner), so a chip that takes it in place of
+  3.0's must balance its capture tree again (doc/integration.rst).
+- Setup margin at 150 MHz is +0.048 ns against release 2.0's +0.155 ns, on
+  stripe 0's SRAM read, whose macro is clocked 0.74 ns ahead of its read
+  register against 0.89 ns in release 2.0 (runs/worst-paths.rst).
+- The routed base's and the derated revision's lost-gate cases get no answer
+  from the equivalence job (`make equiv-routed-lost-gate`, `make
+  eco-equiv-bad`, exit 2), so they run on their own; the routed jobs' bad case
+  in sign-off is a flop on the other clock's tree (runs/reset-crossings.rst).
+- Mutants 24 and 107 (`capture_open` high while idle) survive: they only make
+  the sample at the ARM's effect edge the first armed one, which the
+  interface's 4 to 12 capture cycles for that edge cannot show. Mutant 6 (the
+  SRAM read gate held open, which no port shows) survives in sign-off, because
+  the clock gate checks bind into the design and run in `make
+  clock-gate-checks`, and so does the memory test's step count (10)
+  everywhere (runs/mutants.rst).
+- The reset crossing runs cover the synthesized netlists of the capture
+  engine only, at one clock ratio, with metastability that settles within the
+  cycle; the bench run `ending` finds the old sequencer fault only where a
+  status read lands in the cycle or two after the end; the bench cannot tell
+  a STOP cut off by a host reset that takes effect too early
+  (runs/reset-crossings.rst, runs/stop-cutoff.rst).
 - The derivative's memory test case finds a stuck bit at one place only
   (stripe 1, bank 2, row 700), in the derivative's own SRAM model, which
   sign-off uses in place of the kit's and which `make sram-model-compare`
   holds equal to the kit's core model.
-- The capture clock's mean register arrival is 0.145 ns (slow) and 0.056 ns
-  (fast) later than release 2.0's, against a bound of 50 ps; three approaches
-  were tried (runs/clock-gating.rst). Hold buffers are 404 against 339.
-- Setup margin at 150 MHz is +0.090 ns against release 2.0's +0.155 ns, on
-  stripe 1's SRAM read, whose macro is clocked 0.74 ns ahead of its read
-  register against 0.89 ns in release 2.0 (runs/worst-paths.rst).
-- The derated revision's lost-gate case gets no answer from the equivalence
-  job (`make eco-equiv-bad`, exit 2), where the routed base's is refused
-  (runs/revisions-2.1.rst); with both resets held at the start it had no
-  answer after 38 minutes either (runs/signoff-rel12.rst).
-- The clock gate checks bind into the design, which sign-off's bench check
-  refuses, so they run in `make clock-gate-checks` on every run of both benches
-  and not in sign-off's runs. So mutant 6 (the SRAM read gate held open,
-  which no port shows) survives in sign-off, as does the memory test's step
-  count (10) everywhere (runs/mutants.rst).
 - Carried over: no trunk per region of the capture tree; the kit's extra DRC
   rules and metal density unchecked, SRAMs as black boxes; a decoder that does
   not wait is invisible at the ports; the polarity revision's reset stages sit
@@ -121,13 +149,16 @@ runs/deep-bench.rst.
 
 The test command, which CI runs through `.ci/run`, is `make ci`: the lock,
 design, bench, coverage and mutant checks of both grades, the command order and
-clock gate checks with their bad cases, the polarity reset bench, synthesis,
-placement with its equivalence proof, the early sign-off of both grades, the
-floorplan and scan check, and the scan, reset and spare checks, and for the
-derivative its bench checks, synthesis, placement with its equivalence proof,
-early sign-off, floorplan, scan, reset and clock gate checks and its SRAM
-model's comparison. `.ci/run` on commit bd664d1, a clean checkout with an
-empty `HOME`, passed in 8 min 51 s.
+clock gate checks with their bad cases, the STOP cut-off bad cases, the
+polarity reset bench, the reset crossing runs of the base, derated and
+polarity netlists with their bad cases, synthesis, placement with its
+equivalence proof, the early sign-off of both grades, the floorplan and scan
+check, and the scan, reset and spare checks, and for the derivative its bench
+checks, synthesis, placement with its equivalence proof, early sign-off,
+floorplan, scan, reset and clock gate checks and its SRAM model's comparison.
+`.ci/run` passed on commit fdb74ef in 12 min 30 s and on commit 12b217e in
+31 min 31 s, the second at low priority beside run REL14's release part, each
+on a clean checkout with an empty `HOME`.
 
 `make signoff` rebuilds every stage of both levels, both grades and all three
 revisions, their views and the project's own checks, and runs the whole
