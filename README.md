@@ -105,8 +105,9 @@ runs/deep-bench.rst.
 ## Open
 
 - Standard-cell area is 758,049 um2 against release 2.0's 755,413 um2, after
-  one layout of the mended RTL: the stream logic's synchronous reset adds
-  1,118 um2, and the rebuilt clock tree and repair the rest
+  one layout of the mended RTL: against release 3.0 the stream logic, whose
+  registers now take the synchronous reset through a gate, grew by 1,118 um2,
+  the clock tree by 2,221 um2 and repair by 1,394 um2
   (runs/signoff-rel14.rst).
 - The capture clock's mean register arrival is 0.167 ns (slow) and 0.069 ns
   (fast) later than release 2.0's, against a bound of 50 ps; three approaches
