@@ -108,6 +108,14 @@ Not run or not passed
 The lost-gate cases of the routed base and of the derated revision
 (``make equiv-routed-lost-gate``, ``make eco-equiv-bad``) get no answer from
 the equivalence job and are not steps of ``make signoff``, so REL14 did not
-run them (runs/reset-crossings.rst). The derivative's setup at 100 MHz was not
-measured on this layout. The kit's extra DRC rules and metal density are left
-out, and the SRAMs are checked as black boxes, as sign-off's notes say.
+run them (runs/reset-crossings.rst). The kit's extra DRC rules and metal
+density are left out, and the SRAMs are checked as black boxes, as sign-off's
+notes say.
+
+After the run, the derivative's layout was timed at 100 MHz from the working
+build, whose files equal REL14's (``CAPTURE_PERIOD=10.0`` in the environment,
+``signoff run signoff/capture_engine_deep.toml -j 4 --only slack``), and passed
+slack with +2.254 ns of setup and the same hold::
+
+    PASS  slack        36 of 36 items passed, 112 s
+    figures: period_ns=10 setup_slack_ns=2.2541 hold_slack_ns=0.064161

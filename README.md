@@ -54,9 +54,8 @@ documents, run records, the run's recorded figures and the layout pictures.
 | Change on the routed base | derated at most 250 cells added or moved; polarity metal only | | | 137 added, 30 removed, none moved | no cell changed; Metal1 to Metal3, Via1, Via2 | |
 
 The capture engine's die, pins, macro places and grid are those of release
-2.0. The derivative's setup at 100 MHz was +2.310 ns on release 3.0's layout
-(runs/deep-layout.rst) and was not measured again on 3.1's. Its
-trial floorplan is in runs/deep-trial.rst, and its bench in
+2.0. The derivative's setup at 100 MHz is +2.254 ns (runs/signoff-rel14.rst),
+its trial floorplan is in runs/deep-trial.rst, and its bench in
 runs/deep-bench.rst.
 
 ## Releases
