@@ -139,6 +139,27 @@ restore_regions cts $fences
 adopt_region_cells cts
 puts "cts: tree synthesis took [expr {[clock seconds] - $start}] s"
 
+# Size the buffers of the gated leaves
+# A sg13g2_buf_16 behind a clock gate drives only the gate's eight registers, and its input slows
+# the gate's output, so it makes way for the level's gated leaf buffer.
+if {$gated_leaf_buffer ne ""} {
+  set resized 0
+  foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ni $clock_gate_cells} continue
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "sg13g2_buf_16"} {
+        replace_cell [$inst getName] $gated_leaf_buffer
+        incr resized
+      }
+    }
+  }
+  puts "cts: $resized gated leaf buffers made $gated_leaf_buffer"
+}
+
 # Legalize the clock buffers
 pad_spare_cells cts
 detailed_placement
@@ -246,7 +267,8 @@ proc bank_path {macro_name} {
 
 # List the clock nets above a bank's read registers
 # A tap on this path shares its clock with the read registers, and the derate then charges only the
-# branch and the leaves below the tap on the read path.
+# branch and the leaves below the tap on the read path. The read registers sit behind clock gates,
+# so the path goes on above a gate from its clock pin where the level searches through gates.
 proc read_clock_path {macro_name} {
   set prefix [bank_path $macro_name]
   set nets {}
@@ -263,8 +285,15 @@ proc read_clock_path {macro_name} {
           set driver [$iterm getInst]
         }
       }
-      if {$driver eq "" || [[$driver getMaster] getName] ni $::cts_buffers} break
-      set net [[$driver findITerm A] getNet]
+      if {$driver eq ""} break
+      set master [[$driver getMaster] getName]
+      if {$master in $::cts_buffers} {
+        set net [[$driver findITerm A] getNet]
+      } elseif {$master in $::clock_gate_cells && $::sram_taps_through_gates} {
+        set net [[$driver findITerm CLK] getNet]
+      } else {
+        break
+      }
     }
   }
   return [lsort -unique $nets]

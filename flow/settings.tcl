@@ -165,14 +165,20 @@ set cts_cluster_size 8
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_reach 2.0
 # The SRAMs are clocked ahead of the registers by the advance that the plan derives for the read
-# path at 150 MHz (plan, SRAM read), which also covers their hold on A_DIN and A_ADDR. A branch
+# path at 150 MHz (plan, SRAM timing), which also covers their hold on A_DIN and A_ADDR. A branch
 # is hung on a tap above the bank's own read registers where one lies near the target, so the
-# derate does not charge the shared part, and a tap elsewhere costs this much in the choice.
-set sram_clock_advance 1.2
+# derate does not charge the shared part, and a tap elsewhere costs this much in the choice. The
+# search for such taps goes on through the read registers' clock gates.
+set sram_clock_advance 1.3
 set sram_unshared_penalty 0.15
+set sram_taps_through_gates 1
 set cts_setup_margin 0.1
 # A clock gate drives one leaf cluster at most. The clock tree stage splits a wider one into copies.
 set clock_gate_sinks 8
+# The tree builder drives each gated leaf, a clock gate and its eight registers, through a
+# sg13g2_buf_16, whose input loads the gate's weak output; the tree stage puts this cell in its place
+# once the trees stand (plan, Clock trees).
+set gated_leaf_buffer sg13g2_buf_8
 # Without a trim the routed trees of the gated netlist come out 0.08 to 0.11 ns early at the slow
 # corner and 0.035 to 0.045 ns at the fast one (runs/clock-gating.rst), so the tree stage puts this
 # buffer between each clock port and its root at once, and hold is repaired on the trimmed trees.

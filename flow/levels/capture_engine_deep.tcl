@@ -37,6 +37,11 @@ set spare_south_y 155.0
 # strip, which the first tree left within 0.15 ns of each other at 1.2 ns, and keeps the hold windows
 # of A_DIN and A_ADDR at the fast corner clear of the SRAM hold margin without any buffer.
 set sram_clock_advance 1.2
+# The derivative's trees stay those of its release 3.1 layout, which meets its figures: taps are
+# searched up to the read registers' clock gates only, and the gated leaves keep the tree builder's
+# buffers.
+set sram_taps_through_gates 0
+set gated_leaf_buffer ""
 
 # The derivative has no earlier release whose insertion delays the chip balances against, so its
 # trees get no trim cell at the ports and the routing stage measures them without trimming.
