@@ -223,7 +223,7 @@ endif
 # The derivative's checks in CI, as make deep-ci-level
 ci-level: bench synth place equiv early check-floorplan scan-sim xcheck clock-gate-checks sram-model-compare sram-model-compare-bad
 
-ci: bench command-order-bad stop-cutoff-bad clock-gate-checks clock-gate-checks-bad synth place equiv early check-floorplan check-floorplan-bad scan-sim xcheck spare-reach spare-reach-bad polarity-bench polarity-reset-bench polarity-reset-bench-bad reset-crossing reset-crossing-bad polarity-reset-crossing polarity-reset-crossing-bad deep-ci-level
+ci: bench command-order-bad stop-cutoff-bad clock-gate-checks clock-gate-checks-bad synth place equiv early check-floorplan check-floorplan-bad scan-sim xcheck spare-reach spare-reach-bad polarity-bench polarity-reset-bench polarity-reset-bench-bad reset-crossing reset-crossing-bad polarity-reset-crossing polarity-reset-crossing-bad release-figures-bad deep-ci-level
 
 # The deep-memory derivative
 # make deep-TARGET makes TARGET at the derivative's level, in its own build folder.
@@ -237,7 +237,8 @@ BASE_CHECKS = $(BUILD)/final.def views-base scan-sim scan-sim-final xcheck overf
 ifeq ($(LEVEL),capture_engine_deep)
 BASE_CHECKS += sram-model-compare sram-model-compare-bad clock-gate-checks clock-skew clock-skew-bad
 else
-BASE_CHECKS += reset-crossing reset-crossing-bad polarity-reset-crossing polarity-reset-crossing-bad
+BASE_CHECKS += reset-crossing reset-crossing-bad polarity-reset-crossing polarity-reset-crossing-bad \
+    area-bound capture-arrival-bound release-figures-bad
 endif
 
 signoff-base: $(BASE_CHECKS)
@@ -246,7 +247,7 @@ signoff-base: $(BASE_CHECKS)
 	$(MAKE) --no-print-directory power-report POWER_RUN=build/signoff/$(SIGNOFF_NAME) POWER_OUT=$(BUILD)/power_base.rst
 
 # The fast grade signs off the same layout at 150 MHz
-FAST_CHECKS = $(BASE_CHECKS) views-fast $(BUILD)/design_fast.json
+FAST_CHECKS = $(BASE_CHECKS) views-fast fast-setup-bound $(BUILD)/design_fast.json
 
 signoff-fast: $(FAST_CHECKS)
 	signoff run $(FAST_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)

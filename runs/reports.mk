@@ -119,3 +119,43 @@ scan-hold-trace: $(BUILD)/final.odb $(call sources,scripts/scan_hold_trace.tcl)
 sram-advance: $(BUILD)/final.odb $(call sources,scripts/sram_advance.tcl)
 	ADVANCE_DB=$(BUILD)/final.odb ADVANCE_SPEF=$(BUILD)/sram_advance.spef ADVANCE_OUT=$(BUILD)/sram_advance_final.txt \
 	    $(call run_pnr,scripts/sram_advance.tcl,sram_advance)
+
+# Release figures of the base layout, each held to its bound
+# The standard-cell area with spares stays within release 2.0's. The capture clock's mean register
+# arrival, by make clock-regions, stays within its bound of release 2.0's (REL10) at the slow and the
+# fast corner, and the fast grade's worst capture setup slack at the slow corner, in the timing
+# report of its hand-off views, stays at or above its bound.
+AREA_BOUND_UM2 = 755413
+CAPTURE_ARRIVAL_REFERENCE_NS = 2.393 0.999
+CAPTURE_ARRIVAL_BOUND_NS = 0.145 0.056
+FAST_SETUP_BOUND_NS = 0.090
+FAST_TIMING_REPORT = $(BUILD)/views/fast/reports/timing_func_slow.txt
+RELEASE_FIGURE_CASES = tests/cases/release_3.1
+
+.PHONY: area-bound capture-arrival-bound fast-setup-bound release-figures-bad
+
+area-bound: $(BUILD)/final_cells.txt scripts/figure_bounds.py
+	python3 scripts/figure_bounds.py area $< --max $(AREA_BOUND_UM2)
+
+capture-arrival-bound: $(BUILD)/clock_regions.txt scripts/figure_bounds.py
+	python3 scripts/figure_bounds.py arrival $< --clock capture_clk \
+	    --reference $(CAPTURE_ARRIVAL_REFERENCE_NS) --bound $(CAPTURE_ARRIVAL_BOUND_NS)
+
+fast-setup-bound: $(FAST_TIMING_REPORT) scripts/figure_bounds.py
+	python3 scripts/figure_bounds.py setup $< --clock capture_clk --min $(FAST_SETUP_BOUND_NS)
+
+# Show that each bound refuses release 3.1's layout (run REL14), whose reports the cases keep, and a
+# missing report
+release-figures-bad: scripts/figure_bounds.py $(wildcard $(RELEASE_FIGURE_CASES)/*.txt)
+	@mkdir -p $(BUILD)/release_figures_bad
+	@for case in "area $(RELEASE_FIGURE_CASES)/final_cells.txt --max $(AREA_BOUND_UM2)" \
+	        "arrival $(RELEASE_FIGURE_CASES)/clock_regions.txt --clock capture_clk --reference $(CAPTURE_ARRIVAL_REFERENCE_NS) --bound $(CAPTURE_ARRIVAL_BOUND_NS)" \
+	        "setup $(RELEASE_FIGURE_CASES)/timing_func_slow.txt --clock capture_clk --min $(FAST_SETUP_BOUND_NS)" \
+	        "setup $(RELEASE_FIGURE_CASES)/missing.txt --clock capture_clk --min $(FAST_SETUP_BOUND_NS)"; do \
+	    if python3 scripts/figure_bounds.py $$case > $(BUILD)/release_figures_bad/case.log 2>&1; then \
+	        echo "release-figures-bad: FAIL, the bound passed: $$case"; exit 1; \
+	    fi; \
+	    grep -q "figure_bounds: FAIL" $(BUILD)/release_figures_bad/case.log || { cat $(BUILD)/release_figures_bad/case.log; exit 1; }; \
+	    echo "release-figures-bad: $$(grep 'figure_bounds: FAIL' $(BUILD)/release_figures_bad/case.log)"; \
+	done
+	@echo "release-figures-bad: PASS, every bound refuses release 3.1's figures and a missing report"
