@@ -36,6 +36,23 @@ if {[llength $trigger_nets] != 1} {
 }
 set_net_routing -layers $min_signal_layer-$polarity_max_layer [lmap net $trigger_nets {$net getName}]
 
+# Keep the spare islands' tie nets below Metal4
+# A metal-only change takes a spare's inputs off its island's tie net on Metal1 to Metal3, so the
+# spare map uses a spare only where its tie nets stay on those layers.
+if {$spare_ties_low} {
+  set tie_nets {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_tie_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend tie_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  set_net_routing -layers $min_signal_layer-$polarity_max_layer $tie_nets
+  puts "grt: [llength $tie_nets] spare tie nets kept on $min_signal_layer to $polarity_max_layer"
+}
+
 # Route globally
 set start [clock seconds]
 global_route -allow_congestion -congestion_iterations $congestion_iterations -verbose \

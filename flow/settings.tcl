@@ -222,6 +222,8 @@ set clock_trim_choices {{root sg13g2_buf_8} {root sg13g2_buf_4} {port sg13g2_buf
 # and above stay those of the base.
 set polarity_min_layer Metal2
 set polarity_max_layer Metal3
+# The spare islands' tie nets are routed on these layers too, so that every spare stays free for it
+set spare_ties_low 1
 # The register ahead of trigger_out, whose output net the polarity change cuts
 set trigger_register {trigger_output.trigger_out*}
 

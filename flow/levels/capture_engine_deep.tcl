@@ -42,6 +42,8 @@ set sram_clock_advance 1.2
 # buffers.
 set sram_taps_through_gates 0
 set gated_leaf_buffer ""
+# The derivative has no metal-only revision, and its routing stays that of release 3.1
+set spare_ties_low 0
 
 # The derivative has no earlier release whose insertion delays the chip balances against, so its
 # trees get no trim cell at the ports and the routing stage measures them without trimming.
