@@ -361,20 +361,23 @@ read register's by at least
 
 plus the derate on the parts of the two clock paths that they do not share,
 about 0.1 ns when the macro's branch hangs on the tree above its own read
-registers. The macros are therefore clocked 1.2 ns ahead of the mean register
-latency, which leaves about 0.3 ns for the spread of the tree. Clocking a
-macro early takes the same time from its inputs' setup window, whose paths
-start in the ring controller in the west region and keep at least 0.68 ns at
-150 MHz, and adds it to their hold margin against the macro's hold
-requirement of 0.5 to 1.4 ns on ``A_DIN`` and ``A_ADDR``. A two-cycle read was
-not needed.
+registers. The clock tree stage sets the advance on placement estimates, and
+the branch's long wire from its tap to the channel is routed round the field,
+so the routed advance comes out lower: with the branches on such taps, 1.2 ns
+in the estimate left the worst read at 150 MHz +0.065 ns in the flow's
+reading, and 1.3 ns left +0.154 ns (runs K1 and K2, runs/clock-trees-3.2.rst).
+The macros are therefore clocked 1.3 ns ahead of the mean register latency.
+Clocking a macro early takes the same time from its inputs' setup window,
+whose paths start in the ring controller in the west region, and adds it to
+their hold margin against the macro's hold requirement of 0.5 to 1.4 ns on
+``A_DIN`` and ``A_ADDR``. A two-cycle read was not needed.
 
-In the routed base of commit 5ac0cd4, timed with sign-off's parasitics at
-6.666 ns, the worst read path (``stripes[0].bank1``) has +0.13 ns, the worst
-write into a macro +0.68 ns and the worst hold on a macro input at the fast
-corner +0.19 ns. The clock tree stage writes the advance of every macro, both
-against the mean register latency and against its own read registers, to
-``sram_advance.txt``.
+In the routed base of release 3.2 (run K20, commit 790e588), timed by the flow
+with its own extraction at 6.666 ns, the worst read path
+(``stripes[2].bank2``) has +0.137 ns, the worst write into a macro +0.786 ns
+and the worst hold on a macro input at the fast corner +0.192 ns. The clock
+tree stage writes the advance of every macro, both against the mean register
+latency and against its own read registers, to ``sram_advance.txt``.
 
 Clock trees
 -----------
@@ -385,10 +388,21 @@ pins are taken off the capture tree before it is built. Afterwards each facing
 pair of macros gets a branch of its own. A buffer in the middle of the channel
 drives both clock pins, and a head buffer beside a tap of the tree drives the
 long wire to it. The head buffer is hung on the tap that brings the pair's
-clock pins nearest to 1.2 ns before the mean register latency, so the macros
+clock pins nearest to 1.3 ns before the mean register latency, so the macros
 are clocked early (SRAM timing). A tap on the way down to the bank's own read
 registers is preferred, because the derate then charges only the branch and
-the leaves below the tap on the read path. All six branches found such a tap.
+the leaves below the tap on the read path. The way down is found from the
+read registers up through the tree's buffers and through the clock gates of
+the read registers. All six branches found such a tap.
+
+The tree builder drives each gated leaf, a clock gate and its eight
+registers, through a ``sg13g2_buf_16``, whose 17 fF input loads the gate's
+weak output. Once the trees stand, the stage puts a ``sg13g2_buf_8`` in place
+of each (636 cells), which takes 13,800 um2 and 0.03 ns of mean arrival off
+the trees (run K17, runs/clock-trees-3.2.rst). The tree builder's slew aim,
+92.5 ps at the registers from the libraries, is kept: a looser aim made the
+capture tree shallower, but moved the host tree by up to 0.17 ns and left
+SRAM branches with no tap near their target (runs K3 to K10).
 
 Each leaf buffer of port registers whose latency lies more than 30 ps from
 the mean register latency, at either corner, is then hung on the tap of the
@@ -417,16 +431,17 @@ each limit in hand, because the tree builder moves clock gates towards their
 registers and can leave an enable net across the west region. Setup is
 repaired next. Hold is left to global routing.
 
-In the routed layout of release 2.1, with the flow's own extraction and each
-corner's capacitance (``make clock-regions``, registers only; run REL11):
+In the routed layout of release 3.2, with the flow's own extraction and each
+corner's capacitance (``make clock-regions``; skew over the registers; run
+K20):
 
 ===========  ======  =========  =========  ===============  =========================
 Clock        Corner  Mean (ns)  Skew (ns)  2.0 mean (ns)    SRAM advance
 ===========  ======  =========  =========  ===============  =========================
-capture_clk  slow    2.538      0.224      2.393            1.09 to 1.31 ns (estimate)
-capture_clk  fast    1.055      0.096      0.999
-host_clk     slow    1.413      0.073      1.385
-host_clk     fast    0.609      0.026      0.598
+capture_clk  slow    2.525      0.290      2.393            1.23 to 1.37 ns (estimate)
+capture_clk  fast    1.050      0.109      0.999
+host_clk     slow    1.432      0.116      1.385
+host_clk     fast    0.607      0.043      0.598
 ===========  ======  =========  =========  ===============  =========================
 
 Every gate of more than eight registers is split into copies of one leaf
@@ -434,11 +449,14 @@ cluster, the tree stage puts a ``sg13g2_buf_16`` between each clock port and
 its root, and the routing stage measures both means on the extracted wires
 and adds a trim cell, shrinks the root buffer or takes the tree stage's cell
 out again, whichever brings the worse corner nearest to release 2.0's. The
-host tree lands within 28 ps of release 2.0's. The capture tree lands 0.145
-ns later at the slow corner and 0.056 ns at the fast one, more than the 50 ps
-that the chip allows, because the tree builder's mean moves by up to 0.3 ns
-between placements and a trim cannot shorten a tree; the integration notes
-give the new arrivals as a change at the ports (runs/clock-gating.rst).
+host tree lands 0.047 ns later than release 2.0's at the slow corner and
+0.009 ns at the fast one, within the 50 ps that the chip allows. The capture
+tree lands 0.132 and 0.051 ns later, more than those 50 ps at both
+corners, because the tree builder's mean moves by up to 0.3 ns between
+placements and a trim cannot shorten a tree (runs/clock-gating.rst); its
+trim cell is already out. The integration notes give the arrivals as a change
+at the ports, and ``make capture-arrival-bound`` holds the capture tree to
+0.145 and 0.056 ns before sign-off and release.
 
 Clock gating
 ------------
@@ -645,7 +663,12 @@ Every gate input is tied low, and the gate outputs stay open. The tied pins
 of an island share ties up to the fanout limit of 8, as the SRAM pins do, so
 a logic island has six ties (27 cells, 426 um2) and a south island four (20
 cells, 403 um2). The gates and the tie nets are ``dont_touch``, so
-repair and the tree builder leave them alone.
+repair and the tree builder leave them alone. Global routing keeps the tie
+nets on Metal2 and Metal3, so that a change can take a spare's inputs off them
+in the layers that it rewires: the mapping of a change leaves out a spare
+whose tie net runs higher, and on release 3.2's clock trees the router had
+taken the ring controller island's tie net up to Metal4 (run K17,
+runs/clock-trees-3.2.rst).
 
 The spare flops (``sg13g2_sdfrbpq_1``) carry no ``dont_touch``, because the
 tree builder stops at such a sink. Each flop's clock pin is joined to the

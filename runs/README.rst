@@ -272,3 +272,6 @@ Records
   both grades and all three revisions in run REL14, release 3.1
 - stop-cutoff.rst: a ``STOP`` cut off by a host reset that takes effect
   after the fall, the bench's window of effect edges and its bad cases
+- clock-trees-3.2.rst: release 3.1's area, 150 MHz setup and capture
+  arrival traced to the clock tree stage, and the tree stage's runs that
+  brought them back (K0 to K20)
