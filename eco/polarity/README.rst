@@ -66,9 +66,9 @@ A few details are not obvious from the specification:
 - Synthesis warns that the bit's reset, an OR of two flops on one clock, can
   pulse when one rises at the edge at which the other falls. Both fall only
   when a port is asserted, and a pulse needs ``capture_rst_n`` to fall at the
-  edge at which the stages release. The interface leaves the bit open in that
-  case, because a port then falls less than four capture cycles after the
-  other has risen, so the warning is expected.
+  edge at which the stages release. The stages release only after both ports
+  were low together, which has cleared the bit and held it in reset up to
+  that edge, so the pulse changes nothing and the warning is expected.
 - The XOR sits after the output register, so ``trigger_out`` keeps its idle
   level while the register is in reset. The pin is no longer driven straight
   from a flop, and the bit is a second start point of its output path. The bit
