@@ -189,8 +189,14 @@ for {set round 1} {$round <= 3} {incr round} {
       $round $touched [expr {[clock seconds] - $start}] $violations [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 # Name the nets whose pins miss the slew limit
+# The functional constraints hold scan_en and test_mode constant, and timing then gives the nets that
+# they drive no slew, so repair never sees them. Sign-off judges the slew of every net, so the case
+# analysis of these two ports is lifted while the violators are listed.
 proc slew_violator_nets {} {
+  set held [get_ports {scan_en test_mode}]
+  unset_case_analysis $held
   with_output_to_variable text {report_check_types -max_slew -violators}
+  set_case_analysis 0 $held
   set nets {}
   foreach line [split $text "\n"] {
     if {![regexp {^\s*(\S+)\s.*VIOLATED} $line - pin_name]} continue
