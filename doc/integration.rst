@@ -164,30 +164,30 @@ The clock pins carry the earliest and latest insertion delay from the pin to
 the block's clocked elements. The values below are for a sharp edge at the pin,
 and the Liberty tables give them for slower edges too. The earliest
 ``capture_clk`` arrival is at the SRAMs, which are clocked ahead of the
-registers (1.06 to 1.54 ns at the slow corner, against 2.37 to 2.68 ns at the
+registers (1.12 to 1.45 ns at the slow corner, against 2.37 to 2.66 ns at the
 registers).
 
 ========  ======  ===============  =============  ===========
 Revision  Corner  Clock            Earliest (ns)  Latest (ns)
 ========  ======  ===============  =============  ===========
-base      slow    ``capture_clk``  0.944          2.607
-base      slow    ``host_clk``     1.151          1.288
-base      typ     ``capture_clk``  0.606          1.642
-base      typ     ``host_clk``     0.729          0.825
-base      fast    ``capture_clk``  0.418          1.093
-base      fast    ``host_clk``     0.497          0.563
-eco       slow    ``capture_clk``  0.945          2.608
-eco       slow    ``host_clk``     1.151          1.288
-eco       typ     ``capture_clk``  0.607          1.642
-eco       typ     ``host_clk``     0.729          0.825
-eco       fast    ``capture_clk``  0.418          1.093
-eco       fast    ``host_clk``     0.497          0.563
-polarity  slow    ``capture_clk``  0.944          2.607
-polarity  slow    ``host_clk``     1.155          1.288
-polarity  typ     ``capture_clk``  0.606          1.642
-polarity  typ     ``host_clk``     0.732          0.825
-polarity  fast    ``capture_clk``  0.418          1.093
-polarity  fast    ``host_clk``     0.497          0.564
+base      slow    ``capture_clk``  1.002          2.579
+base      slow    ``host_clk``     1.218          1.359
+base      typ     ``capture_clk``  0.638          1.615
+base      typ     ``host_clk``     0.772          0.864
+base      fast    ``capture_clk``  0.435          1.076
+base      fast    ``host_clk``     0.529          0.589
+eco       slow    ``capture_clk``  1.003          2.582
+eco       slow    ``host_clk``     1.218          1.360
+eco       typ     ``capture_clk``  0.638          1.615
+eco       typ     ``host_clk``     0.772          0.864
+eco       fast    ``capture_clk``  0.435          1.076
+eco       fast    ``host_clk``     0.529          0.589
+polarity  slow    ``capture_clk``  1.002          2.579
+polarity  slow    ``host_clk``     1.219          1.359
+polarity  typ     ``capture_clk``  0.638          1.615
+polarity  typ     ``host_clk``     0.773          0.864
+polarity  fast    ``capture_clk``  0.435          1.076
+polarity  fast    ``host_clk``     0.529          0.589
 ========  ======  ===============  =============  ===========
 
 ``python3 scripts/views.py clocks`` prints this table from the Liberty files.
@@ -213,12 +213,12 @@ release it is as follows.
 ========  ===============  ========  ========  ========
 Revision  Clock            Slow      Typical   Fast
 ========  ===============  ========  ========  ========
-base      ``capture_clk``  2.560 ns  1.603 ns  1.068 ns
-base      ``host_clk``     1.366 ns  0.865 ns  0.580 ns
-eco       ``capture_clk``  2.561 ns  1.604 ns  1.068 ns
-eco       ``host_clk``     1.366 ns  0.865 ns  0.580 ns
-polarity  ``capture_clk``  2.560 ns  1.604 ns  1.068 ns
-polarity  ``host_clk``     1.367 ns  0.865 ns  0.580 ns
+base      ``capture_clk``  2.525 ns  1.577 ns  1.050 ns
+base      ``host_clk``     1.432 ns  0.903 ns  0.607 ns
+eco       ``capture_clk``  2.525 ns  1.577 ns  1.050 ns
+eco       ``host_clk``     1.433 ns  0.903 ns  0.607 ns
+polarity  ``capture_clk``  2.525 ns  1.577 ns  1.050 ns
+polarity  ``host_clk``     1.433 ns  0.903 ns  0.607 ns
 ========  ===============  ========  ========  ========
 
 The fast grade has the base's arrivals.
@@ -330,6 +330,39 @@ fast corner, 0.430 ns and 0.172 ns earlier, and its ``host_clk`` arrival is
 1.564 ns and 0.678 ns, 0.019 ns and 0.012 ns earlier. A chip that takes the
 derivative of release 3.1 in place of release 3.0's must balance its capture
 tree to the new arrival.
+
+Release 3.2 at the chip
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.2 keeps release 3.1's RTL and lays out the capture engine's base
+again with new clock trees; the derated and polarity revisions are made on it
+again, and the derivative is release 3.1's layout. The pins, the outline,
+the supply straps, the programming model, the trigger latency and the port
+budgets are unchanged, and so are the derivative's views.
+
+The workload power is 27.1 mW in the standard grade (27.1 mW in the
+derated revision and 27.1 mW in the polarity revision) and 33.5 mW in the
+fast grade, 0.2 and 0.3 mW less than release 3.1's. Budget the block's
+supply current from these figures.
+
+The mean register arrivals moved as follows (``make clock-regions`` on the
+routed base of each release):
+
+=================  ======  ========  ========  ========  ===========  ===========
+Clock              Corner  2.0 (ns)  3.1 (ns)  3.2 (ns)  3.2 - 3.1    3.2 - 2.0
+=================  ======  ========  ========  ========  ===========  ===========
+``capture_clk``    slow    2.393     2.560     2.525     -0.035       +0.132
+``capture_clk``    fast    0.999     1.068     1.050     -0.018       +0.051
+``host_clk``       slow    1.385     1.366     1.432     +0.066       +0.047
+``host_clk``       fast    0.598     0.580     0.607     +0.027       +0.009
+=================  ======  ========  ========  ========  ===========  ===========
+
+The capture tree moved by less than 50 ps against release 3.1's. The host
+tree's arrival is within 50 ps of release 2.0's, but 0.066 ns later than
+release 3.1's at the slow corner, so a chip that takes release 3.2 in place
+of release 3.1 must balance its host tree to the new arrival. Against
+release 3.0 (2.538, 1.055, 1.413 and 0.609 ns) every mean moved by less
+than 50 ps.
 
 Test
 ----

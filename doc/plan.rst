@@ -580,7 +580,11 @@ margin is its largest loss, rounded up to 10 ps, with 20 ps more. With
 placement estimates the loss of the cross class had a median of 0.32 ns and
 reached 0.64 ns, so hold is not repaired after the tree. Detailed routing
 repairs hold again with the same margins only in the repair rounds that it runs
-when setup or hold fails on the extracted wires.
+when setup or hold fails on the extracted wires. After them, each net that
+the routed wires take past the slew limit gets an ``sg13g2_buf_8`` beside its
+driver. That step lifts the case analysis of ``scan_en`` and ``test_mode``, which
+otherwise gives the nets that they drive no slew, because sign-off judges the
+slew of every net.
 
 Repair puts a hold buffer beside the driver. On an SRAM input its small output
 would then drive the channel-long wire past the macro's slew limit of 0.595 ns
