@@ -340,9 +340,9 @@ again, and the derivative is release 3.1's layout. The pins, the outline,
 the supply straps, the programming model, the trigger latency and the port
 budgets are unchanged, and so are the derivative's views.
 
-The workload power is 27.1 mW in the standard grade (27.1 mW in the
-derated revision and 27.1 mW in the polarity revision) and 33.5 mW in the
-fast grade, 0.2 and 0.3 mW less than release 3.1's. Budget the block's
+The workload power is 27.1 mW in the standard grade, in all three
+revisions, and 33.5 mW in the fast grade, 0.2 and 0.3 mW less than release
+3.1's. Budget the block's
 supply current from these figures.
 
 The mean register arrivals moved as follows (``make clock-regions`` on the
