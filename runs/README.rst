@@ -120,6 +120,19 @@ REL14   c01381a polarity  eco    +0.401       0.0          +1.979    +0.059    -
 REL14   c01381a polarity  sign   +0.434       0.0          both      +0.065    -          0    33,891  364        758,049
 REL14   c01381a, deep     final  +1.015       0.0          +1.569    +0.040    0          0    33,728  167        754,181
 REL14   c01381a, deep     sign   +1.065       0.0          both      +0.064    0          0    33,728  167        754,181
+REL15   c1dfa8f, clean    place  -0.785       -585.490     +1.587    ideal     -          -    30,380  -          674,951
+REL15   c1dfa8f, clean    cts    +0.117       0.0          +1.574    -0.143    -          -    -       -          -
+REL15   c1dfa8f, clean    grt    +0.123       0.0          +1.568    +0.070    0          -    -       -          -
+REL15   c1dfa8f, clean    route  +0.133       0.0          +1.669    +0.063    0          0    -       -          -
+REL15   c1dfa8f, clean    final  +0.137       0.0          +1.666    +0.062    0          0    -       336        -
+REL15   c1dfa8f, fast     sign   +0.149       0.0          both      +0.069    0          0    33,316  336        742,692
+REL15   c1dfa8f, base     sign   +2.117       0.0          both      +0.069    0          0    33,316  336        742,692
+REL15   c1dfa8f, derated  eco    +2.102       0.0          +2.091    +0.063    0          0    -       -          -
+REL15   c1dfa8f, derated  sign   +2.117       0.0          both      +0.069    0          0    33,426  -          744,080
+REL15   c1dfa8f polarity  eco    +0.109       0.0          +2.052    +0.063    -          0    -       -          -
+REL15   c1dfa8f polarity  sign   +0.433       0.0          both      +0.069    -          0    33,316  336        742,692
+REL15   c1dfa8f, deep     final  +1.015       0.0          +1.569    +0.040    0          0    33,728  167        754,181
+REL15   c1dfa8f, deep     sign   +1.065       0.0          both      +0.064    0          0    33,728  167        754,181
 ======  ================  =====  ===========  ===========  ========  ========  =========  ===  ======  =========  ==========
 
 Overflow at placement is the placer's congestion estimate, not global
@@ -192,6 +205,14 @@ which built every layout again from the mended RTL (runs/reset-crossings.rst).
 Its base rows come from the flow at 6.666 ns, its eco rows from each change's
 own extraction at 8.695 ns, its deep final row from the derivative's flow at
 8.695 ns, and its sign rows from sign-off at each configuration's period.
+
+K0 to K20 are the clock tree stage's runs on release 3.1's RTL, recorded
+with their own figures in clock-trees-3.2.rst and not in this table. REL15
+is release 3.2, ``make -j3 signoff THREADS=4`` and ``make -j3 release
+THREADS=4`` on a clean checkout of commit c1dfa8f (signoff-rel15.rst), whose
+base is K20's layout with two more slew buffers from the route stage of
+commit a23a73a. Its rows are made as REL14's. Its placement is REL14's, and
+its derivative is REL14's layout file for file.
 
 Records
 -------
@@ -275,3 +296,6 @@ Records
 - clock-trees-3.2.rst: release 3.1's area, 150 MHz setup and capture
   arrival traced to the clock tree stage, and the tree stage's runs that
   brought them back (K0 to K20)
+- signoff-rel15.rst: the whole sign-off and the release bars of both levels,
+  both grades and all three revisions in run REL15, release 3.2, with its
+  first start, stopped on a test-mode net over the slew limit

@@ -20,46 +20,65 @@ of 3,072 lines, with the capture engine's ports, on its own outline of
 
 ![Routed capture engine](doc/capture_engine_final.png)
 
-The routed base of release 3.1, without its TopMetal1 supply straps: the SRAM
+The routed base of release 3.2, without its TopMetal1 supply straps: the SRAM
 field against the north edge with the bank logic in the channels, and the
 logic in the west strip, the south band and the east strip
 ([placed cells by unit](doc/capture_engine_placed_units.png)).
 
 ## Targets and results
 
-Figures of release 3.1 from run REL14, `make -j3 signoff THREADS=4` and then
-`make -j3 release THREADS=4` on a clean checkout of commit c01381a, which
+Figures of release 3.2 from run REL15, `make -j3 signoff THREADS=4` and then
+`make -j3 release THREADS=4` on a clean checkout of commit c1dfa8f, which
 gave SIGNOFF PASS for `capture_engine_deep`, `capture_engine_fast`,
 `capture_engine-base`, `capture_engine-eco` and `capture_engine-polarity` in
-both, the second against the release bars (runs/signoff-rel14.rst). Every
-layout was built again from the mended RTL (runs/reset-crossings.rst). The
-sign-off's lock check was not applicable in that checkout, which lies away
-from the locked limits, and passed for all five configurations from the
-working checkout on the same files. The commits after c01381a change only
-documents, run records, the run's recorded figures and the layout pictures.
+both, the second against the release bars (runs/signoff-rel15.rst). The RTL
+is release 3.1's; the capture engine's base was laid out again with new
+clock trees (runs/clock-trees-3.2.rst) and the derated and polarity changes
+made on it again. The sign-off's lock check was not applicable in that
+checkout, which lies away from the locked limits, and passed for all five
+configurations from the working checkout on the same files. The commits
+after c1dfa8f change only documents, run records, the run's recorded
+figures and the layout picture.
 
 | Target | Limit | Base, 115 MHz | Fast, 150 MHz | Derated | Polarity | Derivative, 115 MHz |
 |---|---|---|---|---|---|---|
-| Workload power, typical corner | 32.0 mW at 115 MHz, 40.0 mW at 150 MHz | 27.3 mW | 33.8 mW | 27.3 mW | 27.3 mW | 28.1 mW |
-| Setup, slow corner, func | met | +2.016 ns | +0.048 ns | +2.016 ns | +0.434 ns | +1.065 ns |
-| Hold, all corners | met | +0.065 ns | +0.065 ns | +0.065 ns | +0.065 ns | +0.064 ns |
+| Workload power, typical corner | 32.0 mW at 115 MHz, 40.0 mW at 150 MHz | 27.1 mW | 33.5 mW | 27.1 mW | 27.1 mW | 28.1 mW |
+| Setup, slow corner, func | met | +2.117 ns | +0.149 ns | +2.117 ns | +0.433 ns | +1.065 ns |
+| Hold, all corners | met | +0.069 ns | +0.069 ns | +0.069 ns | +0.069 ns | +0.064 ns |
 | Slew, load, fanout; overflow; routing violations, DRC, LVS | none | none | the base's | none | none | none |
-| Static IR drop per rail | 3% | VDD 0.127%, VSS 0.046% | VDD 0.164%, VSS 0.059% | VDD 0.127%, VSS 0.046% | VDD 0.127%, VSS 0.046% | VDD 0.052%, VSS 0.071% |
+| Static IR drop per rail | 3% | VDD 0.125%, VSS 0.046% | VDD 0.161%, VSS 0.060% | VDD 0.125%, VSS 0.046% | VDD 0.125%, VSS 0.046% | VDD 0.052%, VSS 0.071% |
 | Trigger-out latency, records per cycle | same for every sample, at most 5; 1.0 | 4 cycles, 1.0 | 4, 1.0 | 4, 1.0 | 4, 1.0 | 4, 1.0 |
 | Capture register skew, slow corner | derivative 0.30 ns | | | | | 0.218 ns (sign-off), 0.225 ns (`make deep-clock-skew`) |
-| Mean clock arrival, slow and fast corner | within 50 ps of release 2.0's | capture +0.167 and +0.069 ns (over, given at the ports); host -0.019 and -0.018 ns | the base's | | | its own (doc/integration.rst) |
-| Placed cells | about 31,000 | 30,380 placed, 33,891 routed, with 574 spares | the base's | 33,998 routed | 33,891 routed | 30,771 placed, 33,728 routed, with 614 spares |
-| Standard-cell area with spares | no more than release 2.0's 755,413 um2 | 758,049 um2 (over by 2,636 um2) | the base's | | | 754,181 um2 |
+| Mean clock arrival, slow and fast corner | within 50 ps of release 2.0's | capture +0.132 and +0.051 ns (over, given at the ports, and within release 3.0's +0.145 and +0.056 ns); host +0.047 and +0.009 ns | the base's | | | its own (doc/integration.rst) |
+| Placed cells | about 31,000 | 30,380 placed, 33,316 routed, with 574 spares | the base's | 33,426 routed | 33,316 routed | 30,771 placed, 33,728 routed, with 614 spares |
+| Standard-cell area with spares | no more than release 2.0's 755,413 um2 | 742,692 um2 | the base's | | | 754,181 um2 |
 | Die, utilization | derivative 3,815.04 x 1,920.24 um | | | | | 7,325,792 um2, 54.5% |
-| Change on the routed base | derated at most 250 cells added or moved; polarity metal only | | | 137 added, 30 removed, none moved | no cell changed; Metal1 to Metal3, Via1, Via2 | |
+| Change on the routed base | derated at most 250 cells added or moved; polarity metal only | | | 140 added, 30 removed, none moved | no cell changed; Metal1 to Metal3, Via1, Via2 | |
 
 The capture engine's die, pins, macro places and grid are those of release
-2.0. The derivative's setup at 100 MHz is +2.254 ns (runs/signoff-rel14.rst),
+2.0. The derivative's layout is release 3.1's, and its setup at 100 MHz
+is +2.254 ns (runs/signoff-rel14.rst),
 its trial floorplan is in runs/deep-trial.rst, and its bench in
 runs/deep-bench.rst.
 
 ## Releases
 
+- **3.2**, commit c1dfa8f, run REL15: release 3.1's RTL, with the capture
+  engine's base laid out again. The clock tree stage finds the SRAM
+  branches' taps through the read registers' clock gates, clocks the SRAMs
+  1.3 ns ahead of their registers and drives every gated leaf with an
+  `sg13g2_buf_8`; global routing keeps the spare islands' tie nets on Metal2
+  and Metal3; the route stage judges slew with the test-mode case analysis
+  lifted (runs/clock-trees-3.2.rst, runs/signoff-rel15.rst). Closed in 3.2:
+  release 3.1's standard-cell area over release 2.0's bound (742,692 against
+  758,049 um2), its setup at 150 MHz below release 3.0's (+0.149 against
+  +0.048 ns) and its capture clock arrival past release 3.0's listed figure
+  (+0.132 and +0.051 against +0.167 and +0.069 ns), each now held by a check
+  of its own that refuses release 3.1's reports (`make area-bound`,
+  `make fast-setup-bound`, `make capture-arrival-bound`,
+  `make release-figures-bad`). The derated and polarity changes are made by
+  the same scripts from the same patches on the new base, so no ECO script or
+  patch of an earlier layout was left unused.
 - **3.1**, commit c01381a, run REL14: the RTL mended in three places and
   every layout built again. A host reset resets the capture side of the
   streams at a capture edge, so a command that it cuts off is carried out in
@@ -103,21 +122,23 @@ runs/deep-bench.rst.
 
 ## Open
 
-- Standard-cell area is 758,049 um2 against release 2.0's 755,413 um2, after
-  one layout of the mended RTL: against release 3.0 the stream logic, whose
-  registers now take the synchronous reset through a gate, grew by 1,118 um2,
-  the clock tree by 2,221 um2 and repair by 1,394 um2
-  (runs/signoff-rel14.rst).
-- The capture clock's mean register arrival is 0.167 ns (slow) and 0.069 ns
+- The capture clock's mean register arrival is 0.132 ns (slow) and 0.051 ns
   (fast) later than release 2.0's, against a bound of 50 ps; three approaches
-  were tried (runs/clock-gating.rst). Against release 3.0 it moved +0.022 and
-  +0.013 ns. Hold buffers are 364 against 339.
+  were tried (runs/clock-gating.rst), and the tree stage of release 3.2
+  brought it back inside release 3.0's +0.145 and +0.056 ns, which `make
+  capture-arrival-bound` holds (runs/clock-trees-3.2.rst). Hold buffers are
+  336 against 339.
+- The host clock's mean register arrival is 0.066 ns (slow) and 0.027 ns
+  (fast) later than release 3.1's: within 50 ps of release 2.0's (+0.047 and
+  +0.009 ns), but a chip that takes release 3.2 in place of 3.1 must balance
+  its host tree again (doc/integration.rst).
 - The derivative's capture tree is shorter than release 3.0's (mean arrival
   0.430 ns earlier at the slow corner), so a chip that takes it in place of
   3.0's must balance its capture tree again (doc/integration.rst).
-- Setup margin at 150 MHz is +0.048 ns against release 2.0's +0.155 ns, on
-  stripe 0's SRAM read, whose macro is clocked 0.74 ns ahead of its read
-  register against 0.89 ns in release 2.0 (runs/worst-paths.rst).
+- Setup margin at 150 MHz is +0.149 ns against release 2.0's +0.155 ns, on
+  stripe 2's SRAM read of bank 2, whose macro is clocked 0.80 ns ahead of its
+  read register against 0.89 ns in release 2.0 (runs/signoff-rel15.rst); it
+  is above release 3.0's +0.090 ns, which `make fast-setup-bound` holds.
 - The routed base's and the derated revision's lost-gate cases get no answer
   from the equivalence job (`make equiv-routed-lost-gate`, `make
   eco-equiv-bad`, exit 2), so they run on their own; the routed jobs' bad case
@@ -151,18 +172,20 @@ The test command, which CI runs through `.ci/run`, is `make ci`: the lock,
 design, bench, coverage and mutant checks of both grades, the command order and
 clock gate checks with their bad cases, the STOP cut-off bad cases, the
 polarity reset bench, the reset crossing runs of the base, derated and
-polarity netlists with their bad cases, synthesis, placement with its
+polarity netlists with their bad cases, the bad case of the base's area,
+capture arrival and fast-grade setup bounds, synthesis, placement with its
 equivalence proof, the early sign-off of both grades, the floorplan and scan
 check, and the scan, reset and spare checks, and for the derivative its bench
 checks, synthesis, placement with its equivalence proof, early sign-off,
 floorplan, scan, reset and clock gate checks and its SRAM model's comparison.
-`.ci/run` passed on commit fdb74ef in 12 min 30 s and on commit 12b217e in
-31 min 31 s, the second at low priority beside run REL14's release part, each
-on a clean checkout with an empty `HOME`.
+`.ci/run` passed on commit c1dfa8f in 27 min 40 s, at low priority beside
+run REL15's sign-off part, on a clean checkout with an empty `HOME`.
 
 `make signoff` rebuilds every stage of both levels, both grades and all three
-revisions, their views and the project's own checks, and runs the whole
-sign-off of each; `make release` applies the release bars. `make deep-TARGET`
+revisions, their views and the project's own checks, among them the base's
+area, capture arrival and fast-grade setup bounds, and runs the whole
+sign-off of each; `make release` runs the same checks and applies the
+release bars. `make deep-TARGET`
 makes any target at the derivative's level (`LEVEL=capture_engine_deep`), in
 `build/capture_engine_deep`. `make power-report` breaks a sign-off
 run's power down by group, unit and held register. Build output goes to
