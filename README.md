@@ -178,8 +178,9 @@ equivalence proof, the early sign-off of both grades, the floorplan and scan
 check, and the scan, reset and spare checks, and for the derivative its bench
 checks, synthesis, placement with its equivalence proof, early sign-off,
 floorplan, scan, reset and clock gate checks and its SRAM model's comparison.
-`.ci/run` passed on commit c1dfa8f in 27 min 40 s, at low priority beside
-run REL15's sign-off part, on a clean checkout with an empty `HOME`.
+`.ci/run` passed on commit 9475017 in 10 min 49 s, and on commit c1dfa8f in
+27 min 40 s at low priority beside run REL15's sign-off part, each on a clean
+checkout with an empty `HOME`.
 
 `make signoff` rebuilds every stage of both levels, both grades and all three
 revisions, their views and the project's own checks, among them the base's
